@@ -1,0 +1,279 @@
+module sgl_segmenter (
+  input  logic        clk,
+  input  logic        rst,
+
+  // checked elements
+  input  logic        element_valid,
+  input  logic [11:0] element_offset,
+  input  logic [31:0] element_len,
+  input  logic        element_first,
+  input  logic        element_last,
+  input  logic [23:0] element_wqe,
+  input  logic [2:0]  element_mtu,
+  input  logic [2:0]  element_code,
+  output logic        element_pop,
+
+  // translated pages
+  input  logic        page_valid,
+  input  logic [35:0] page_address,
+  input  logic        page_fault,
+  output logic        page_pop,
+
+  output logic        lreq_valid,
+  input  logic        lreq_ready,
+  output logic [63:0] lreq_addr,
+  output logic [12:0] lreq_len,
+  output logic [4:0]  lreq_seq,
+
+  // request information
+  output logic        info_push,
+  output logic [41:0] info_data,
+  input  logic        info_full,
+  input  logic        info_full_next,
+
+  input  logic        beat_arrived,
+  input  logic        read_done,
+  input  logic        packet_sent,
+  output logic        packet_ready,
+  output logic [5:0]  reads_outstanding,
+  output logic        idle
+);
+
+  // element state
+  logic        active;
+  logic        dropping;
+  logic [11:0] offset;
+  logic [12:0] page_remain;
+  logic [12:0] packet_remain;
+  logic [31:0] element_remain;
+  logic [12:0] packet_bytes;
+  logic        message_last;
+  logic [2:0]  code;
+  logic [23:0] wqe;
+
+  // boundary choice
+  logic [12:0] page_distance;
+  logic [12:0] packet_distance;
+  logic [12:0] element_distance;
+  logic        element_long;
+  logic        page_le_packet;
+  logic        page_le_element;
+  logic        packet_le_element;
+  logic        page_eq_packet;
+  logic        page_eq_element;
+  logic        packet_eq_element;
+  logic        choose_page;
+  logic        choose_packet;
+  logic        page_end;
+  logic        packet_end;
+  logic        element_end;
+  logic        message_end;
+  logic [12:0] len;
+  logic [5:0]  rotation;
+
+  // issue window
+  logic        request_full;
+  logic [4:0]  sequence_number;
+  logic [8:0]  beats_outstanding;
+  logic        issued;
+  logic [12:0] issued_len;
+  logic [6:0]  issued_beats;
+  logic        allowance_ok;
+  logic [5:0]  complete_packets;
+  logic [5:0]  complete_packets_next;
+  logic [8:0]  beats_outstanding_next;
+  logic        allowance_ok_next;
+
+  logic        element_available;
+  logic        issue;
+  logic        marker;
+  logic        load;
+  logic        skip;
+
+  function automatic logic [12:0] mtu_bytes(input logic [2:0] mtu);
+    case (mtu)
+      3'd0: mtu_bytes = 13'd256;
+      3'd1: mtu_bytes = 13'd512;
+      3'd2: mtu_bytes = 13'd1024;
+      3'd3: mtu_bytes = 13'd2048;
+      default: mtu_bytes = 13'd4096;
+    endcase
+  endfunction
+
+  // nearest boundary
+  assign page_distance = page_remain;
+  assign packet_distance = packet_remain;
+  assign element_distance = element_remain[12:0];
+
+  // an element of 8 KB or more cannot end first and bypasses the compares
+  assign element_long = element_remain[31:13] != 19'd0;
+
+  assign page_le_packet = page_distance <= packet_distance;
+  assign page_le_element = element_long || page_distance <= element_distance;
+  assign packet_le_element = element_long || packet_distance <= element_distance;
+  assign page_eq_packet = page_distance == packet_distance;
+  assign page_eq_element = !element_long && page_distance == element_distance;
+  assign packet_eq_element = !element_long && packet_distance == element_distance;
+
+  assign choose_page = page_le_packet && page_le_element;
+  assign choose_packet = !choose_page && packet_le_element;
+
+  assign page_end = choose_page;
+  assign packet_end = (!page_le_packet || page_eq_packet) && packet_le_element;
+  assign element_end = (!page_le_element || page_eq_element) && (!packet_le_element || packet_eq_element);
+  assign message_end = element_end && message_last;
+
+  always_comb begin
+    if (choose_page)
+      len = page_distance;
+    else if (choose_packet)
+      len = packet_distance;
+    else
+      len = element_distance;
+  end
+
+  assign rotation = 6'd0 - packet_remain[5:0];
+
+  // issue decisions
+  assign issue = active && code == 3'd0 && page_valid && !page_fault && !request_full && !info_full && allowance_ok;
+  assign marker = active && !info_full && (code != 3'd0 || (page_valid && page_fault));
+  assign load = !active && !dropping && element_available;
+  assign skip = !active && dropping && element_available;
+
+  assign element_pop = load || skip;
+  assign page_pop = (issue && (page_end || element_end)) || (marker && code == 3'd0);
+
+  // element loop
+  // availability is registered and drops for one cycle after each pop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      element_available <= 1'b0;
+      active <= 1'b0;
+      dropping <= 1'b0;
+    end else begin
+      element_available <= element_valid && !element_pop;
+      if (load)
+        active <= 1'b1;
+      if (skip && (element_last || element_code != 3'd0))
+        dropping <= 1'b0;
+      if (issue && element_end)
+        active <= 1'b0;
+      if (marker) begin
+        active <= 1'b0;
+        dropping <= code == 3'd0 && !message_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      offset <= element_offset;
+      page_remain <= 13'd4096 - {1'b0, element_offset};
+      element_remain <= element_len;
+      message_last <= element_last;
+      code <= element_code;
+      wqe <= element_wqe;
+      if (element_first) begin
+        packet_remain <= mtu_bytes(element_mtu);
+        packet_bytes <= mtu_bytes(element_mtu);
+      end
+    end else if (issue) begin
+      if (choose_page)
+        element_remain <= element_remain - {19'd0, page_distance};
+      else
+        element_remain <= element_remain - {19'd0, packet_distance};
+
+      if (packet_end)
+        packet_remain <= packet_bytes;
+      else if (choose_page)
+        packet_remain <= packet_remain - page_distance;
+      else
+        packet_remain <= packet_remain - element_distance;
+
+      if (page_end)
+        page_remain <= 13'd4096;
+      else if (choose_packet)
+        page_remain <= page_remain - packet_distance;
+      else
+        page_remain <= page_remain - element_distance;
+
+      if (page_end)
+        offset <= 12'd0;
+      else if (choose_packet)
+        offset <= offset + packet_distance[11:0];
+      else
+        offset <= offset + element_distance[11:0];
+    end
+  end
+
+  // request information
+  assign info_push = issue || marker;
+
+  always_comb begin
+    if (marker)
+      info_data = {wqe, 1'b1, 1'b1, rotation, 6'd0, code == 3'd0 ? 3'd2 : code, 1'b1};
+    else
+      info_data = {wqe, message_end, packet_end || message_end, rotation, len[5:0], 3'd0, 1'b0};
+  end
+
+  // request queue
+  sgl_lane_out_fifo #(
+    .WIDTH (82)
+  ) u_requests (
+    .clk        (clk),
+    .rst        (rst),
+    .push       (issue),
+    .push_data  ({16'd0, page_address, offset, len, sequence_number}),
+    .full       (request_full),
+    .head_valid (lreq_valid),
+    .head_data  ({lreq_addr, lreq_len, lreq_seq}),
+    .pop        (lreq_valid && lreq_ready)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sequence_number <= 5'd0;
+    else if (issue)
+      sequence_number <= sequence_number + 5'd1;
+  end
+
+  // read-data allowance, counted a cycle after issue
+  assign issued_beats = issued_len[12:6] + {6'd0, issued_len[5:0] != 6'd0};
+  assign allowance_ok = issued ? beats_outstanding <= 9'd128 : beats_outstanding <= 9'd192;
+  assign beats_outstanding_next = beats_outstanding + (issued ? {2'd0, issued_beats} : 9'd0) - {8'd0, beat_arrived};
+  assign allowance_ok_next = issue ? beats_outstanding_next <= 9'd128 : beats_outstanding_next <= 9'd192;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued <= 1'b0;
+      beats_outstanding <= 9'd0;
+    end else begin
+      issued <= issue;
+      beats_outstanding <= beats_outstanding_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      issued_len <= len;
+  end
+
+  // packets with every read issued, and reads in flight
+  // grant rule registered from next-state values to keep it off the credit path
+  assign complete_packets_next = complete_packets + {5'd0, info_push && info_data[16]} - {5'd0, packet_sent};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_packets <= 6'd0;
+      reads_outstanding <= 6'd0;
+      packet_ready <= 1'b0;
+    end else begin
+      complete_packets <= complete_packets_next;
+      reads_outstanding <= reads_outstanding + {5'd0, issue} - {5'd0, read_done};
+      packet_ready <= complete_packets_next != 6'd0 || info_full_next || !allowance_ok_next;
+    end
+  end
+
+  assign idle = !active;
+
+endmodule
