@@ -1,0 +1,117 @@
+module sgl_pl_arb #(
+  parameter int NUM_LANES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        scan_en,
+
+  input  logic [NUM_LANES-1:0]        out_valid,
+  output logic [NUM_LANES-1:0]        out_ready,
+  input  logic [NUM_LANES-1:0][511:0] out_data,
+  input  logic [NUM_LANES-1:0][6:0]   out_bytes,
+  input  logic [NUM_LANES-1:0]        out_sop,
+  input  logic [NUM_LANES-1:0]        out_eop,
+  input  logic [NUM_LANES-1:0]        out_eom,
+  input  logic [NUM_LANES-1:0]        out_err,
+  input  logic [NUM_LANES-1:0][23:0]  out_wqe,
+
+  output logic                        pl_valid,
+  output logic [511:0]                pl_data,
+  output logic [6:0]                  pl_bytes,
+  output logic                        pl_sop,
+  output logic                        pl_eop,
+  output logic                        pl_eom,
+  output logic                        pl_err,
+  output logic [23:0]                 pl_wqe,
+  input  logic                        pl_credit,
+  output logic                        pl_flush
+);
+
+  localparam int LANE_BITS = $clog2(NUM_LANES);
+
+  // payload credits
+  logic       credit_in;
+  logic [7:0] credits;
+  logic       credit_available;
+  logic       send;
+
+  assign credit_available = credits != 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_in <= 1'b0;
+      credits   <= '0;
+    end else begin
+      credit_in <= pl_credit;
+      credits   <= credits + {7'd0, credit_in} - {7'd0, send};
+    end
+  end
+
+  // grant held for a packet and parked on its lane afterwards
+  logic [LANE_BITS-1:0] owner;
+  logic                 in_packet;
+  logic                 next_found;
+  logic [LANE_BITS-1:0] next_lane;
+
+  always_comb begin
+    next_found = 1'b0;
+    next_lane  = owner;
+    for (int i = 1; i < NUM_LANES; i++) begin
+      logic [LANE_BITS-1:0] l;
+      l = LANE_BITS'(int'(owner) + i);
+      if (!next_found && out_valid[l] && out_sop[l]) begin
+        next_found = 1'b1;
+        next_lane  = l;
+      end
+    end
+  end
+
+  logic owner_ready;
+
+  assign owner_ready = out_valid[owner] && (in_packet || out_sop[owner]);
+  assign send        = owner_ready && credit_available && !rst;
+
+  always_comb begin
+    out_ready        = '0;
+    out_ready[owner] = send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner     <= '0;
+      in_packet <= 1'b0;
+      pl_valid  <= 1'b0;
+    end else begin
+      pl_valid <= send;
+      if (send) begin
+        in_packet <= !out_eop[owner];
+        if (out_eop[owner] && next_found)
+          owner <= next_lane;
+      end else if (!in_packet && !owner_ready && next_found) begin
+        owner <= next_lane;
+      end
+    end
+    pl_flush <= rst;
+  end
+
+  // pin registers
+  logic data_clock;
+
+  sgl_icg u_data_gate (
+    .clock       (clk),
+    .enable      (send || rst),
+    .test_enable (scan_en),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    pl_data  <= out_data[owner];
+    pl_bytes <= out_bytes[owner];
+    pl_sop   <= out_sop[owner];
+    pl_eop   <= out_eop[owner];
+    pl_eom   <= out_eom[owner];
+    pl_err   <= out_err[owner];
+    pl_wqe   <= out_wqe[owner];
+  end
+
+endmodule
