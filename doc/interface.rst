@@ -36,8 +36,9 @@ drive the logic directly.
 reset         minimum assertion                  why
 ============= ================================== =================================================
 ``rst_n``     64 ``clk`` cycles with ``clk``      3 synchronizer stages, one gated clock edge, and
-              and ``apb_clk`` running             two ``apb_clk`` edges so that the APB side sees
-                                                  the core in reset and ends a pending access
+              and ``apb_clk`` running             three ``apb_clk`` periods (45 cycles) so that the
+                                                  APB side sees the core in reset and ends a
+                                                  pending access
 ``apb_rst_n`` 8 ``apb_clk`` cycles with both      3 synchronizer stages and the core side's return
               clocks running                      of the register handshake to idle
 ============= ================================== =================================================
@@ -57,6 +58,7 @@ An APB reset alone resets the APB bridge, ``apb_irq`` and the APB-domain registe
 datapath keeps running with its last configuration. An access that was in flight may or may
 not have reached the core register (the order is free), and it is never performed twice.
 
+While ``apb_rst_n`` is asserted the APB outputs are 0 and the bridge takes no access.
 Both resets together clear everything. After either reset ends, every port accepts a
 transfer in the first cycle in which its ready or credit rule allows it.
 
@@ -110,8 +112,8 @@ bits      field        meaning
 Table pointer (beat 0, bits 255:128, when ``table`` is 1) and chain entry (``chain`` = 1):
 bits 63:0 hold the host address of the table, 16-byte aligned, and bits 79:64 the number of
 entries in it, 1 to 65,535 (0 is malformed). Table addresses are host bus addresses and are
-not translated. A chain entry must be the last entry of its table; entries after it are never
-read. A table reached through three chain entries below the WQE's own table (a fourth level)
+not translated. A chain entry must be the last entry of its table; entries after it may be fetched
+but are never used. A table reached through three chain entries below the WQE's own table (a fourth level)
 is malformed at that chain entry.
 
 A message is the concatenation of the WQE's element bytes in order. Its length is the sum of
@@ -196,7 +198,8 @@ destination apart and never hold one destination's beats behind another's.
 
 Flush. While ``cpl_flush`` is high the host-DMA block drops every request of this engine
 that it has taken, every completion beat it holds for it and the rest of a WQE that it had
-begun to send on ``wqe_``, and sets all five credit counts to zero. After ``cpl_flush``
+begun to send on ``wqe_``, and sets all five credit counts to zero. All of this is done
+by the cycle after the flush falls. After ``cpl_flush``
 falls the engine grants its credits afresh.
 
 Payload bus (``pl_``, south)
@@ -241,8 +244,10 @@ lane and either has every read request issued or has a full request window (32 r
 outstanding, a full request-info FIFO or a spent allowance). A lane returns completion
 credits only while its next packet meets the second half of that rule.
 
-Latency. With the bus held and payload credits available, a completion beat appears on
-``pl_`` at most 8 cycles after it was on ``cpl_``.
+Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
+at most 8 cycles after the completion beat that completes it was on ``cpl_``. A payload beat
+that waits for bytes of a later completion beat (an element that ends inside a beat while the
+next element waits on a miss) is not bounded.
 
 Translation-agent miss port (``xlt_``, west)
 --------------------------------------------
