@@ -1,0 +1,1271 @@
+`timescale 1ns / 1ps
+
+module gorgonea_sgl_tb;
+
+  import sgl_tb_pkg::*;
+  import sgl_model_pkg::*;
+
+  logic clk = 0;
+  logic apb_clk = 0;
+  logic rst_n = 0;
+  logic apb_rst_n = 0;
+
+  logic         wqe_valid;
+  logic         wqe_ready;
+  logic [255:0] wqe_data;
+  logic         wqe_last;
+  logic         req_valid;
+  logic         req_ready;
+  logic [63:0]  req_addr;
+  logic [12:0]  req_len;
+  logic [7:0]   req_tag;
+  logic         cpl_valid;
+  logic [511:0] cpl_data;
+  logic [7:0]   cpl_tag;
+  logic         cpl_last;
+  logic         cpl_err;
+  logic [4:0]   cpl_credit;
+  logic         cpl_flush;
+  logic         pl_valid;
+  logic [511:0] pl_data;
+  logic [6:0]   pl_bytes;
+  logic         pl_sop;
+  logic         pl_eop;
+  logic         pl_eom;
+  logic         pl_err;
+  logic [23:0]  pl_wqe;
+  logic         pl_credit;
+  logic         pl_flush;
+  logic         xlt_req_valid;
+  logic         xlt_req_ready;
+  logic         xlt_req_kind;
+  logic [1:0]   xlt_req_lane;
+  logic [63:0]  xlt_req_addr;
+  logic         xlt_fill_valid;
+  logic         xlt_fill_ready;
+  logic         xlt_fill_kind;
+  logic [1:0]   xlt_fill_lane;
+  logic [63:0]  xlt_fill_data;
+  logic         xlt_fill_err;
+  logic         xlt_fill_last;
+  logic         xlt_flush;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic         sts_valid;
+  logic         sts_ready;
+  logic [15:0]  sts_wqe;
+  logic [7:0]   sts_qp;
+  logic [2:0]   sts_code;
+  logic [31:0]  sts_bytes;
+  logic [31:0]  scan_out;
+
+  gorgonea_sgl dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (32'h0),
+    .scan_out       (scan_out),
+    .wqe_valid      (wqe_valid),
+    .wqe_ready      (wqe_ready),
+    .wqe_data       (wqe_data),
+    .wqe_last       (wqe_last),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_addr       (req_addr),
+    .req_len        (req_len),
+    .req_tag        (req_tag),
+    .cpl_valid      (cpl_valid),
+    .cpl_data       (cpl_data),
+    .cpl_tag        (cpl_tag),
+    .cpl_last       (cpl_last),
+    .cpl_err        (cpl_err),
+    .cpl_credit     (cpl_credit),
+    .cpl_flush      (cpl_flush),
+    .pl_valid       (pl_valid),
+    .pl_data        (pl_data),
+    .pl_bytes       (pl_bytes),
+    .pl_sop         (pl_sop),
+    .pl_eop         (pl_eop),
+    .pl_eom         (pl_eom),
+    .pl_err         (pl_err),
+    .pl_wqe         (pl_wqe),
+    .pl_credit      (pl_credit),
+    .pl_flush       (pl_flush),
+    .xlt_req_valid  (xlt_req_valid),
+    .xlt_req_ready  (xlt_req_ready),
+    .xlt_req_kind   (xlt_req_kind),
+    .xlt_req_lane   (xlt_req_lane),
+    .xlt_req_addr   (xlt_req_addr),
+    .xlt_fill_valid (xlt_fill_valid),
+    .xlt_fill_ready (xlt_fill_ready),
+    .xlt_fill_kind  (xlt_fill_kind),
+    .xlt_fill_lane  (xlt_fill_lane),
+    .xlt_fill_data  (xlt_fill_data),
+    .xlt_fill_err   (xlt_fill_err),
+    .xlt_fill_last  (xlt_fill_last),
+    .xlt_flush      (xlt_flush),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq),
+    .sts_valid      (sts_valid),
+    .sts_ready      (sts_ready),
+    .sts_wqe        (sts_wqe),
+    .sts_qp         (sts_qp),
+    .sts_code       (sts_code),
+    .sts_bytes      (sts_bytes)
+  );
+
+  sgl_wqe_driver u_wqe (
+    .clk        (clk),
+    .core_flush (cpl_flush === 1'b1),
+    .wqe_valid  (wqe_valid),
+    .wqe_ready  (wqe_ready),
+    .wqe_data   (wqe_data),
+    .wqe_last   (wqe_last)
+  );
+
+  sgl_host_dma u_host (
+    .clk        (clk),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_addr   (req_addr),
+    .req_len    (req_len),
+    .req_tag    (req_tag),
+    .cpl_valid  (cpl_valid),
+    .cpl_data   (cpl_data),
+    .cpl_tag    (cpl_tag),
+    .cpl_last   (cpl_last),
+    .cpl_err    (cpl_err),
+    .cpl_credit (cpl_credit),
+    .cpl_flush  (cpl_flush === 1'b1)
+  );
+
+  sgl_packet_builder u_packet (
+    .clk       (clk),
+    .pl_valid  (pl_valid),
+    .pl_data   (pl_data),
+    .pl_bytes  (pl_bytes),
+    .pl_sop    (pl_sop),
+    .pl_eop    (pl_eop),
+    .pl_eom    (pl_eom),
+    .pl_err    (pl_err),
+    .pl_wqe    (pl_wqe),
+    .pl_credit (pl_credit),
+    .pl_flush  (pl_flush === 1'b1)
+  );
+
+  sgl_xlt_agent u_xlt (
+    .clk            (clk),
+    .xlt_req_valid  (xlt_req_valid),
+    .xlt_req_ready  (xlt_req_ready),
+    .xlt_req_kind   (xlt_req_kind),
+    .xlt_req_lane   (xlt_req_lane),
+    .xlt_req_addr   (xlt_req_addr),
+    .xlt_fill_valid (xlt_fill_valid),
+    .xlt_fill_ready (xlt_fill_ready),
+    .xlt_fill_kind  (xlt_fill_kind),
+    .xlt_fill_lane  (xlt_fill_lane),
+    .xlt_fill_data  (xlt_fill_data),
+    .xlt_fill_err   (xlt_fill_err),
+    .xlt_fill_last  (xlt_fill_last),
+    .xlt_flush      (xlt_flush === 1'b1)
+  );
+
+  sgl_status_checker u_status (
+    .clk        (clk),
+    .core_flush (cpl_flush === 1'b1),
+    .sts_valid  (sts_valid),
+    .sts_ready  (sts_ready),
+    .sts_wqe    (sts_wqe),
+    .sts_qp     (sts_qp),
+    .sts_code   (sts_code),
+    .sts_bytes  (sts_bytes)
+  );
+
+  sgl_apb_master u_apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  real period_ns = 0.6779;
+  string test = "workload";
+  int unsigned seed = 1;
+  int unsigned max_cycles = 40000;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 apb_clk = ~apb_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // reset and port monitor
+  int unsigned reset_low = 0;
+  int unsigned reset_high = 0;
+  int unsigned apb_reset_low = 0;
+  bit flush_seen = 0;
+  int unsigned flush_fall_cycle = 0;
+  bit monitor_armed = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_low++;
+      reset_high = 0;
+    end else begin
+      reset_low = 0;
+      reset_high++;
+    end
+
+    if (monitor_armed) begin
+      if (!(cpl_flush === pl_flush && pl_flush === xlt_flush))
+        fail($sformatf("flushes differ: cpl %b pl %b xlt %b", cpl_flush, pl_flush, xlt_flush));
+      if (cpl_flush === 1'b1 && !flush_seen)
+        model.core_reset();
+      if (cpl_flush === 1'b0 && flush_seen)
+        flush_fall_cycle = cycle;
+      flush_seen = (cpl_flush === 1'b1);
+
+      if (reset_low >= 8) begin
+        if (cpl_flush !== 1'b1)
+          fail("core in reset but the flushes are low");
+        if (cpl_credit !== 5'b0 || req_valid !== 1'b0 || pl_valid !== 1'b0 || sts_valid !== 1'b0 ||
+            xlt_req_valid !== 1'b0 || wqe_ready !== 1'b0 || xlt_fill_ready !== 1'b0)
+          fail($sformatf("core in reset: credit %b req %b pl %b sts %b xlt_req %b wqe_ready %b fill_ready %b",
+                         cpl_credit, req_valid, pl_valid, sts_valid, xlt_req_valid, wqe_ready,
+                         xlt_fill_ready));
+      end
+      if (reset_high == 12 && cpl_flush !== 1'b0)
+        fail("flushes still high 12 cycles after the core reset ends");
+      if (reset_high > 12 && $isunknown({wqe_ready, req_valid, cpl_credit, cpl_flush, pl_valid, pl_flush,
+                                         xlt_req_valid, xlt_fill_ready, xlt_flush, sts_valid}))
+        fail("a control output is unknown after reset");
+      if (reset_high > 12 && pl_valid === 1'b1 && $isunknown({pl_bytes, pl_sop, pl_eop, pl_eom, pl_err, pl_wqe}))
+        fail("pl_ side band unknown with pl_valid");
+    end
+
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+    if (cycle >= max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, max_cycles));
+      report_pending();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n === 1'b0)
+      apb_reset_low++;
+    else
+      apb_reset_low = 0;
+    if (monitor_armed && apb_reset_low >= 6 && apb_irq !== 1'b0)
+      fail("apb_irq high during the apb reset");
+  end
+
+  // helpers
+
+  function automatic void arm();
+    u_wqe.armed = 1;
+    u_host.armed = 1;
+    u_packet.armed = 1;
+    u_xlt.armed = 1;
+    u_status.armed = 1;
+    monitor_armed = 1;
+  endfunction
+
+  function automatic void report_pending();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (model.lane_wqes[lane].size() != 0)
+        note($sformatf("lane %0d: %0d messages open, first %s at byte %0d of %0d", lane,
+                       model.lane_wqes[lane].size(), model.lane_wqes[lane][0].name(),
+                       model.lane_wqes[lane][0].sent, model.lane_wqes[lane][0].deliver));
+      if (model.lane_status[lane].size() != 0)
+        note($sformatf("lane %0d: %0d statuses due, first %s", lane, model.lane_status[lane].size(),
+                       model.lane_status[lane][0].name()));
+      if (model.request_wqe[lane].size() != 0)
+        note($sformatf("lane %0d: %0d read requests not yet issued", lane, model.request_wqe[lane].size()));
+    end
+    note($sformatf("driver: %0d wqes queued, %0d taken", u_wqe.queue.size(), u_wqe.wqes_taken));
+  endfunction
+
+  task automatic clocks(int unsigned count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  task automatic apb_clocks(int unsigned count);
+    repeat (count)
+      @(posedge apb_clk);
+  endtask
+
+  task automatic drain(int unsigned limit = 20000);
+    int unsigned start;
+    start = cycle;
+    while (!(u_wqe.idle() && model.pending() == 0)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic not finished %0d cycles after the drain began", limit));
+        report_pending();
+        break;
+      end
+    end
+    clocks(4);
+  endtask
+
+  task automatic core_reset_pulse(int unsigned length);
+    @(posedge clk);
+    rst_n <= 0;
+    clocks(length);
+    rst_n <= 1;
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 0;
+    apb_rst_n = 0;
+    clocks(10);
+    arm();
+    clocks(150);
+    @(posedge apb_clk);
+    apb_rst_n <= 1;
+    @(posedge clk);
+    rst_n <= 1;
+    wait (cpl_flush === 1'b0);
+    clocks(4);
+  endtask
+
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    bit error;
+    int unsigned tries;
+    tries = 0;
+    do begin
+      @(posedge apb_clk);
+      u_apb.read(REG_APB_STATUS, data, error);
+      tries++;
+    end while (data[0] !== 1'b0 && tries < 50);
+    if (tries >= 50)
+      fail("APB_STATUS still shows the core in reset");
+  endtask
+
+  task automatic expect_reset_values(string what);
+    @(posedge apb_clk);
+    u_apb.expect_read(REG_ID, ID_VALUE, '1, what);
+    if (u_apb.waits != 0)
+      fail($sformatf("%s: ID read took %0d wait states", what, u_apb.waits));
+    u_apb.expect_read(REG_APB_STATUS, 32'h0, '1, what);
+    if (u_apb.waits != 0)
+      fail($sformatf("%s: APB_STATUS read took %0d wait states", what, u_apb.waits));
+    u_apb.expect_read(REG_CTRL, 32'h1, '1, what);
+    u_apb.expect_read(REG_IRQ_STATUS, 32'h0, '1, what);
+    u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, '1, what);
+    u_apb.expect_read(REG_INVALIDATE, 32'h0, '1, what);
+    u_apb.expect_read(REG_WQE_DONE, 32'h0, '1, what);
+    u_apb.expect_read(REG_WQE_ERRORS, 32'h0, '1, what);
+  endtask
+
+  task automatic check_counters(string what);
+    @(posedge apb_clk);
+    u_apb.expect_read(REG_WQE_DONE, model.statuses, '1, what);
+    u_apb.expect_read(REG_WQE_ERRORS, model.status_errors, '1, what);
+    u_apb.expect_read(REG_IRQ_STATUS, {31'h0, model.status_errors != 0}, 32'h1, what);
+  endtask
+
+  task automatic check_idle_ports(string what);
+    for (int d = 0; d < 5; d++)
+      if (u_host.reads[d].items.size() != 0)
+        fail($sformatf("%s: destination %0d still has %0d reads outstanding", what, d,
+                       u_host.reads[d].items.size()));
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (model.request_wqe[lane].size() != 0)
+        fail($sformatf("%s: lane %0d never issued %0d expected reads", what, lane,
+                       model.request_wqe[lane].size()));
+  endtask
+
+  // lane regions and element tables
+
+  localparam bit [63:0] REGION_BASE = 64'h0000_0010_0000_0000;
+
+  function automatic bit [63:0] region_va(int lane, int region);
+    // regions of one lane fall on different page cache indices
+    return REGION_BASE + 64'(lane) * 64'h0100_0000 + 64'(region) * 64'h0012_0000;
+  endfunction
+
+  function automatic bit [23:0] region_key(int lane, int region);
+    return 24'h00a000 + 24'(lane) * 24'h41 + 24'(region);
+  endfunction
+
+  function automatic void make_region(int lane, int region, int unsigned bytes);
+    model.add_key(region_key(lane, region), region_va(lane, region), bytes);
+    model.map_pages(region_va(lane, region), bytes);
+  endfunction
+
+  function automatic bit [7:0] lane_qp(int lane);
+    return 8'(lane + NUM_LANES * random_range(0, 255 / NUM_LANES - 1));
+  endfunction
+
+  function automatic element_t element_in(int lane, int region, int unsigned bytes, int unsigned length,
+                                          int unsigned align);
+    element_t element;
+    int unsigned slots;
+    slots = (bytes - length) / align;
+    element.va = region_va(lane, region) + 64'(random_range(0, slots)) * align;
+    element.len = length;
+    element.key = region_key(lane, region);
+    return element;
+  endfunction
+
+  // one table per level, each chained to the next
+  function automatic sgl_wqe chained_wqe(bit [7:0] qp, bit [2:0] mtu_code, element_t elements[$],
+                                         int depth, bit extra_level = 0);
+    bit [127:0] entries[$];
+    bit [63:0] next_address;
+    bit [15:0] next_count;
+    int per_level;
+    int first;
+    per_level = (elements.size() + depth - 1) / depth;
+    next_address = 0;
+    next_count = 0;
+    if (extra_level) begin
+      entries.push_back(pack_element(elements[elements.size() - 1]));
+      next_address = model.allocate_table(1, random_range(0, 8));
+      model.write_table(next_address, entries);
+      next_count = 1;
+      elements.pop_back();
+    end
+    for (int level = depth - 1; level >= 0; level--) begin
+      bit [63:0] address;
+      entries.delete();
+      first = level * per_level;
+      for (int i = first; i < elements.size() && i < first + per_level; i++)
+        entries.push_back(pack_element(elements[i]));
+      if (next_count != 0)
+        entries.push_back(pack_pointer(next_address, next_count, 1));
+      address = model.allocate_table(entries.size(), random_range(0, 255));
+      model.write_table(address, entries);
+      next_address = address;
+      next_count = entries.size();
+    end
+    return model.table_wqe(qp, mtu_code, next_address, next_count);
+  endfunction
+
+  task automatic warm_up(int region, int unsigned bytes);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int unsigned page = 0; page < bytes / 4096; page += 4) begin
+        element_t elements[$];
+        for (int unsigned k = page; k < page + 4 && k < bytes / 4096; k++)
+          elements.push_back('{va: region_va(lane, region) + k * 4096 + 64, len: 256,
+                               key: region_key(lane, region)});
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+      end
+    drain();
+  endtask
+
+  // pages whose cache indices differ in one bit, and keys likewise
+  localparam bit [63:0] CACHE_VA = 64'h0000_0030_0000_0000;
+  localparam int CACHE_PAGES = 9;
+  localparam int CACHE_KEYS = 7;
+
+  function automatic bit [63:0] cache_page_va(int lane, int page);
+    return CACHE_VA + 64'(lane) * 64'h0100_0000 + (page == 0 ? 0 : 64'(1) << (page + 11));
+  endfunction
+
+  function automatic bit [23:0] cache_key(int lane, int key);
+    return 24'h5c0000 + 24'(lane) * 24'h1000 + (key == 0 ? 24'h0 : 24'(1) << (key - 1));
+  endfunction
+
+  function automatic void make_cache_set();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int key = 0; key < CACHE_KEYS; key++)
+        model.add_key(cache_key(lane, key), cache_page_va(lane, 0), 40'h10_0000);
+      for (int page = 0; page < CACHE_PAGES; page++)
+        model.map_pages(cache_page_va(lane, page), 4096);
+    end
+  endfunction
+
+  task automatic cache_pass();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int first = 0; first < CACHE_PAGES; first += 3) begin
+        element_t elements[$];
+        for (int page = first; page < first + 3; page++)
+          elements.push_back('{va: cache_page_va(lane, page) + 128, len: 256,
+                               key: cache_key(lane, page % CACHE_KEYS)});
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+      end
+    drain();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int unsigned bytes;
+    int unsigned window;
+    int unsigned traffic_start;
+    real gbps;
+    window = 5000;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    warm_up(0, 65536);
+    if (u_xlt.misses() == 0)
+      fail("warm-up caused no translation misses");
+
+    bytes = 0;
+    while (bytes < (window + 1600) * 64) begin
+      element_t elements[$];
+      int lane;
+      int count;
+      lane = random_range(0, NUM_LANES - 1);
+      count = random_range(1, 4);
+      for (int i = 0; i < count; i++) begin
+        elements.push_back(element_in(lane, 0, 65536, 64 * random_range(4, 64), 64));
+        bytes += elements[i].len;
+      end
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+    end
+    traffic_start = u_packet.beats;
+    wait (u_packet.beats > traffic_start);
+    clocks(500);
+    begin
+      int unsigned misses;
+      misses = u_xlt.misses();
+      u_packet.window = 1;
+      clocks(window);
+      u_packet.window = 0;
+      if (u_xlt.misses() != misses)
+        note($sformatf("%0d translation misses in the window", u_xlt.misses() - misses));
+    end
+    if (model.pending() < NUM_LANES)
+      note("the engine ran out of wqes before the window closed");
+    gbps = u_packet.window_bytes * 8.0 / (u_packet.window_cycles * period_ns);
+    $display("FIGURE payload_gbps %0.2f", gbps);
+    note($sformatf("window %0d cycles, %0d payload bytes", u_packet.window_cycles, u_packet.window_bytes));
+    drain();
+    check_idle_ports("workload");
+    check_counters("workload");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_tables();
+    int unsigned count;
+    count = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 131072);
+    warm_up(0, 131072);
+
+    for (int n = 0; n < 20 * NUM_LANES; n++) begin
+      element_t elements[$];
+      int lane;
+      int depth;
+      lane = n % NUM_LANES;
+      depth = random_range(1, 3);
+      for (int i = 0, total = depth * random_range(1, 4); i < total; i++)
+        elements.push_back(element_in(lane, 0, 131072, random_range(256, 1536), 1));
+      u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, depth));
+    end
+    // steady while every lane still holds a few messages
+    wait (u_host.beats_sent > 0);
+    clocks(1000);
+    u_host.window = 1;
+    forever begin
+      int fewest;
+      fewest = LANE_SLOTS;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (model.lane_wqes[lane].size() < fewest)
+          fewest = model.lane_wqes[lane].size();
+      if (fewest < 3 && u_wqe.idle())
+        break;
+      @(posedge clk);
+    end
+    u_host.window = 0;
+    note($sformatf("completion port: %0d of %0d cycles with a beat ready carried one",
+                   u_host.used_cycles, u_host.ready_cycles));
+    $display("FIGURE cpl_use_pct %0.2f", u_host.ready_cycles == 0 ? 0.0 :
+             100.0 * u_host.used_cycles / u_host.ready_cycles);
+    drain();
+    check_idle_ports("tables");
+    check_counters("tables");
+  endtask
+
+  task automatic test_short();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 262144);
+
+    // packets longer than the request window, one with a key fault inside
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      element_t elements[$];
+      for (int i = 0; i < 72; i++)
+        elements.push_back(element_in(lane, 0, 262144, 64, 64));
+      u_wqe.send(chained_wqe(lane_qp(lane), 3'd4, elements, 1));
+    end
+    begin
+      element_t elements[$];
+      for (int i = 0; i < 70; i++)
+        elements.push_back(element_in(0, 0, 262144, 64, 64));
+      elements[50].key = 24'hbad001;
+      u_wqe.send(chained_wqe(lane_qp(0), 3'd4, elements, 2));
+    end
+
+    // every mtu, odd lengths and addresses, page and element ends
+    for (int mtu = 0; mtu <= 4; mtu++)
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        element_t elements[$];
+        element_t element;
+        element = element_in(lane, 0, 262144, random_range(1, 700), 1);
+        elements.push_back(element);
+        element = element_in(lane, 0, 262144, 1, 1);
+        element.va = {element.va[63:12], 12'hfff};
+        elements.push_back(element);
+        element = element_in(lane, 0, 262144, random_range(100, 3000), 1);
+        element.va = {element.va[63:12], 12'h000} + 4096 - random_range(1, 90);
+        elements.push_back(element);
+        element = element_in(lane, 0, 262144, (256 << mtu) - 17, 1);
+        elements.push_back(element);
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(mtu), elements));
+      end
+    // every lane reads lane 0's region, so that lanes miss on one key and page together
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      element_t elements[$];
+      elements.push_back(element_in(0, 0, 8192, random_range(1, 3000), 1));
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+    end
+
+    for (int n = 0; n < 6; n++) begin
+      element_t elements[$];
+      int lane;
+      lane = random_range(0, NUM_LANES - 1);
+      for (int i = 0; i < 12; i++)
+        elements.push_back(element_in(lane, 0, 262144, random_range(1, 300), 1));
+      u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, random_range(1, 3)));
+    end
+    drain();
+    check_idle_ports("short");
+    check_counters("short");
+  endtask
+
+  task automatic enable_irq(bit [31:0] mask);
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_IRQ_ENABLE, mask, "irq enable");
+  endtask
+
+  task automatic check_irq(bit expected, string what);
+    apb_clocks(10);
+    if (apb_irq !== expected)
+      fail($sformatf("%s: apb_irq is %b, expected %b", what, apb_irq, expected));
+  endtask
+
+  task automatic test_faults();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      make_region(lane, 0, 65536);
+      model.unmap_page(region_va(lane, 0) + 9 * 4096);
+    end
+    enable_irq(32'h1);
+    check_irq(0, "before faults");
+    u_xlt.ready_pct = 70;
+
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      element_t elements[$];
+      element_t element;
+      bit [7:0] qp;
+      qp = lane_qp(lane);
+
+      // key miss in mid-packet, and an element outside its region
+      elements.push_back(element_in(lane, 0, 65536, 700, 1));
+      element = element_in(lane, 0, 65536, 300, 1);
+      element.key = 24'hbad000 + 24'(lane);
+      elements.push_back(element);
+      u_wqe.send(model.inline_wqe(qp, 3'd2, elements));
+      elements.delete();
+      elements.push_back(element_in(lane, 0, 65536, 1024, 1));
+      element = element_in(lane, 0, 65536, 500, 1);
+      element.va = region_va(lane, 0) + 65536 - 200;
+      elements.push_back(element);
+      u_wqe.send(model.inline_wqe(qp, 3'd1, elements));
+
+      // translation fault on the second page of an element
+      elements.delete();
+      elements.push_back('{va: region_va(lane, 0) + 8 * 4096 + 1500, len: 3000, key: region_key(lane, 0)});
+      u_wqe.send(model.inline_wqe(qp, 3'd4, elements));
+
+      // a clean message between faults
+      elements.delete();
+      elements.push_back(element_in(lane, 0, 32768, 2000, 1));
+      u_wqe.send(model.inline_wqe(qp, 3'd3, elements));
+    end
+
+    // malformed wqes
+    begin
+      element_t elements[$];
+      element_t element;
+      for (int i = 0; i < 4; i++)
+        elements.push_back(element_in(i % NUM_LANES, 0, 32768, 300, 1));
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd5, elements[0:0]));
+      u_wqe.send(model.inline_wqe(lane_qp(1 % NUM_LANES), 3'd7, elements[0:1]));
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd2, elements[0:0], 0));
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd2, elements, 5, 3));
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd2, elements, 4, 2));
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd2, elements[0:0], 1, 3));
+      u_wqe.send(model.table_wqe(lane_qp(0), 3'd2, model.allocate_table(1, 0), 0));
+      begin
+        bit [127:0] entries[$];
+        bit [63:0] address;
+        entries.push_back(pack_element(elements[0]));
+        entries.push_back(pack_element(elements[0]));
+        entries.push_back(pack_pointer(model.allocate_table(1, 0), 16'd0, 1));
+        address = model.allocate_table(3, 5);
+        model.write_table(address, entries);
+        u_wqe.send(model.table_wqe(lane_qp(0), 3'd0, address, 3));
+        u_wqe.send(model.table_wqe(lane_qp(0), 3'd0, address, 2, 2));
+      end
+      element = elements[0];
+      element.len = 0;
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd2, '{element}));
+    end
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      element_t elements[$];
+      element_t element;
+      for (int i = 0; i < 7; i++)
+        elements.push_back(element_in(lane, 0, 32768, random_range(200, 600), 1));
+      u_wqe.send(chained_wqe(lane_qp(lane), 3'd1, elements, 3, 1));
+      elements.delete();
+      for (int i = 0; i < 6; i++)
+        elements.push_back(element_in(lane, 0, 32768, random_range(200, 600), 1));
+      element = elements[4];
+      element.len = 0;
+      elements[4] = element;
+      u_wqe.send(chained_wqe(lane_qp(lane), 3'd0, elements, 2));
+    end
+    drain();
+
+    // host read errors
+    model.read_error_pct = 15;
+    for (int n = 0; n < 12; n++) begin
+      element_t elements[$];
+      int lane;
+      lane = random_range(0, NUM_LANES - 1);
+      for (int i = 0, count = random_range(1, 4); i < count; i++)
+        elements.push_back(element_in(lane, 0, 32768, random_range(200, 2500), 1));
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements));
+    end
+    drain();
+    model.read_error_pct = 0;
+    check_idle_ports("faults");
+    check_counters("faults");
+
+    // error interrupt and its clear
+    check_irq(1, "after faulted wqes");
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_IRQ_STATUS, 32'h1, "irq clear");
+    check_irq(0, "after the irq was cleared");
+    u_apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1, "irq clear");
+  endtask
+
+  task automatic mixed_traffic(int wqes, int unsigned max_length);
+    for (int n = 0; n < wqes; n++) begin
+      element_t elements[$];
+      int lane;
+      lane = random_range(0, NUM_LANES - 1);
+      if (chance(40)) begin
+        int depth;
+        depth = random_range(1, 3);
+        for (int i = 0, count = depth * random_range(1, 3); i < count; i++)
+          elements.push_back(element_in(lane, 0, 65536, random_range(1, max_length), 1));
+        u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, depth));
+      end else begin
+        for (int i = 0, count = random_range(1, 4); i < count; i++)
+          elements.push_back(element_in(lane, 0, 65536, random_range(1, max_length), 1));
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements));
+      end
+    end
+  endtask
+
+  task automatic test_credits();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    u_packet.buffer = 3;
+    u_packet.return_delay = 6;
+    u_packet.drain_interval = 3;
+    u_packet.starve_period = 150;
+    u_host.ready_pct = 50;
+    u_host.gap_pct = 30;
+    u_xlt.ready_pct = 60;
+    u_status.stall_pct = 50;
+    u_wqe.gap_pct = 30;
+    mixed_traffic(20, 1200);
+    drain(30000);
+    check_idle_ports("credits");
+    check_counters("credits");
+  endtask
+
+  task automatic test_latency();
+    make_region(0, 0, 131072);
+    // the full credit count that the engine can hold
+    u_packet.buffer = 255;
+    u_packet.return_delay = 1;
+    model.latency_check = 1;
+    // fresh pages, so that every page miss lands inside a message
+    for (int n = 0; n < 8; n++) begin
+      element_t elements[$];
+      for (int i = 0, count = random_range(2, 4); i < count; i++)
+        elements.push_back(element_in(0, 0, 131072, 64 * random_range(4, 40), 64));
+      u_wqe.send(model.inline_wqe(8'(NUM_LANES * random_range(0, 3)), 3'(random_range(2, 4)), elements));
+    end
+    drain();
+    $display("FIGURE cpl_to_pl_max_cycles %0d", model.latency_max);
+    check_idle_ports("latency");
+    check_counters("latency");
+  endtask
+
+  task automatic test_allowance();
+    int unsigned peak;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    warm_up(0, 65536);
+
+    // a slow host, so that every lane spends its read-data allowance
+    u_host.latency = 400;
+    for (int n = 0; n < 6 * NUM_LANES; n++) begin
+      element_t elements[$];
+      int lane;
+      lane = n % NUM_LANES;
+      for (int i = 0, count = random_range(2, 4); i < count; i++)
+        elements.push_back(element_in(lane, 0, 65536, random_range(2048, 4096), 1));
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+    end
+    drain();
+    peak = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (u_host.peak_beats[lane] > peak)
+        peak = u_host.peak_beats[lane];
+    note($sformatf("most read data outstanding for one lane: %0d beats", peak));
+    if (peak < LANE_ALLOWANCE - 64)
+      fail($sformatf("no lane came near its allowance (%0d beats at most)", peak));
+    check_idle_ports("allowance");
+    check_counters("allowance");
+  endtask
+
+  task automatic test_core_reset();
+    int unsigned lane_reads;
+    int unsigned held_beats;
+    bit [31:0] data;
+    bit error;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_IRQ_ENABLE, 32'h3, "before core reset");
+    mixed_traffic(24, 2000);
+
+    // payload credits held so that beats collect inside the engine
+    wait (u_packet.beats > 20);
+    u_packet.hold_credits = 1;
+    clocks(120);
+    lane_reads = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      lane_reads += u_host.reads[lane].items.size();
+    held_beats = u_host.beats_sent - u_packet.beats;
+    if (lane_reads == 0 || held_beats == 0)
+      fail($sformatf("core reset test missed its state: %0d lane reads outstanding, %0d beats inside",
+                     lane_reads, held_beats));
+    note($sformatf("core reset with %0d lane reads outstanding and about %0d beats inside", lane_reads,
+                   held_beats));
+
+    // an apb access waiting on the core when the reset comes
+    @(posedge apb_clk);
+    fork
+      begin
+        u_apb.write(REG_IRQ_ENABLE, 32'h1, error);
+        if (!error)
+          note("write to IRQ_ENABLE completed before the reset reached it");
+      end
+      begin
+        apb_clocks(2);
+        core_reset_pulse(64);
+      end
+      begin
+        wait (cpl_flush === 1'b1);
+        mixed_traffic(16, 2000);
+      end
+    join
+    u_packet.hold_credits = 0;
+
+    // every port in the first cycle after the reset
+    @(posedge apb_clk);
+    u_apb.read(REG_CTRL, data, error);
+    if (error ? data != 0 : data != 1)
+      fail($sformatf("CTRL read just after the core reset: pslverr %b data %08h", error, data));
+    wait (cpl_flush === 1'b0);
+    clocks(20);
+    if (u_wqe.first_take_cycle < flush_fall_cycle || u_wqe.first_take_cycle - flush_fall_cycle > 8)
+      fail($sformatf("first wqe beat after the core reset taken in cycle %0d, flush fell in cycle %0d",
+                     u_wqe.first_take_cycle, flush_fall_cycle));
+    else
+      note($sformatf("first wqe beat taken %0d cycles after the flush fell",
+                     u_wqe.first_take_cycle - flush_fall_cycle));
+    wait_core_ready();
+    u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, '1, "after core reset");
+    u_apb.expect_read(REG_CTRL, 32'h1, '1, "after core reset");
+    drain(30000);
+    check_idle_ports("core reset");
+    check_counters("core reset");
+
+    // accesses that start while the core is held in reset
+    @(posedge clk);
+    rst_n <= 0;
+    begin
+      int unsigned tries;
+      tries = 0;
+      do begin
+        @(posedge apb_clk);
+        u_apb.read(REG_APB_STATUS, data, error);
+        tries++;
+      end while (data[0] !== 1'b1 && tries < 20);
+      if (data[0] !== 1'b1)
+        fail("APB_STATUS does not show the core in reset");
+    end
+    u_apb.read(REG_CTRL, data, error);
+    if (!error || data != 0)
+      fail($sformatf("CTRL read with the core in reset: pslverr %b data %08h", error, data));
+    u_apb.write(REG_IRQ_ENABLE, 32'h1, error);
+    if (!error)
+      fail("IRQ_ENABLE write with the core in reset ends without apb_pslverr");
+    @(posedge clk);
+    rst_n <= 1;
+    wait_core_ready();
+    u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, '1, "write made during the core reset");
+    mixed_traffic(6, 1000);
+    drain();
+    check_idle_ports("long core reset");
+    check_counters("long core reset");
+  endtask
+
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit error;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    enable_irq(32'h1);
+    begin
+      element_t element;
+      element = element_in(0, 0, 65536, 100, 1);
+      element.key = 24'hbad0aa;
+      u_wqe.send(model.inline_wqe(lane_qp(0), 3'd4, '{element}));
+    end
+    drain();
+    check_irq(1, "after a faulted wqe");
+    mixed_traffic(24, 2000);
+    wait (u_packet.beats > 40);
+
+    // apb reset alone during a write to a core register
+    @(posedge apb_clk);
+    fork
+      u_apb.write(REG_IRQ_ENABLE, 32'h3, error);
+      begin
+        apb_clocks(1);
+        apb_rst_n <= 0;
+        apb_clocks(8);
+        apb_rst_n <= 1;
+      end
+    join
+    if (!u_apb.aborted)
+      note("the write ended before the apb reset");
+
+    // access in the first apb cycle after the reset
+    u_apb.expect_read(REG_ID, ID_VALUE, '1, "first access after apb reset");
+    u_apb.read(REG_IRQ_ENABLE, data, error);
+    if (error || !(data == 32'h1 || data == 32'h3))
+      fail($sformatf("IRQ_ENABLE after apb reset: pslverr %b data %08h", error, data));
+    u_apb.expect_write(REG_IRQ_ENABLE, 32'h1, "after apb reset");
+    apb_clocks(20);
+    u_apb.expect_read(REG_IRQ_ENABLE, 32'h1, '1, "write not performed twice");
+    check_irq(1, "irq after apb reset");
+    if (u_packet.beats == 0 || model.pending() == 0)
+      note("traffic ended before the apb reset was over");
+    drain(30000);
+    check_idle_ports("apb reset");
+    check_counters("apb reset");
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit error;
+    int unsigned span;
+    int unsigned write_errors;
+    int unsigned read_errors;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    mixed_traffic(10, 1500);
+    wait (u_packet.beats > 20);
+
+    // both resets together, each at its minimum
+    @(posedge apb_clk);
+    rst_n <= 0;
+    apb_rst_n <= 0;
+    fork
+      begin
+        clocks(64);
+        rst_n <= 1;
+      end
+      begin
+        apb_clocks(8);
+        apb_rst_n <= 1;
+      end
+    join
+    u_apb.expect_read(REG_ID, ID_VALUE, '1, "first access after both resets");
+    wait_core_ready();
+    expect_reset_values("after both resets");
+    drain(30000);
+    check_idle_ports("both resets");
+
+    // core reset swept, one core cycle at a time, over a write and a read that cross to the core
+    @(posedge apb_clk);
+    span = cycle;
+    u_apb.expect_write(REG_IRQ_ENABLE, 32'h0, "transfer length");
+    span = cycle - span;
+    note($sformatf("a core register write takes %0d core cycles", span));
+    max_cycles = cycle + (span + 8) * 1200 + 20000;
+    write_errors = 0;
+    read_errors = 0;
+    for (int offset = 0; offset <= span + 4; offset++) begin
+      @(posedge apb_clk);
+      fork
+        begin
+          u_apb.write(REG_IRQ_ENABLE, 32'h3, error);
+          write_errors += error;
+        end
+        begin
+          clocks(offset);
+          core_reset_pulse(64);
+        end
+      join
+      wait_core_ready();
+      u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, '1, $sformatf("write with core reset %0d cycles in", offset));
+
+      @(posedge apb_clk);
+      fork
+        begin
+          u_apb.read(REG_CTRL, data, error);
+          read_errors += error;
+          if (error ? data != 0 : data != 1)
+            fail($sformatf("CTRL read with core reset %0d cycles in: pslverr %b data %08h", offset, error,
+                           data));
+        end
+        begin
+          clocks(offset);
+          core_reset_pulse(64);
+        end
+      join
+      wait_core_ready();
+    end
+    note($sformatf("of %0d swept writes %0d and of as many reads %0d ended with apb_pslverr", span + 5,
+                   write_errors, read_errors));
+    mixed_traffic(6, 800);
+    drain();
+    check_idle_ports("resets");
+    check_counters("resets");
+  endtask
+
+  task automatic test_order_invalidate();
+    bit [31:0] data;
+    bit error;
+    int tries;
+    int unsigned key_misses[4];
+    int unsigned page_misses[4];
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      make_region(lane, 0, 32768);
+      make_region(lane, 1, 16384);
+      make_region(lane, 2, 32768);
+    end
+    enable_irq(32'h2);
+    u_xlt.ready_pct = 50;
+
+    // a second pass over a warm set must hit in every lane
+    make_cache_set();
+    cache_pass();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      key_misses[lane] = u_xlt.key_misses[lane];
+      page_misses[lane] = u_xlt.page_misses[lane];
+    end
+    note($sformatf("first pass over the warm set: lane 0 missed %0d keys and %0d pages", key_misses[0],
+                   page_misses[0]));
+    cache_pass();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (u_xlt.key_misses[lane] != key_misses[lane] || u_xlt.page_misses[lane] != page_misses[lane])
+        fail($sformatf("lane %0d missed %0d keys and %0d pages of a warm set", lane,
+                       u_xlt.key_misses[lane] - key_misses[lane], u_xlt.page_misses[lane] - page_misses[lane]));
+
+    // region 1 cached in every lane
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int n = 0; n < 2; n++) begin
+        element_t elements[$];
+        for (int i = 0; i < 4; i++)
+          elements.push_back('{va: region_va(lane, 1) + (n * 4 + i) * 2048 + 100, len: 600,
+                               key: region_key(lane, 1)});
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd3, elements));
+      end
+    drain();
+
+    // lane 1 stalls on slow misses while one queue pair of lane 0 streams
+    u_xlt.lane_delay[1 % NUM_LANES] = 200;
+    for (int n = 0; n < 10; n++) begin
+      element_t elements[$];
+      if (n < 5) begin
+        elements.push_back(element_in(1 % NUM_LANES, 2, 32768, random_range(300, 2000), 1));
+        u_wqe.send(model.inline_wqe(8'(1 % NUM_LANES + NUM_LANES), 3'd2, elements));
+        elements.delete();
+      end
+      for (int i = 0, count = random_range(1, 3); i < count; i++)
+        elements.push_back(element_in(0, 0, 32768, random_range(300, 2000), 1));
+      u_wqe.send(model.inline_wqe(8'(0), 3'(random_range(1, 4)), elements));
+    end
+
+    // intake disabled for a while
+    wait (u_wqe.wqes_taken > 4);
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_CTRL, 32'h0, "intake disable");
+    u_wqe.blocked = 1;
+    for (int n = 0; n < 4; n++) begin
+      element_t elements[$];
+      elements.push_back(element_in(0, 0, 32768, random_range(300, 2000), 1));
+      u_wqe.send(model.inline_wqe(8'(0), 3'd4, elements));
+    end
+    clocks(300);
+    if (u_wqe.queue.size() == 0 && !u_wqe.active)
+      fail("no wqe was waiting while the intake was disabled");
+    u_wqe.blocked = 0;
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_CTRL, 32'h1, "intake enable");
+
+    // new translations for region 1, then an invalidation during traffic
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      model.map_pages(region_va(lane, 1), 8192);
+      model.add_key(region_key(lane, 1), region_va(lane, 1), 12000);
+    end
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_INVALIDATE, 32'h3, "invalidate");
+    tries = 0;
+    do begin
+      @(posedge apb_clk);
+      u_apb.read(REG_INVALIDATE, data, error);
+      tries++;
+    end while (!error && data[31] && tries < 400);
+    if (error || data[31])
+      fail($sformatf("invalidation still busy after %0d reads (pslverr %b)", tries, error));
+    u_apb.expect_read(REG_IRQ_STATUS, 32'h2, 32'h2, "invalidation done");
+    check_irq(1, "invalidation done");
+
+    // region 1 again, with remapped pages and a shorter key
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int n = 0; n < 2; n++) begin
+        element_t elements[$];
+        for (int i = 0; i < 4; i++)
+          elements.push_back('{va: region_va(lane, 1) + (n * 4 + i) * 2048 + 100, len: 600,
+                               key: region_key(lane, 1)});
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd3, elements));
+      end
+    drain(30000);
+    u_xlt.lane_delay[1 % NUM_LANES] = 0;
+
+    // the warm set misses again after the invalidation
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      key_misses[lane] = u_xlt.key_misses[lane];
+      page_misses[lane] = u_xlt.page_misses[lane];
+    end
+    cache_pass();
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (u_xlt.key_misses[lane] - key_misses[lane] < CACHE_KEYS ||
+          u_xlt.page_misses[lane] - page_misses[lane] < CACHE_PAGES)
+        fail($sformatf("lane %0d missed only %0d keys and %0d pages after the invalidation", lane,
+                       u_xlt.key_misses[lane] - key_misses[lane], u_xlt.page_misses[lane] - page_misses[lane]));
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_IRQ_STATUS, 32'h2, "irq clear");
+    check_irq(0, "after the irq was cleared");
+    check_idle_ports("order");
+    check_counters("order");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("host_latency=%d", u_host.latency));
+    seed_random(seed);
+    u_host.trace = $test$plusargs("trace");
+    u_packet.trace = u_host.trace;
+    $display("test %s, seed %0d, %0d lanes, core clock %0.4f ns", test, seed, NUM_LANES, period_ns);
+
+    initial_reset();
+    expect_reset_values("after power-up reset");
+    @(posedge apb_clk);
+    u_apb.expect_read(12'h008, 32'h0, '1, "unmapped address");
+    u_apb.expect_write(12'h7fc, 32'hffff_ffff, "unmapped address");
+    u_apb.expect_read(12'h7fc, 32'h0, '1, "unmapped address");
+    if (u_apb.waits != 0)
+      fail("an unmapped address takes wait states");
+
+    // writes to read-only registers change nothing, whatever pslverr says
+    begin
+      bit error;
+      u_apb.write(REG_ID, 32'h0, error);
+      u_apb.write(REG_WQE_DONE, 32'h1234, error);
+      u_apb.expect_read(REG_ID, ID_VALUE, '1, "write to ID");
+      u_apb.expect_read(REG_WQE_DONE, 32'h0, '1, "write to WQE_DONE");
+    end
+
+    case (test)
+      "workload": test_workload();
+      "tables": test_tables();
+      "short": test_short();
+      "faults": test_faults();
+      "credits": test_credits();
+      "latency": test_latency();
+      "allowance": test_allowance();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "resets": test_resets();
+      "order_invalidate": test_order_invalidate();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+
+    $display("%0d wqes accepted, %0d packets, %0d payload bytes, %0d statuses in %0d cycles",
+             model.accepted, u_packet.packets, u_packet.bytes_total, model.statuses, cycle);
+    $display("status codes 0 to 4: %0d %0d %0d %0d %0d", u_status.codes[0], u_status.codes[1],
+             u_status.codes[2], u_status.codes[3], u_status.codes[4]);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule

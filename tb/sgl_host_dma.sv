@@ -1,0 +1,241 @@
+`timescale 1ns / 1ps
+
+module sgl_host_dma
+  import sgl_tb_pkg::*;
+  import sgl_model_pkg::*;
+(
+  input  logic         clk,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [63:0]  req_addr,
+  input  logic [12:0]  req_len,
+  input  logic [7:0]   req_tag,
+  output logic         cpl_valid,
+  output logic [511:0] cpl_data,
+  output logic [7:0]   cpl_tag,
+  output logic         cpl_last,
+  output logic         cpl_err,
+  input  logic [4:0]   cpl_credit,
+  input  logic         cpl_flush
+);
+
+  int unsigned latency = 100;
+  int unsigned ready_pct = 100;
+  int unsigned gap_pct = 0;
+  bit armed = 0;
+  bit trace = 0;
+
+  sgl_read_queue reads[5];
+  int unsigned credits[5];
+  int unsigned outstanding[5];
+  int unsigned outstanding_beats[5];
+  int unsigned peak_beats[5] = '{0, 0, 0, 0, 0};
+  bit [4:0] next_sequence[5];
+  int last_destination = 0;
+  bit held = 0;
+  bit [84:0] held_request = '0;
+
+  // completion port use, counted while window is set
+  bit window = 0;
+  int unsigned ready_cycles = 0;
+  int unsigned used_cycles = 0;
+  int unsigned beats_sent = 0;
+
+  initial begin
+    req_ready = 0;
+    cpl_valid = 0;
+    cpl_data = '0;
+    cpl_tag = '0;
+    cpl_last = 0;
+    cpl_err = 0;
+    for (int d = 0; d < 5; d++) begin
+      reads[d] = new();
+      credits[d] = 0;
+      outstanding[d] = 0;
+      outstanding_beats[d] = 0;
+      next_sequence[d] = 0;
+    end
+  end
+
+  function automatic int unsigned capacity(int destination);
+    return destination == PREFETCHER ? PREFETCH_CREDITS : LANE_CREDITS;
+  endfunction
+
+  function automatic int unsigned allowance(int destination);
+    return destination == PREFETCHER ? PREFETCH_ALLOWANCE : LANE_ALLOWANCE;
+  endfunction
+
+  function automatic void drop_all();
+    for (int d = 0; d < 5; d++) begin
+      sgl_read_queue queue;
+      queue = reads[d];
+      queue.items.delete();
+      credits[d] = 0;
+      outstanding[d] = 0;
+      outstanding_beats[d] = 0;
+      next_sequence[d] = 0;
+    end
+    held = 0;
+  endfunction
+
+  task automatic take_request();
+    read_t read;
+    sgl_read_queue queue;
+    int destination;
+    int unsigned length;
+    destination = req_tag[7:5];
+    length = req_len;
+    if (trace)
+      $display("trace %0d req tag %02h addr %h len %0d", cycle, req_tag, req_addr, req_len);
+    if (destination > PREFETCHER || (destination != PREFETCHER && destination >= NUM_LANES)) begin
+      fail($sformatf("req_tag %02h names no destination", req_tag));
+      return;
+    end
+    if (length == 0 || length > 4096)
+      fail($sformatf("req_len %0d out of range, tag %02h", length, req_tag));
+    if (req_addr[11:0] + length > 4096)
+      fail($sformatf("request %h+%0d crosses a 4 KB page", req_addr, length));
+    if (req_tag[4:0] != next_sequence[destination])
+      fail($sformatf("destination %0d sequence %0d, expected %0d", destination, req_tag[4:0],
+                     next_sequence[destination]));
+    next_sequence[destination] = req_tag[4:0] + 5'd1;
+    if (outstanding[destination] >= 32)
+      fail($sformatf("destination %0d has a 33rd request outstanding", destination));
+    if (outstanding_beats[destination] + beats_of(length) > allowance(destination))
+      fail($sformatf("destination %0d exceeds its allowance: %0d beats outstanding, %0d more",
+                     destination, outstanding_beats[destination], beats_of(length)));
+    read = '{addr: req_addr, len: length, tag: req_tag, due: cycle + latency, err: 0, beat: 0};
+    if (destination == PREFETCHER) begin
+      if (!model.table_covers(req_addr, length))
+        fail($sformatf("prefetcher reads %h+%0d outside every element table", req_addr, length));
+    end else begin
+      sgl_wqe wqe;
+      int index;
+      if (!model.next_request(destination, wqe, index)) begin
+        fail($sformatf("lane %0d request %h+%0d not expected", destination, req_addr, length));
+        return;
+      end
+      if (req_addr != wqe.segments[index].host || length != wqe.segments[index].len)
+        fail($sformatf("lane %0d request %h+%0d, expected %h+%0d (%s, offset %0d)", destination,
+                       req_addr, length, wqe.segments[index].host, wqe.segments[index].len,
+                       wqe.name(), wqe.segments[index].offset));
+      if (model.read_error_pct != 0 && chance(model.read_error_pct)) begin
+        read.err = 1;
+        wqe.segment_failed[index] = 1;
+        wqe.read_error = 1;
+      end
+    end
+    outstanding[destination]++;
+    outstanding_beats[destination] += beats_of(length);
+    if (outstanding_beats[destination] > peak_beats[destination])
+      peak_beats[destination] = outstanding_beats[destination];
+    queue = reads[destination];
+    queue.items.push_back(read);
+  endtask
+
+  task automatic send_beat(int destination);
+    read_t read;
+    sgl_read_queue queue;
+    bit [511:0] data;
+    queue = reads[destination];
+    read = queue.items[0];
+    for (int k = 0; k < 64; k++) begin
+      int unsigned index;
+      index = read.beat * 64 + k;
+      if (read.err)
+        data[k * 8 +: 8] = 8'(random32());
+      else if (index >= read.len)
+        data[k * 8 +: 8] = 8'he7 ^ 8'(k);
+      else if (destination == PREFETCHER)
+        data[k * 8 +: 8] = model.read_byte(read.addr + index);
+      else
+        data[k * 8 +: 8] = host_byte(read.addr + index);
+    end
+    if (trace)
+      $display("trace %0d cpl tag %02h beat %0d err %0d len %0d queued %0d data %h", cycle + 1, read.tag,
+               read.beat, read.err, read.len, queue.items.size(), data[63:0]);
+    cpl_valid <= 1;
+    cpl_data <= data;
+    cpl_tag <= read.tag;
+    cpl_err <= read.err;
+    cpl_last <= (read.beat + 1 == beats_of(read.len));
+    credits[destination]--;
+    outstanding_beats[destination]--;
+    beats_sent++;
+    if (model.latency_check && destination != PREFETCHER)
+      model.completion_beat(destination, cycle + 1);
+    if (read.beat + 1 == beats_of(read.len)) begin
+      void'(queue.items.pop_front());
+      outstanding[destination]--;
+    end else
+      queue.items[0].beat = read.beat + 1;
+    last_destination = destination;
+  endtask
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      req_ready <= 0;
+      cpl_valid <= 0;
+    end else if (cpl_flush) begin
+      drop_all();
+      req_ready <= chance(ready_pct);
+      cpl_valid <= 0;
+      cpl_err <= 0;
+      cpl_last <= 0;
+    end else begin
+      bit any_ready;
+      int chosen;
+
+      // credits
+      for (int d = 0; d < 5; d++)
+        if (cpl_credit[d]) begin
+          if (d != PREFETCHER && d >= NUM_LANES)
+            fail($sformatf("cpl_credit for absent lane %0d", d));
+          credits[d]++;
+          if (credits[d] > capacity(d))
+            fail($sformatf("destination %0d holds %0d credits, more than its %0d", d, credits[d],
+                           capacity(d)));
+        end
+
+      // requests
+      if (held && !(req_valid === 1'b1 && {req_addr, req_len, req_tag} == held_request))
+        fail("req_ changed or dropped before req_ready");
+      held = 0;
+      if (req_valid === 1'b1 && req_ready)
+        take_request();
+      else if (req_valid === 1'b1) begin
+        held = 1;
+        held_request = {req_addr, req_len, req_tag};
+      end
+      req_ready <= chance(ready_pct);
+
+      // one completion beat, round robin over destinations with a credit
+      any_ready = 0;
+      chosen = -1;
+      for (int step = 1; step <= 5; step++) begin
+        int d;
+        d = (last_destination + step) % 5;
+        if (reads[d].items.size() != 0 && reads[d].items[0].due <= cycle) begin
+          any_ready = 1;
+          if (credits[d] != 0 && chosen < 0)
+            chosen = d;
+        end
+      end
+      if (chosen >= 0 && gap_pct != 0 && chance(gap_pct))
+        chosen = -1;
+      if (window && any_ready) begin
+        ready_cycles++;
+        if (chosen >= 0)
+          used_cycles++;
+      end
+      if (chosen >= 0)
+        send_beat(chosen);
+      else begin
+        cpl_valid <= 0;
+        cpl_err <= 0;
+        cpl_last <= 0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,404 @@
+`timescale 1ns / 1ps
+
+package sgl_model_pkg;
+
+  import sgl_tb_pkg::*;
+
+  // one host read held by the host-DMA model
+  typedef struct {
+    bit [63:0] addr;
+    int unsigned len;
+    bit [7:0] tag;
+    int unsigned due;
+    bit err;
+    int unsigned beat;
+  } read_t;
+
+  // module-level arrays of queues lose entries in Verilator when written from a task, so each
+  // destination's reads sit in an object of their own
+  class sgl_read_queue;
+    read_t items[$];
+  endclass
+
+  class sgl_wqe;
+    bit [15:0] id;
+    bit [7:0] qp;
+    bit [2:0] mtu_code;
+    bit table_mode;
+    int lane;
+    int unsigned mtu;
+
+    // beats as offered on wqe_
+    bit [255:0] beats[$];
+    bit lasts[$];
+
+    // expected outcome
+    segment_t segments[$];
+    bit segment_failed[$];
+    int unsigned deliver;
+    bit [2:0] fault;
+    bit read_error;
+
+    // progress on pl_
+    int unsigned sent;
+    int unsigned packet_bytes;
+    int segment_index;
+    bit in_packet;
+    bit packet_read_error;
+    int unsigned sop_cycle;
+    int unsigned eom_cycle;
+
+    function bit [2:0] code();
+      if (fault != CODE_OK)
+        return fault;
+      return read_error ? CODE_READ : CODE_OK;
+    endfunction
+
+    function bit [23:0] tag();
+      return {qp, id};
+    endfunction
+
+    function string name();
+      return $sformatf("wqe %0h qp %0d", id, qp);
+    endfunction
+  endclass
+
+  // tables, expectations and counters shared by the bench models
+  class sgl_model;
+    bit [47:0] key_base[bit [23:0]];
+    bit [39:0] key_length[bit [23:0]];
+    bit [35:0] page_map[bit [51:0]];
+    bit [127:0] table_entry[bit [63:0]];
+    bit [63:0] table_start[$];
+    int unsigned table_bytes[$];
+
+    sgl_wqe lane_wqes[NUM_LANES][$];
+    sgl_wqe lane_status[NUM_LANES][$];
+    sgl_wqe request_wqe[NUM_LANES][$];
+    int request_segment[NUM_LANES][$];
+    int unsigned latency_beats[NUM_LANES][$];
+
+    int unsigned next_id;
+    int unsigned next_host_page;
+    int unsigned next_table_byte;
+    int unsigned accepted;
+    int unsigned statuses;
+    int unsigned status_errors;
+
+    // read error injection on lane reads, in percent
+    int unsigned read_error_pct;
+    bit latency_check;
+    int unsigned latency_max;
+
+    function new();
+      next_id = 16'h1000;
+      next_host_page = 36'h00100;
+      next_table_byte = 0;
+    endfunction
+
+    // translation tables
+
+    function void add_key(bit [23:0] key, bit [47:0] base, bit [39:0] length);
+      key_base[key] = base;
+      key_length[key] = length;
+    endfunction
+
+    function bit [35:0] allocate_host_page();
+      bit [35:0] page;
+      page = 36'h00100 + next_host_page * 36'h00137;
+      next_host_page++;
+      return page;
+    endfunction
+
+    function void map_pages(bit [63:0] va, int unsigned bytes);
+      bit [51:0] first;
+      bit [51:0] last;
+      first = va[63:12];
+      last = (va + bytes - 1) >> 12;
+      for (bit [51:0] page = first; page <= last; page++)
+        page_map[page] = allocate_host_page();
+    endfunction
+
+    function void unmap_page(bit [63:0] va);
+      page_map.delete(va[63:12]);
+    endfunction
+
+    // element tables in host memory
+
+    function bit [63:0] allocate_table(int unsigned entries, int unsigned skew);
+      bit [63:0] address;
+      address = 64'h0000_5a00_0000_0000 + next_table_byte + skew * 16;
+      next_table_byte += (entries + skew + 8) * 16;
+      next_table_byte = (next_table_byte + 255) & ~255;
+      return address;
+    endfunction
+
+    function void write_table(bit [63:0] address, bit [127:0] entries[$]);
+      foreach (entries[i])
+        table_entry[address + i * 16] = entries[i];
+      table_start.push_back(address);
+      table_bytes.push_back(entries.size() * 16);
+    endfunction
+
+    function bit table_covers(bit [63:0] address, int unsigned length);
+      foreach (table_start[i])
+        if (address >= table_start[i] && address + length <= table_start[i] + table_bytes[i])
+          return 1;
+      return 0;
+    endfunction
+
+    function bit [7:0] read_byte(bit [63:0] address);
+      bit [63:0] entry;
+      entry = {address[63:4], 4'h0};
+      if (table_entry.exists(entry)) begin
+        bit [127:0] bits;
+        bits = table_entry[entry];
+        return bits[address[3:0] * 8 +: 8];
+      end
+      return host_byte(address);
+    endfunction
+
+    // wqe construction
+
+    function sgl_wqe new_wqe(bit [7:0] qp, bit [2:0] mtu_code);
+      sgl_wqe wqe;
+      wqe = new();
+      wqe.id = next_id[15:0];
+      next_id++;
+      wqe.qp = qp;
+      wqe.mtu_code = mtu_code;
+      wqe.lane = qp % NUM_LANES;
+      wqe.mtu = 256 << (mtu_code > 4 ? 0 : mtu_code);
+      return wqe;
+    endfunction
+
+    function bit [127:0] header(sgl_wqe wqe, bit table_mode, bit [2:0] count);
+      bit [127:0] bits;
+      bits = '0;
+      bits[15:0] = wqe.id;
+      bits[23:16] = wqe.qp;
+      bits[26:24] = wqe.mtu_code;
+      bits[27] = table_mode;
+      bits[30:28] = count;
+      // reserved bits carry noise, which the engine must ignore
+      bits[127:96] = random32();
+      return bits;
+    endfunction
+
+    // count and beats override the header's count and the beat count, for malformed wqes
+    function sgl_wqe inline_wqe(bit [7:0] qp, bit [2:0] mtu_code, element_t elements[$],
+                                int count = -1, int beats = -1);
+      sgl_wqe wqe;
+      bit [127:0] fields[4];
+      bit [2:0] count_field;
+      int beat_count;
+      bit malformed;
+      wqe = new_wqe(qp, mtu_code);
+      count_field = (count < 0) ? elements.size() : count;
+      for (int i = 0; i < 4; i++) begin
+        fields[i] = (i < elements.size()) ? pack_element(elements[i]) : {4{random32()}};
+        fields[i][127:121] = 7'(random32());
+      end
+      beat_count = (count_field <= 1) ? 1 : (count_field <= 3) ? 2 : 3;
+      if (count_field == 0 || count_field > 4)
+        beat_count = 1;
+      if (beats > 0)
+        beat_count = beats;
+      malformed = mtu_code > 4 || count_field == 0 || count_field > 4;
+      if (beat_count != ((count_field <= 1) ? 1 : (count_field <= 3) ? 2 : 3))
+        malformed = 1;
+      wqe.beats.push_back({fields[0], header(wqe, 0, count_field)});
+      if (beat_count > 1)
+        wqe.beats.push_back({fields[2], fields[1]});
+      if (beat_count > 2)
+        wqe.beats.push_back({128'(random32()), fields[3]});
+      for (int i = 3; i < beat_count; i++)
+        wqe.beats.push_back({8{random32()}});
+      foreach (wqe.beats[i])
+        wqe.lasts.push_back(i == wqe.beats.size() - 1);
+      if (malformed)
+        predict(wqe, elements, CODE_MALFORMED, 0);
+      else begin
+        element_t used[$];
+        for (int i = 0; i < count_field; i++)
+          used.push_back(elements[i]);
+        predict(wqe, used, CODE_OK, 0);
+      end
+      return wqe;
+    endfunction
+
+    function sgl_wqe table_wqe(bit [7:0] qp, bit [2:0] mtu_code, bit [63:0] address,
+                               bit [15:0] count, int beats = 1);
+      sgl_wqe wqe;
+      element_t walked[$];
+      bit [2:0] stop;
+      wqe = new_wqe(qp, mtu_code);
+      wqe.table_mode = 1;
+      wqe.beats.push_back({pack_pointer(address, count, 0), header(wqe, 1, 3'd1)});
+      for (int i = 1; i < beats; i++)
+        wqe.beats.push_back({8{random32()}});
+      foreach (wqe.beats[i])
+        wqe.lasts.push_back(i == wqe.beats.size() - 1);
+      if (mtu_code > 4 || count == 0 || beats != 1) begin
+        predict(wqe, walked, CODE_MALFORMED, 0);
+        return wqe;
+      end
+      stop = walk(address, count, walked);
+      predict(wqe, walked, stop, 1);
+      return wqe;
+    endfunction
+
+    // walks a table and its chains, and returns 4 where a chain is malformed
+    function bit [2:0] walk(bit [63:0] address, bit [15:0] count, ref element_t walked[$]);
+      int level;
+      level = 1;
+      forever begin
+        bit chained;
+        chained = 0;
+        for (int i = 0; i < count; i++) begin
+          bit [127:0] bits;
+          bits = table_entry.exists(address + i * 16) ? table_entry[address + i * 16] : '0;
+          if (bits[120]) begin
+            if (level == 3 || bits[79:64] == 0)
+              return CODE_MALFORMED;
+            address = bits[63:0];
+            count = bits[79:64];
+            chained = 1;
+            break;
+          end
+          walked.push_back('{va: bits[63:0], len: bits[95:64], key: bits[119:96]});
+        end
+        if (!chained)
+          return CODE_OK;
+        level++;
+      end
+    endfunction
+
+    // message bytes, read requests and fault point of a wqe
+    function void predict(sgl_wqe wqe, element_t elements[$], bit [2:0] stop, bit from_table);
+      int unsigned offset;
+      offset = 0;
+      wqe.fault = CODE_OK;
+      if (stop == CODE_MALFORMED && !from_table) begin
+        wqe.fault = CODE_MALFORMED;
+        wqe.deliver = 0;
+        return;
+      end
+      foreach (elements[i]) begin
+        element_t element;
+        bit [63:0] va;
+        int unsigned remaining;
+        element = elements[i];
+        if (element.len == 0 || element.va[63:48] != 0) begin
+          wqe.fault = CODE_MALFORMED;
+          break;
+        end
+        if (!key_base.exists(element.key) || element.va < key_base[element.key] ||
+            element.va + element.len > key_base[element.key] + key_length[element.key]) begin
+          wqe.fault = CODE_KEY;
+          break;
+        end
+        va = element.va;
+        remaining = element.len;
+        while (remaining > 0) begin
+          int unsigned chunk;
+          if (!page_map.exists(va[63:12])) begin
+            wqe.fault = CODE_XLATE;
+            break;
+          end
+          chunk = remaining;
+          if (chunk > 4096 - va[11:0])
+            chunk = 4096 - va[11:0];
+          if (chunk > wqe.mtu - offset % wqe.mtu)
+            chunk = wqe.mtu - offset % wqe.mtu;
+          wqe.segments.push_back('{offset: offset, host: {16'h0, page_map[va[63:12]], va[11:0]}, len: chunk});
+          wqe.segment_failed.push_back(0);
+          offset += chunk;
+          va += chunk;
+          remaining -= chunk;
+        end
+        if (wqe.fault != CODE_OK)
+          break;
+      end
+      if (wqe.fault == CODE_OK && stop != CODE_OK)
+        wqe.fault = stop;
+      wqe.deliver = offset;
+    endfunction
+
+    // scoreboard
+
+    // called when beat 0 of a wqe is taken
+    function void accept(sgl_wqe wqe);
+      lane_wqes[wqe.lane].push_back(wqe);
+      foreach (wqe.segments[i]) begin
+        request_wqe[wqe.lane].push_back(wqe);
+        request_segment[wqe.lane].push_back(i);
+      end
+      accepted++;
+    endfunction
+
+    function int pending();
+      int count;
+      count = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        count += lane_wqes[lane].size() + lane_status[lane].size();
+      return count;
+    endfunction
+
+    // a push to an indexed queue made from a module's task is lost in Verilator, so the bench
+    // modules change these queues only through the methods below
+
+    function bit next_request(int lane, output sgl_wqe wqe, output int index);
+      if (request_wqe[lane].size() == 0)
+        return 0;
+      wqe = request_wqe[lane].pop_front();
+      index = request_segment[lane].pop_front();
+      return 1;
+    endfunction
+
+    function sgl_wqe open_message(int lane);
+      if (lane_wqes[lane].size() == 0)
+        return null;
+      return lane_wqes[lane][0];
+    endfunction
+
+    function void close_message(int lane);
+      sgl_wqe wqe;
+      wqe = lane_wqes[lane].pop_front();
+      lane_status[lane].push_back(wqe);
+    endfunction
+
+    function sgl_wqe next_status(int lane);
+      if (lane_status[lane].size() == 0)
+        return null;
+      return lane_status[lane].pop_front();
+    endfunction
+
+    function void completion_beat(int lane, int unsigned when);
+      latency_beats[lane].push_back(when);
+    endfunction
+
+    function bit payload_beat(int lane, output int unsigned when);
+      if (latency_beats[lane].size() == 0)
+        return 0;
+      when = latency_beats[lane].pop_front();
+      return 1;
+    endfunction
+
+    // a core reset drops every wqe in the engine
+    function void core_reset();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_wqes[lane].delete();
+        lane_status[lane].delete();
+        request_wqe[lane].delete();
+        request_segment[lane].delete();
+        latency_beats[lane].delete();
+      end
+      statuses = 0;
+      status_errors = 0;
+    endfunction
+  endclass
+
+  sgl_model model = new();
+
+endpackage

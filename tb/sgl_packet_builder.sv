@@ -1,0 +1,253 @@
+`timescale 1ns / 1ps
+
+module sgl_packet_builder
+  import sgl_tb_pkg::*;
+  import sgl_model_pkg::*;
+(
+  input  logic         clk,
+  input  logic         pl_valid,
+  input  logic [511:0] pl_data,
+  input  logic [6:0]   pl_bytes,
+  input  logic         pl_sop,
+  input  logic         pl_eop,
+  input  logic         pl_eom,
+  input  logic         pl_err,
+  input  logic [23:0]  pl_wqe,
+  output logic         pl_credit,
+  input  logic         pl_flush
+);
+
+  int unsigned buffer = 32;
+  int unsigned return_delay = 2;
+  int unsigned drain_interval = 1;
+  int unsigned starve_period = 0;
+  bit hold_credits = 0;
+  bit armed = 0;
+  bit trace = 0;
+
+  int unsigned to_grant = 0;
+  int unsigned available = 0;
+  int unsigned last_release = 0;
+  int unsigned releases[$];
+  bit in_flush = 1;
+  int open_lane = -1;
+
+  // payload counted while window is set
+  bit window = 0;
+  int unsigned window_bytes = 0;
+  int unsigned window_cycles = 0;
+  int unsigned beats = 0;
+  int unsigned packets = 0;
+  int unsigned bytes_total = 0;
+
+  initial
+    pl_credit = 0;
+
+  task automatic check_beat();
+    sgl_wqe wqe;
+    int lane;
+    int unsigned count;
+    int unsigned end_offset;
+    bit message_done;
+    bit packet_full;
+    bit mismatch;
+
+    lane = pl_wqe[23:16] % NUM_LANES;
+    if (trace)
+      $display("trace %0d pl wqe %h bytes %0d sop %b eop %b eom %b err %b data %h", cycle, pl_wqe, pl_bytes,
+               pl_sop, pl_eop, pl_eom, pl_err, pl_data[63:0]);
+    count = pl_bytes;
+    beats++;
+    if (open_lane >= 0 && open_lane != lane)
+      fail($sformatf("beat of lane %0d inside a packet of lane %0d", lane, open_lane));
+    if (available == 0)
+      fail("pl_ beat sent without a payload credit");
+    else
+      available--;
+    wqe = model.open_message(lane);
+    if (wqe == null) begin
+      fail($sformatf("pl_ beat of qp %0d wqe %04h, lane %0d has no message open", pl_wqe[23:16],
+                     pl_wqe[15:0], lane));
+      return;
+    end
+    if (pl_wqe != wqe.tag()) begin
+      fail($sformatf("lane %0d sends qp %0d wqe %04h, expected %s next", lane, pl_wqe[23:16],
+                     pl_wqe[15:0], wqe.name()));
+      return;
+    end
+
+    // packet framing
+    if (!wqe.in_packet) begin
+      if (!pl_sop)
+        fail($sformatf("%s: beat outside a packet without pl_sop", wqe.name()));
+      wqe.in_packet = 1;
+      open_lane = lane;
+      wqe.packet_bytes = 0;
+      wqe.packet_read_error = 0;
+      wqe.sop_cycle = cycle;
+      packets++;
+    end else if (pl_sop)
+      fail($sformatf("%s: pl_sop inside a packet at message byte %0d", wqe.name(), wqe.sent));
+    if (count > 64) begin
+      fail($sformatf("%s: pl_bytes %0d", wqe.name(), count));
+      count = 64;
+    end
+    if (count < 64 && !pl_eop && !(count == 0 && wqe.fault != CODE_OK))
+      fail($sformatf("%s: short beat of %0d bytes without pl_eop", wqe.name(), count));
+    if (count == 0 && !(pl_eop && pl_eom && pl_err && wqe.fault != CODE_OK &&
+                        wqe.sent == wqe.deliver))
+      fail($sformatf("%s: zero-byte beat that does not close a faulted message (sent %0d of %0d)",
+                     wqe.name(), wqe.sent, wqe.deliver));
+    if (wqe.sent + count > wqe.deliver)
+      fail($sformatf("%s: %0d bytes sent past the expected end %0d (fault code %0d)", wqe.name(),
+                     wqe.sent + count, wqe.deliver, wqe.fault));
+    if (wqe.packet_bytes + count > wqe.mtu)
+      fail($sformatf("%s: packet longer than its mtu of %0d", wqe.name(), wqe.mtu));
+
+    // payload bytes
+    mismatch = 0;
+    end_offset = wqe.sent + count;
+    for (int k = 0; k < 64; k++) begin
+      int unsigned offset;
+      bit [7:0] seen;
+      seen = pl_data[k * 8 +: 8];
+      offset = wqe.sent + k;
+      if (k >= count || offset >= wqe.deliver) begin
+        if (k >= count && seen != 8'h00 && !mismatch) begin
+          mismatch = 1;
+          fail($sformatf("%s: byte %0d above pl_bytes %0d is %02h", wqe.name(), k, count, seen));
+        end
+        continue;
+      end
+      while (wqe.segment_index < wqe.segments.size() &&
+             wqe.segments[wqe.segment_index].offset + wqe.segments[wqe.segment_index].len <= offset)
+        wqe.segment_index++;
+      if (wqe.segment_index >= wqe.segments.size())
+        continue;
+      if (wqe.segment_failed[wqe.segment_index]) begin
+        wqe.packet_read_error = 1;
+        continue;
+      end
+      begin
+        bit [63:0] host;
+        bit [7:0] expected;
+        host = wqe.segments[wqe.segment_index].host + (offset - wqe.segments[wqe.segment_index].offset);
+        expected = host_byte(host);
+        if (seen != expected && !mismatch) begin
+          mismatch = 1;
+          fail($sformatf("%s: message byte %0d (host %h) is %02h, expected %02h", wqe.name(), offset,
+                         host, seen, expected));
+        end
+      end
+    end
+    wqe.sent = end_offset;
+    wqe.packet_bytes += count;
+    bytes_total += count;
+
+    // completion to payload latency
+    if (model.latency_check && count != 0) begin
+      int unsigned start;
+      if (!model.payload_beat(lane, start))
+        fail($sformatf("lane %0d payload beat with no completion beat behind it", lane));
+      else begin
+        int unsigned delay;
+        if (start < wqe.sop_cycle)
+          start = wqe.sop_cycle;
+        delay = cycle - start;
+        if (delay > model.latency_max)
+          model.latency_max = delay;
+        if (delay > 8)
+          fail($sformatf("%s: completion beat of cycle %0d reached pl_ after %0d cycles", wqe.name(),
+                         start, delay));
+      end
+    end
+
+    // packet and message ends
+    message_done = (wqe.sent == wqe.deliver);
+    packet_full = (wqe.packet_bytes == wqe.mtu);
+    if (pl_eop) begin
+      if (pl_eom) begin
+        if (!message_done)
+          fail($sformatf("%s: pl_eom at message byte %0d of %0d (fault code %0d)", wqe.name(),
+                         wqe.sent, wqe.deliver, wqe.fault));
+        if (wqe.fault != CODE_OK && !pl_err)
+          fail($sformatf("%s: faulted message (code %0d) closed without pl_err", wqe.name(), wqe.fault));
+        if (wqe.fault == CODE_OK && pl_err != wqe.packet_read_error)
+          fail($sformatf("%s: pl_err %0d on the last packet, read error %0d", wqe.name(), pl_err,
+                         wqe.packet_read_error));
+      end else begin
+        if (!packet_full)
+          fail($sformatf("%s: pl_eop after %0d packet bytes, mtu %0d, message byte %0d of %0d",
+                         wqe.name(), wqe.packet_bytes, wqe.mtu, wqe.sent, wqe.deliver));
+        if (message_done && wqe.fault == CODE_OK)
+          fail($sformatf("%s: last packet without pl_eom", wqe.name()));
+        if (pl_err != wqe.packet_read_error)
+          fail($sformatf("%s: pl_err %0d on a packet with read error %0d", wqe.name(), pl_err,
+                         wqe.packet_read_error));
+      end
+      wqe.in_packet = 0;
+      open_lane = -1;
+    end else begin
+      if (pl_eom || pl_err)
+        fail($sformatf("%s: pl_eom or pl_err without pl_eop", wqe.name()));
+      if (packet_full)
+        fail($sformatf("%s: packet reached its mtu of %0d without pl_eop", wqe.name(), wqe.mtu));
+      if (message_done && wqe.fault == CODE_OK)
+        fail($sformatf("%s: message ended without pl_eop", wqe.name()));
+    end
+    if (pl_eom && pl_eop) begin
+      wqe.eom_cycle = cycle;
+      model.close_message(lane);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!armed) begin
+      pl_credit <= 0;
+    end else if (pl_flush) begin
+      in_flush = 1;
+      to_grant = 0;
+      available = 0;
+      open_lane = -1;
+      releases.delete();
+      pl_credit <= 0;
+    end else begin
+      if (in_flush) begin
+        in_flush = 0;
+        to_grant = buffer;
+      end
+
+      if (window) begin
+        window_cycles++;
+        if (pl_valid === 1'b1)
+          window_bytes += pl_bytes;
+      end
+      if (pl_valid === 1'b1) begin
+        int unsigned due;
+        check_beat();
+        due = cycle + return_delay;
+        if (due < last_release + drain_interval)
+          due = last_release + drain_interval;
+        last_release = due;
+        releases.push_back(due);
+      end
+
+      // the engine holds the credit driven last cycle from this edge on
+      if (pl_credit)
+        available++;
+      if (available > 255)
+        fail("more than 255 payload credits outstanding");
+
+      while (releases.size() != 0 && releases[0] <= cycle) begin
+        void'(releases.pop_front());
+        to_grant++;
+      end
+      if (to_grant != 0 && !hold_credits && !(starve_period != 0 && (cycle / starve_period) % 2 == 1)) begin
+        pl_credit <= 1;
+        to_grant--;
+      end else
+        pl_credit <= 0;
+    end
+  end
+
+endmodule
