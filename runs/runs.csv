@@ -1,0 +1,18 @@
+run,commit,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,cell area (um2),utilization (%)
+synth_4_lanes,1725050 (RTL uncommitted),synthesis,-108,,,,,19489,
+place_4_lanes,1725050 (RTL uncommitted),detail_place,-26.6,-286.8,-10.8,,,23869.6,62.4
+lvt_flops,1725050 (RTL uncommitted),detail_place,-64.3,-3407.5,-7.9,,,23667.5,62.1
+core_margin,1725050 (RTL uncommitted),detail_place,0.6,0.0,-7.6,,,,62.7
+rtl_update_4_lanes,1725050 (RTL uncommitted),detail_place,2.8,0.0,-7.6,,,23675.9,62.9
+route_trial_4_lanes,1725050 (RTL uncommitted),global route trial,6.8,0.0,-8.1,1108,,23076.9,62.8
+north_band_4_lanes,1725050 (RTL uncommitted),global route trial,4.0,0.0,-7.6,695,,23028.2,62.9
+context_channel_4_lanes,1725050 (RTL uncommitted),global route trial,3.4,0.0,-8.4,1261,,23003.6,62.8
+two_lanes,134cd26,global route trial,22.4,0.0,-9.6,848,,13293.7,64.9
+two_lanes_context_out,134cd26,global route trial,20.8,0.0,-9.6,415,,13302.1,65.0
+two_lanes_density_60,134cd26,global route trial,1.1,0.0,-9.2,563,,13297.9,64.9
+two_lanes_context_035,31e0628 (RTL uncommitted),global route trial,26.0,0.0,-9.7,470,,,
+two_lanes_context_025,31e0628 (RTL uncommitted),global route trial,2.1,0.0,-10.0,758,,13297.3,64.9
+two_lanes_seed_2,31e0628 (RTL uncommitted),global route trial,30.5,0.0,,544,,13277.1,
+two_lanes_seed_3,31e0628 (RTL uncommitted),global route trial,14.6,0.0,,465,,13304.1,
+two_lanes_context_035_seed_2,31e0628 (RTL uncommitted),global route trial,23.4,0.0,,676,,13289.2,
+two_lanes_context_035_seed_3,31e0628 (RTL uncommitted),global route trial,28.8,0.0,,364,,13296.1,

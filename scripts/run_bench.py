@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Runs every testbench run of design.json in the simulator at one lane count."""
+
+import argparse
+import json
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+
+def pending_runs(path):
+    runs = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            match = re.match(r"\s*[\w*-]+:bench:run/(\S+)\s+(.*)", line)
+            if match:
+                runs[match[1]] = match[2]
+    return runs
+
+
+def run_name(plusargs):
+    return ",".join(word.lstrip("+") for word in plusargs.split())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs the bench")
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--period-ns", default="0.6779")
+    args = parser.parse_args()
+
+    design = json.loads(Path("design.json").read_text())
+    pending = pending_runs(Path("tb/pending"))
+    args.out.mkdir(parents=True, exist_ok=True)
+    files = args.out / "files.f"
+    models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
+    files.write_text("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
+
+    passed, failed, open_runs = 0, 0, 0
+    for plusargs in design["bench"]["plusargs"]:
+        name = run_name(plusargs)
+        log = args.out / (re.sub(r"[^\w=,.+-]", "_", name) + ".log")
+        command = [*shlex.split(args.simulator), "-f", str(files), "--top", design["bench"]["top"],
+                   f"+define+SGL_NUM_LANES={args.lanes}", *plusargs.split(), f"+period_ns={args.period_ns}"]
+        done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        log.write_text(done.stdout)
+        lines = [line for line in done.stdout.splitlines() if line.strip()]
+        good = done.returncode == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in done.stdout
+        figures = " ".join(f"{m[1]}={m[2]}" for m in re.finditer(r"^FIGURE (\S+) (\S+)", done.stdout, re.M))
+        if good:
+            passed += 1
+            print(f"PASS  {name}  {figures}".rstrip())
+            if name in pending:
+                print(f"      note: tb/pending lists this run, and it passed")
+        elif name in pending:
+            open_runs += 1
+            print(f"OPEN  {name}  (listed miss: {pending[name]}); see {log}")
+        else:
+            failed += 1
+            first = next((line for line in lines if "BENCH FAIL" in line or "rror" in line), lines[-1] if lines else "no output")
+            print(f"FAIL  {name}  {first[:200]}; see {log}")
+
+    print(f"{passed} passed, {failed} failed")
+    if open_runs:
+        print(f"{open_runs} listed misses ran and failed as listed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
