@@ -33,7 +33,7 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(Path("design.json").read_text())
-    pending = pending_runs(Path("tb/pending"))
+    pending = pending_runs(Path("signoff/pending"))
     args.out.mkdir(parents=True, exist_ok=True)
     files = args.out / "files.f"
     models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
@@ -54,7 +54,7 @@ def main():
             passed += 1
             print(f"PASS  {name}  {figures}".rstrip())
             if name in pending:
-                print(f"      note: tb/pending lists this run, and it passed")
+                print(f"      note: signoff/pending lists this run, and it passed")
         elif name in pending:
             open_runs += 1
             print(f"OPEN  {name}  (listed miss: {pending[name]}); see {log}")
