@@ -12,7 +12,7 @@ BENCH_TOP = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 SETTINGS := flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all flow synth report route-trial sim equivalence early check-floorplan signoff ci clean
+.PHONY: all flow synth report route-trial picture sim equivalence early check-floorplan signoff ci clean
 
 all: flow
 
@@ -62,6 +62,10 @@ flow: report
 route-trial: $(LAST_STAGE)
 	$(call run_stage,route_trial,$(FLOW)/$(LAST_STAGE).stamp flow/route_trial.tcl $(SETTINGS),$(PNR) flow/route_trial.tcl)
 	@cat $(FLOW)/route_trial.txt
+
+# layout picture of the last stage, committed beside the README
+picture: $(LAST_STAGE)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/$(LAST_STAGE).def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
 
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
