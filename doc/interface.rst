@@ -239,10 +239,13 @@ closing beat has ``pl_bytes`` = 0. A zero-byte beat appears only there. A host r
 in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
 
 Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the
-arbiter grants, round robin, a lane whose next packet has the first completion beat in the
-lane and either has every read request issued or has a full request window (32 reads
-outstanding, a full request-info FIFO or a spent allowance). A lane returns completion
-credits only while its next packet meets the second half of that rule.
+arbiter grants a lane whose next packet has the first completion beat in the lane and either
+has every read request issued or has a full request window (32 reads outstanding, a full
+request-info FIFO or a spent allowance). Among such lanes it prefers, round robin, those whose
+next packet had its last read request issued at least 128 cycles earlier or has a full
+request window, and grants another lane only while no preferred lane is waiting. A packet
+may count as preferred from 97 cycles after its last read request. A lane returns completion
+credits only while its next packet has every read request issued or a full request window.
 
 Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
 at most 8 cycles after the completion beat that completes it was on ``cpl_``. A payload beat
@@ -364,11 +367,12 @@ Where requests meet
 ========================================== ===================================================
 case                                       outcome
 ========================================== ===================================================
-two lanes and the prefetcher on ``req_``    prefetcher first, then lanes round robin; order
+two lanes and the prefetcher on ``req_``   prefetcher first, then lanes round robin; order
                                            between destinations is free
 completions of two destinations            beat by beat interleaving is allowed; each
                                            destination's beats stay in request order
-two lanes ready for the payload bus        round robin at packet boundaries
+two lanes ready for the payload bus        at packet boundaries, lanes whose packet is
+                                           preferred first, round robin, then the others
 two lanes missing on one key or page       each lane has its own caches and fill
 a fill and a lookup on one cache entry     the lookup is replayed after the fill
 an APB write to a register the core reads  takes effect at one core edge; its order against

@@ -304,6 +304,7 @@ module gorgonea_sgl #(
   logic                        fill_err;
   logic                        fill_last;
   logic [NUM_LANES-1:0]        out_valid;
+  logic [NUM_LANES-1:0]        out_aged;
   logic [NUM_LANES-1:0]        out_ready;
   logic [NUM_LANES-1:0][511:0] out_data;
   logic [NUM_LANES-1:0][6:0]   out_bytes;
@@ -353,6 +354,7 @@ module gorgonea_sgl #(
       .fill_err       (fill_err),
       .fill_last      (fill_last),
       .out_valid      (out_valid[l]),
+      .out_aged       (out_aged[l]),
       .out_ready      (out_ready[l]),
       .out_data       (out_data[l]),
       .out_bytes      (out_bytes[l]),
@@ -420,6 +422,7 @@ module gorgonea_sgl #(
     .rst       (rst),
     .scan_en   (scan_en),
     .out_valid (out_valid),
+    .out_aged  (out_aged),
     .out_ready (out_ready),
     .out_data  (out_data),
     .out_bytes (out_bytes),

@@ -38,6 +38,7 @@ module sgl_lane #(
   input  logic         fill_last,
 
   output logic         out_valid,
+  output logic         out_aged,
   input  logic         out_ready,
   output logic [511:0] out_data,
   output logic [6:0]   out_bytes,
@@ -305,6 +306,7 @@ module sgl_lane #(
     .read_done         (read_done),
     .packet_sent       (packet_sent),
     .packet_ready      (packet_ready),
+    .packet_aged       (out_aged),
     .reads_outstanding (reads_outstanding),
     .idle              (segmenter_idle)
   );

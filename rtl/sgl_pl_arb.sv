@@ -6,6 +6,7 @@ module sgl_pl_arb #(
   input  logic                        scan_en,
 
   input  logic [NUM_LANES-1:0]        out_valid,
+  input  logic [NUM_LANES-1:0]        out_aged,
   output logic [NUM_LANES-1:0]        out_ready,
   input  logic [NUM_LANES-1:0][511:0] out_data,
   input  logic [NUM_LANES-1:0][6:0]   out_bytes,
@@ -52,10 +53,15 @@ module sgl_pl_arb #(
   logic                 in_packet;
   logic                 next_found;
   logic [LANE_BITS-1:0] next_lane;
+  logic                 aged_found;
+  logic [LANE_BITS-1:0] aged_lane;
+  logic [LANE_BITS-1:0] choice;
 
   always_comb begin
     next_found = 1'b0;
     next_lane  = owner;
+    aged_found = 1'b0;
+    aged_lane  = owner;
     for (int i = 1; i < NUM_LANES; i++) begin
       logic [LANE_BITS-1:0] l;
       l = LANE_BITS'(int'(owner) + i);
@@ -63,13 +69,21 @@ module sgl_pl_arb #(
         next_found = 1'b1;
         next_lane  = l;
       end
+      if (!aged_found && out_valid[l] && out_sop[l] && out_aged[l]) begin
+        aged_found = 1'b1;
+        aged_lane  = l;
+      end
     end
+    choice = aged_found ? aged_lane : next_lane;
   end
 
   logic owner_ready;
+  logic owner_yields;
 
-  assign owner_ready = out_valid[owner] && (in_packet || out_sop[owner]);
-  assign send        = owner_ready && credit_available && !rst;
+  // at a boundary a packet whose reads are recent gives way to an aged one
+  assign owner_yields = !in_packet && !out_aged[owner] && |(out_valid & out_sop & out_aged);
+  assign owner_ready  = out_valid[owner] && (in_packet || out_sop[owner]) && !owner_yields;
+  assign send         = owner_ready && credit_available && !rst;
 
   always_comb begin
     out_ready        = '0;
@@ -85,10 +99,10 @@ module sgl_pl_arb #(
       pl_valid <= send;
       if (send) begin
         in_packet <= !out_eop[owner];
-        if (out_eop[owner] && next_found)
-          owner <= next_lane;
+        if (out_eop[owner] && aged_found)
+          owner <= aged_lane;
       end else if (!in_packet && !owner_ready && next_found) begin
-        owner <= next_lane;
+        owner <= choice;
       end
     end
     pl_flush <= rst;

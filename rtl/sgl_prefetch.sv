@@ -61,6 +61,11 @@ module sgl_prefetch #(
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int LANE_BITS = $clog2(NUM_LANES);
 
+  // four table walkers, so a lane of a two-lane build walks two WQEs at once
+  localparam int WALKERS     = 4;
+  localparam int WALKER_BITS = 2;
+  localparam int WALKER_STEP = WALKERS / NUM_LANES;
+
   // the third table may hold no chain entry
   localparam logic [1:0] LAST_LEVEL = 2'd2;
 
@@ -117,8 +122,9 @@ module sgl_prefetch #(
   end
 
   // read ports, one request a group a cycle
-  logic [NUM_LANES-1:0]       fetch_read;
-  logic [NUM_LANES-1:0][5:0]  fetch_read_slot;
+  logic [WALKERS-1:0]         fetch_request;
+  logic [WALKERS-1:0]         fetch_read;
+  logic [WALKERS-1:0][5:0]    fetch_read_slot;
   logic [NUM_LANES-1:0]       deliver_read;
   logic [NUM_LANES-1:0][5:0]  deliver_read_slot;
   logic [NUM_LANES-1:0][4:0]  deliver_read_position;
@@ -129,8 +135,12 @@ module sgl_prefetch #(
   logic [3:0]                 capture_pointer;
 
   always_comb begin
-    for (int l = 0; l < NUM_LANES; l++)
-      deliver_granted[l] = !(fetch_read[l] && fetch_read_slot[l][5:4] == deliver_read_slot[l][5:4]);
+    for (int l = 0; l < NUM_LANES; l++) begin
+      deliver_granted[l] = 1'b1;
+      for (int w = 0; w < WALKERS; w++)
+        if (fetch_read[w] && fetch_read_slot[w][5:4] == deliver_read_slot[l][5:4])
+          deliver_granted[l] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -153,10 +163,12 @@ module sgl_prefetch #(
           context_read_address[deliver_read_slot[l][5:4]] <= {deliver_read_slot[l][3:0], 1'b0};
           read_pointer_kind[deliver_read_slot[l][5:4]]    <= 1'b0;
         end
-        if (fetch_read[l]) begin
-          elem_read_enable[fetch_read_slot[l][5:4]]  <= 1'b1;
-          elem_read_address[fetch_read_slot[l][5:4]] <= {fetch_read_slot[l][3:0], 3'b000};
-          read_pointer_kind[fetch_read_slot[l][5:4]] <= 1'b1;
+      end
+      for (int w = 0; w < WALKERS; w++) begin
+        if (fetch_read[w]) begin
+          elem_read_enable[fetch_read_slot[w][5:4]]  <= 1'b1;
+          elem_read_address[fetch_read_slot[w][5:4]] <= {fetch_read_slot[w][3:0], 3'b000};
+          read_pointer_kind[fetch_read_slot[w][5:4]] <= 1'b1;
         end
       end
       capture_element <= elem_read_enable & ~read_pointer_kind;
@@ -352,19 +364,19 @@ module sgl_prefetch #(
     FETCH_WALK
   } fetch_state_t;
 
-  fetch_state_t [NUM_LANES-1:0]        fetch_state;
-  logic [NUM_LANES-1:0][SLOT_BITS-1:0] fetch_pointer;
-  logic [NUM_LANES-1:0][59:0]          walk_address;
-  logic [NUM_LANES-1:0][15:0]          walk_remaining;
-  logic [NUM_LANES-1:0][1:0]           walk_level;
-  logic [NUM_LANES-1:0][4:0]           walk_written;
-  logic [NUM_LANES-1:0][4:0]           walk_reserved;
-  logic [NUM_LANES-1:0]                walk_epoch;
+  fetch_state_t [WALKERS-1:0]        fetch_state;
+  logic [WALKERS-1:0][SLOT_BITS-1:0] fetch_pointer;
+  logic [WALKERS-1:0][59:0]          walk_address;
+  logic [WALKERS-1:0][15:0]          walk_remaining;
+  logic [WALKERS-1:0][1:0]           walk_level;
+  logic [WALKERS-1:0][4:0]           walk_written;
+  logic [WALKERS-1:0][4:0]           walk_reserved;
+  logic [WALKERS-1:0]                walk_epoch;
 
-  logic [NUM_LANES-1:0][5:0]           fetch_slot;
-  logic [NUM_LANES-1:0][4:0]           walk_used;
-  logic [NUM_LANES-1:0][2:0]           walk_chunk;
-  logic [NUM_LANES-1:0]                issue_candidate;
+  logic [WALKERS-1:0][5:0]           fetch_slot;
+  logic [WALKERS-1:0][4:0]           walk_used;
+  logic [WALKERS-1:0][2:0]           walk_chunk;
+  logic [WALKERS-1:0]                issue_candidate;
 
   // landing buffer and request order
   logic [5:0]            outstanding;
@@ -374,75 +386,88 @@ module sgl_prefetch #(
   logic [4:0]            order_read;
 
   logic                  issue;
-  logic [LANE_BITS-1:0]  issue_lane;
-  logic                  process_busy;
-  logic [LANE_BITS-1:0]  process_lane;
+  logic [WALKER_BITS-1:0] issue_walker;
+  logic                   process_busy;
+  logic [WALKER_BITS-1:0] process_walker;
 
+  // walker w serves lane w mod NUM_LANES, and of that lane every WALKER_STEP-th slot
   always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
+    for (int w = 0; w < WALKERS; w++) begin
       logic [2:0] to_boundary;
+      int         lane;
 
-      fetch_slot[l] = 6'(l * SLOTS) | 6'(fetch_pointer[l]);
-      if (fetch_pointer[l] == deliver_pointer[l])
-        walk_used[l] = walk_written[l] - deliver_position[l];
+      lane = w % NUM_LANES;
+      fetch_slot[w] = 6'(lane * SLOTS) | 6'(fetch_pointer[w]);
+      if (fetch_pointer[w] == deliver_pointer[lane])
+        walk_used[w] = walk_written[w] - deliver_position[lane];
       else
-        walk_used[l] = walk_written[l];
+        walk_used[w] = walk_written[w];
 
       // a request stops at the next 64-byte line
-      to_boundary = 3'd4 - {1'b0, walk_address[l][1:0]};
-      if (walk_remaining[l] < 16'(to_boundary))
-        walk_chunk[l] = walk_remaining[l][2:0];
+      to_boundary = 3'd4 - {1'b0, walk_address[w][1:0]};
+      if (walk_remaining[w] < 16'(to_boundary))
+        walk_chunk[w] = walk_remaining[w][2:0];
       else
-        walk_chunk[l] = to_boundary;
+        walk_chunk[w] = to_boundary;
 
-      issue_candidate[l] = fetch_state[l] == FETCH_WALK
-                        && walk_remaining[l] != 16'd0
-                        && 6'(walk_used[l]) + 6'(walk_reserved[l]) + 6'(walk_chunk[l]) <= 6'd16
-                        && !(process_busy && process_lane == LANE_BITS'(l));
+      issue_candidate[w] = fetch_state[w] == FETCH_WALK
+                        && walk_remaining[w] != 16'd0
+                        && 6'(walk_used[w]) + 6'(walk_reserved[w]) + 6'(walk_chunk[w]) <= 6'd16
+                        && !(process_busy && process_walker == WALKER_BITS'(w));
 
-      fetch_read[l]      = fetch_state[l] == FETCH_IDLE && slot_received[fetch_slot[l]] && !slot_done[fetch_slot[l]];
-      fetch_read_slot[l] = fetch_slot[l];
+      fetch_request[w]   = fetch_state[w] == FETCH_IDLE && slot_received[fetch_slot[w]] && !slot_done[fetch_slot[w]];
+      fetch_read_slot[w] = fetch_slot[w];
     end
   end
 
-  // a lane is picked round robin one cycle ahead of its request
-  logic [LANE_BITS-1:0] issue_last;
-  logic                 pick;
-  logic [LANE_BITS-1:0] pick_lane;
+  // one pointer read a group a cycle, lowest walker first
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      fetch_read[w] = fetch_request[w];
+      for (int v = 0; v < w; v++)
+        if (fetch_request[v] && fetch_read_slot[v][5:4] == fetch_read_slot[w][5:4])
+          fetch_read[w] = 1'b0;
+    end
+  end
+
+  // a walker is picked round robin one cycle ahead of its request
+  logic [WALKER_BITS-1:0] issue_last;
+  logic                   pick;
+  logic [WALKER_BITS-1:0] pick_walker;
   logic                 issue_pending;
   logic [2:0]           issue_chunk;
   logic                 issue_table_end;
 
   always_comb begin
-    pick      = 1'b0;
-    pick_lane = '0;
-    for (int i = 1; i <= NUM_LANES; i++) begin
-      logic [LANE_BITS-1:0] l;
-      l = LANE_BITS'(int'(issue_last) + i);
-      if (!pick && issue_candidate[l]) begin
-        pick      = 1'b1;
-        pick_lane = l;
+    pick        = 1'b0;
+    pick_walker = '0;
+    for (int i = 1; i <= WALKERS; i++) begin
+      logic [WALKER_BITS-1:0] w;
+      w = WALKER_BITS'(int'(issue_last) + i);
+      if (!pick && issue_candidate[w]) begin
+        pick        = 1'b1;
+        pick_walker = w;
       end
     end
     if (req_valid || issue_pending || outstanding[5])
       pick = 1'b0;
   end
 
-  // a beat of the same lane that arrived meanwhile takes precedence
-  assign issue = issue_pending && !(process_busy && process_lane == issue_lane);
+  // a beat of the same walker that arrived meanwhile takes precedence
+  assign issue = issue_pending && !(process_busy && process_walker == issue_walker);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_pending   <= 1'b0;
-      issue_lane      <= '0;
+      issue_walker    <= '0;
       issue_chunk     <= '0;
       issue_table_end <= 1'b0;
     end else begin
       issue_pending <= pick;
       if (pick) begin
-        issue_lane      <= pick_lane;
-        issue_chunk     <= walk_chunk[pick_lane];
-        issue_table_end <= walk_remaining[pick_lane] == 16'(walk_chunk[pick_lane]);
+        issue_walker    <= pick_walker;
+        issue_chunk     <= walk_chunk[pick_walker];
+        issue_table_end <= walk_remaining[pick_walker] == 16'(walk_chunk[pick_walker]);
       end
     end
   end
@@ -465,7 +490,7 @@ module sgl_prefetch #(
   logic                  head_stop_empty;
   logic [75:0]           head_stop_pointer;
   logic [6:0]            head_order;
-  logic [LANE_BITS-1:0]  head_lane;
+  logic [WALKER_BITS-1:0] head_walker;
   logic                  head_epoch;
   logic [2:0]            head_count;
   logic                  head_table_end;
@@ -477,7 +502,7 @@ module sgl_prefetch #(
   assign head_stop_empty   = landing_stop_empty[landing_read];
   assign head_stop_pointer = landing_stop_pointer[landing_read];
 
-  assign head_lane      = LANE_BITS'(head_order[6:5]);
+  assign head_walker    = head_order[6:5];
   assign head_epoch     = head_order[4];
   assign head_count     = head_order[3:1];
   assign head_table_end = head_order[0];
@@ -494,8 +519,8 @@ module sgl_prefetch #(
   logic [4:0]            half_base;
 
   assign process_busy = landing_count != 2'd0;
-  assign process_lane = head_lane;
-  assign head_stale   = head_epoch != walk_epoch[head_lane];
+  assign process_walker = head_walker;
+  assign head_stale     = head_epoch != walk_epoch[head_walker];
 
   // the head entry is read a cycle early, long before its beat can land
   always_ff @(posedge clk) begin
@@ -540,13 +565,13 @@ module sgl_prefetch #(
   logic         chain_follow;
 
   always_comb begin
-    entry_position   = walk_written[head_lane] + {3'd0, process_half, 1'b0};
+    entry_position   = walk_written[head_walker] + {3'd0, process_half, 1'b0};
     entry_low        = process_half ? head_data[383:256] : head_data[127:0];
     entry_high       = process_half ? head_data[511:384] : head_data[255:128];
     entry_low_valid  = {process_half, 1'b0} < stop_index[1:0] || stop_index[2];
     entry_high_valid = {process_half, 1'b1} < stop_index[1:0] || stop_index[2];
     last_half        = process_half || stop_index <= 3'd2;
-    half_base        = walk_written[head_lane];
+    half_base        = walk_written[head_walker];
     half_written     = half_base + (last_half ? {2'd0, stop_index} : 5'd2);
 
     chain_follow   = 1'b0;
@@ -556,7 +581,7 @@ module sgl_prefetch #(
       walk_end       = 1'b1;
       walk_end_error = ERROR_READ;
     end else if (stop_found) begin
-      if (stop_chain && walk_level[head_lane] != LAST_LEVEL && !head_stop_empty) begin
+      if (stop_chain && walk_level[head_walker] != LAST_LEVEL && !head_stop_empty) begin
         chain_follow = 1'b1;
       end else begin
         walk_end       = 1'b1;
@@ -571,7 +596,7 @@ module sgl_prefetch #(
   assign process_final = process_step && (head_stale || head_err || last_half);
   logic [5:0] fetch_slot_head;
 
-  assign fetch_slot_head = fetch_slot[head_lane];
+  assign fetch_slot_head = fetch_slot[head_walker];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -640,8 +665,9 @@ module sgl_prefetch #(
   // walk registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_state    <= {NUM_LANES{FETCH_IDLE}};
-      fetch_pointer  <= '0;
+      fetch_state    <= {WALKERS{FETCH_IDLE}};
+      for (int w = 0; w < WALKERS; w++)
+        fetch_pointer[w] <= SLOT_BITS'(w / NUM_LANES);
       walk_address   <= '0;
       walk_remaining <= '0;
       walk_level     <= '0;
@@ -649,51 +675,49 @@ module sgl_prefetch #(
       walk_reserved  <= '0;
       walk_epoch     <= '0;
     end else begin
-      for (int l = 0; l < NUM_LANES; l++) begin
-        case (fetch_state[l])
+      for (int w = 0; w < WALKERS; w++) begin
+        case (fetch_state[w])
           FETCH_IDLE: begin
-            if (slot_received[fetch_slot[l]]) begin
-              if (slot_done[fetch_slot[l]])
-                fetch_pointer[l] <= fetch_pointer[l] + 1'b1;
-              else
-                fetch_state[l] <= FETCH_POINTER;
-            end
+            if (slot_received[fetch_slot[w]] && slot_done[fetch_slot[w]])
+              fetch_pointer[w] <= fetch_pointer[w] + SLOT_BITS'(WALKER_STEP);
+            else if (fetch_read[w])
+              fetch_state[w] <= FETCH_POINTER;
           end
-          FETCH_POINTER:      fetch_state[l] <= FETCH_POINTER_DATA;
-          FETCH_POINTER_DATA: fetch_state[l] <= FETCH_LOAD;
+          FETCH_POINTER:      fetch_state[w] <= FETCH_POINTER_DATA;
+          FETCH_POINTER_DATA: fetch_state[w] <= FETCH_LOAD;
           FETCH_LOAD: begin
-            fetch_state[l]    <= FETCH_WALK;
-            walk_address[l]   <= pointer_hold[fetch_slot[l][5:4]][59:0];
-            walk_remaining[l] <= pointer_hold[fetch_slot[l][5:4]][75:60];
-            walk_level[l]     <= 2'd0;
-            walk_written[l]   <= 5'd0;
-            walk_reserved[l]  <= 5'd0;
+            fetch_state[w]    <= FETCH_WALK;
+            walk_address[w]   <= pointer_hold[fetch_slot[w][5:4]][59:0];
+            walk_remaining[w] <= pointer_hold[fetch_slot[w][5:4]][75:60];
+            walk_level[w]     <= 2'd0;
+            walk_written[w]   <= 5'd0;
+            walk_reserved[w]  <= 5'd0;
           end
           default: ;
         endcase
 
-        if (issue && issue_lane == LANE_BITS'(l)) begin
-          walk_address[l]   <= walk_address[l] + 60'(issue_chunk);
-          walk_remaining[l] <= walk_remaining[l] - 16'(issue_chunk);
-          walk_reserved[l]  <= walk_reserved[l] + 5'(issue_chunk);
+        if (issue && issue_walker == WALKER_BITS'(w)) begin
+          walk_address[w]   <= walk_address[w] + 60'(issue_chunk);
+          walk_remaining[w] <= walk_remaining[w] - 16'(issue_chunk);
+          walk_reserved[w]  <= walk_reserved[w] + 5'(issue_chunk);
         end
 
-        if (process_final && !head_stale && head_lane == LANE_BITS'(l)) begin
+        if (process_final && !head_stale && head_walker == WALKER_BITS'(w)) begin
           if (!head_err)
-            walk_written[l] <= half_written;
+            walk_written[w] <= half_written;
           if (walk_end) begin
-            fetch_state[l]   <= FETCH_IDLE;
-            fetch_pointer[l] <= fetch_pointer[l] + 1'b1;
-            walk_epoch[l]    <= !walk_epoch[l];
-            walk_reserved[l] <= 5'd0;
+            fetch_state[w]   <= FETCH_IDLE;
+            fetch_pointer[w] <= fetch_pointer[w] + SLOT_BITS'(WALKER_STEP);
+            walk_epoch[w]    <= !walk_epoch[w];
+            walk_reserved[w] <= 5'd0;
           end else if (chain_follow) begin
-            walk_address[l]   <= head_stop_pointer[59:0];
-            walk_remaining[l] <= head_stop_pointer[75:60];
-            walk_level[l]     <= walk_level[l] + 2'd1;
-            walk_epoch[l]     <= !walk_epoch[l];
-            walk_reserved[l]  <= 5'd0;
+            walk_address[w]   <= head_stop_pointer[59:0];
+            walk_remaining[w] <= head_stop_pointer[75:60];
+            walk_level[w]     <= walk_level[w] + 2'd1;
+            walk_epoch[w]     <= !walk_epoch[w];
+            walk_reserved[w]  <= 5'd0;
           end else begin
-            walk_reserved[l] <= walk_reserved[l] - 5'(head_count);
+            walk_reserved[w] <= walk_reserved[w] - 5'(head_count);
           end
         end
       end
@@ -715,11 +739,11 @@ module sgl_prefetch #(
         req_valid <= 1'b0;
       if (issue) begin
         req_valid                <= 1'b1;
-        req_addr                 <= {walk_address[issue_lane], 4'b0000};
+        req_addr                 <= {walk_address[issue_walker], 4'b0000};
         req_len                  <= {6'd0, issue_chunk, 4'b0000};
         req_seq                  <= sequence_number;
         sequence_number          <= sequence_number + 5'd1;
-        issue_last               <= issue_lane;
+        issue_last               <= issue_walker;
         order_write              <= order_write + 5'd1;
       end
     end
@@ -727,8 +751,8 @@ module sgl_prefetch #(
 
   always_ff @(posedge clk) begin
     if (issue)
-      order_entry[order_write] <= {2'(issue_lane),
-                                   walk_epoch[issue_lane],
+      order_entry[order_write] <= {issue_walker,
+                                   walk_epoch[issue_walker],
                                    issue_chunk,
                                    issue_table_end};
   end

@@ -204,7 +204,6 @@ module sgl_regs #(
     if (rst) begin
       armed          <= 1'b0;
       acknowledge    <= 1'b0;
-      core_read_data <= '0;
       intake_enable  <= 1'b1;
       irq_status     <= '0;
       irq_enable     <= '0;
@@ -226,8 +225,7 @@ module sgl_regs #(
       end
 
       if (perform) begin
-        acknowledge    <= 1'b1;
-        core_read_data <= hold_write ? 32'd0 : read_value;
+        acknowledge <= 1'b1;
         if (hold_write) begin
           case (hold_word)
             WORD_CTRL:       intake_enable <= hold_data[0];
@@ -255,6 +253,13 @@ module sgl_regs #(
       irq_status <= (irq_status & ~clear) | {inval_finished, wqe_error_event};
       irq_level  <= |((irq_status & ~clear | {inval_finished, wqe_error_event}) & irq_enable);
     end
+  end
+
+  // read data is kept through a core reset, because an acknowledge raised just before
+  // the reset can still reach the apb side after it and must find its value
+  always_ff @(posedge clk) begin
+    if (perform && !rst)
+      core_read_data <= hold_write ? 32'd0 : read_value;
   end
 
 endmodule

@@ -35,6 +35,7 @@ module sgl_segmenter (
   input  logic        read_done,
   input  logic        packet_sent,
   output logic        packet_ready,
+  output logic        packet_aged,
   output logic [5:0]  reads_outstanding,
   output logic        idle
 );
@@ -271,6 +272,42 @@ module sgl_segmenter (
       complete_packets <= complete_packets_next;
       reads_outstanding <= reads_outstanding + {5'd0, issue} - {5'd0, read_done};
       packet_ready <= complete_packets_next != 6'd0 || info_full_next || !allowance_ok_next;
+    end
+  end
+
+  // age of the oldest complete packet, from a snapshot of the completion count every 32 cycles
+  logic [6:0] packets_completed;
+  logic [6:0] packets_sent;
+  logic [4:0] tick;
+  logic [6:0] completed_history [4];
+  logic [6:0] history_next;
+  logic [6:0] aged_packets;
+  logic       aged_one;
+  logic       aged_two;
+
+  assign history_next = &tick ? completed_history[2] : completed_history[3];
+  assign aged_packets = history_next - packets_sent;
+  assign aged_one = !aged_packets[6] && aged_packets != 7'd0;
+  assign aged_two = !aged_packets[6] && aged_packets > 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packets_completed <= '0;
+      packets_sent <= '0;
+      tick <= '0;
+      for (int i = 0; i < 4; i++)
+        completed_history[i] <= '0;
+      packet_aged <= 1'b0;
+    end else begin
+      packets_completed <= packets_completed + {6'd0, info_push && info_data[16]};
+      packets_sent <= packets_sent + {6'd0, packet_sent};
+      tick <= tick + 5'd1;
+      if (&tick) begin
+        completed_history[0] <= packets_completed;
+        for (int i = 1; i < 4; i++)
+          completed_history[i] <= completed_history[i-1];
+      end
+      packet_aged <= (packet_sent ? aged_two : aged_one) || info_full_next || !allowance_ok_next;
     end
   end
 
