@@ -57,7 +57,7 @@ run that covers it. Run names are those of the testbench and of the protocol mod
      - At ``NUM_LANES`` = 2 per-lane memories give 8 banks and 32 slots and move the macros.
      - medium
      - Four fixed groups, assigned to lanes by ``NUM_LANES``.
-     - the ``NUM_LANES`` = 2 build
+     - every run at both lane counts (``make sim LANES=4`` in CI; the design builds with 2)
    * - R8
      - Macros with west pins cannot face a north row's logic, and R90 needs 605 um of edge.
      - medium
@@ -80,7 +80,7 @@ run that covers it. Run names are those of the testbench and of the protocol mod
      - Each lane's requester runs ahead across its WQEs within 32 reads and 256 beats, which
        covers about 120 cycles for one lane and 347 ns for four at 256 B reads. A latency of
        1 us is not covered by the 8-bit tag and stays an open limitation.
-     - workload and tables with the host model at 100 cycles
+     - workload and tables with the host model at 100 cycles; allowance at 400 cycles
    * - S2
      - A lane holds the bus with a packet longer than its window while another lane's data
        fills its host queue, and the host stops taking requests, so the shared request port
@@ -110,5 +110,8 @@ run that covers it. Run names are those of the testbench and of the protocol mod
      - The bus is granted to a lane whose first beat is still a full host read away, and
        stays idle for that time.
      - medium
-     - The grant also needs the packet's first beat in the lane.
-     - latency; workload rate
+     - The grant also needs the packet's first beat in the lane. Round robin still granted
+       packets whose last read had left a few dozen cycles earlier, so the arbiter now prefers
+       a packet whose last read is 97 to 128 cycles old or whose window is full, and the
+       prefetcher has four table walkers at either lane count.
+     - tables (``cpl_use_pct``); latency; workload rate
