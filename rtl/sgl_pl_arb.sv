@@ -121,11 +121,22 @@ module sgl_pl_arb #(
   always_ff @(posedge data_clock) begin
     pl_data  <= out_data[owner];
     pl_bytes <= out_bytes[owner];
-    pl_sop   <= out_sop[owner];
-    pl_eop   <= out_eop[owner];
-    pl_eom   <= out_eom[owner];
-    pl_err   <= out_err[owner];
     pl_wqe   <= out_wqe[owner];
+  end
+
+  // frame bits are known from reset, so the bus never shows an unknown frame
+  always_ff @(posedge data_clock) begin
+    if (rst) begin
+      pl_sop <= 1'b0;
+      pl_eop <= 1'b0;
+      pl_eom <= 1'b0;
+      pl_err <= 1'b0;
+    end else begin
+      pl_sop <= out_sop[owner];
+      pl_eop <= out_eop[owner];
+      pl_eom <= out_eom[owner];
+      pl_err <= out_err[owner];
+    end
   end
 
 endmodule
