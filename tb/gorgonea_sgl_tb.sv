@@ -535,6 +535,9 @@ module gorgonea_sgl_tb;
     int unsigned traffic_start;
     real gbps;
     window = 5000;
+    if (!$test$plusargs("host_latency="))
+      u_host.latency = 100;
+    note($sformatf("host read latency %0d cycles", u_host.latency));
     for (int lane = 0; lane < NUM_LANES; lane++)
       make_region(lane, 0, 65536);
     warm_up(0, 65536);
@@ -570,6 +573,8 @@ module gorgonea_sgl_tb;
       note("the engine ran out of wqes before the window closed");
     gbps = u_packet.window_bytes * 8.0 / (u_packet.window_cycles * period_ns);
     $display("FIGURE payload_gbps %0.2f", gbps);
+    if (gbps < 755.0)
+      fail($sformatf("sustained payload rate %0.2f Gb/s, below the specified 755", gbps));
     note($sformatf("window %0d cycles, %0d payload bytes", u_packet.window_cycles, u_packet.window_bytes));
     drain();
     check_idle_ports("workload");
@@ -613,6 +618,8 @@ module gorgonea_sgl_tb;
                    u_host.used_cycles, u_host.ready_cycles));
     $display("FIGURE cpl_use_pct %0.2f", u_host.ready_cycles == 0 ? 0.0 :
              100.0 * u_host.used_cycles / u_host.ready_cycles);
+    if (u_host.ready_cycles == 0 || 100.0 * u_host.used_cycles / u_host.ready_cycles < 99.0)
+      fail("completion port took a ready beat in under 99% of the window's cycles");
     drain();
     check_idle_ports("tables");
     check_counters("tables");
@@ -670,6 +677,24 @@ module gorgonea_sgl_tb;
       u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, random_range(1, 3)));
     end
     drain();
+
+    // one lane alone on 64 B elements, at most one element every 4 cycles
+    begin
+      int lane;
+      lane = random_range(0, NUM_LANES - 1);
+      u_host.spacing_lane = lane;
+      for (int n = 0; n < 30; n++) begin
+        element_t elements[$];
+        for (int i = 0; i < 4; i++)
+          elements.push_back(element_in(lane, 0, 4096, 64, 64));
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd0, elements));
+      end
+      drain();
+      u_host.spacing_lane = -1;
+      if (u_host.element_starts.size() < 100)
+        fail($sformatf("element spacing measured on only %0d elements", u_host.element_starts.size()));
+      note($sformatf("lane %0d: 16 elements took at least %0d cycles", lane, u_host.spacing_min));
+    end
     check_idle_ports("short");
     check_counters("short");
   endtask
@@ -693,6 +718,7 @@ module gorgonea_sgl_tb;
     enable_irq(32'h1);
     check_irq(0, "before faults");
     u_xlt.ready_pct = 70;
+    u_xlt.ready_waits_for_valid = 1;
 
     for (int lane = 0; lane < NUM_LANES; lane++) begin
       element_t elements[$];
@@ -748,6 +774,20 @@ module gorgonea_sgl_tb;
         u_wqe.send(model.table_wqe(lane_qp(0), 3'd0, address, 3));
         u_wqe.send(model.table_wqe(lane_qp(0), 3'd0, address, 2, 2));
       end
+
+      // table wqes with a bad mtu code or a late wqe_last, behind a good one of the same lane
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        bit [127:0] entries[$];
+        bit [63:0] address;
+        entries.delete();
+        entries.push_back(pack_element(element_in(lane, 0, 32768, 300, 1)));
+        entries.push_back(pack_element(element_in(lane, 0, 32768, 500, 1)));
+        address = model.allocate_table(2, 3);
+        model.write_table(address, entries);
+        u_wqe.send(model.table_wqe(lane_qp(lane), 3'd1, address, 2));
+        u_wqe.send(model.table_wqe(lane_qp(lane), 3'(random_range(5, 7)), address, 2));
+        u_wqe.send(model.table_wqe(lane_qp(lane), 3'd1, address, 2, 3));
+      end
       element = elements[0];
       element.len = 0;
       u_wqe.send(model.inline_wqe(lane_qp(0), 3'd2, '{element}));
@@ -780,6 +820,24 @@ module gorgonea_sgl_tb;
     end
     drain();
     model.read_error_pct = 0;
+
+    // failed table reads, each ending its wqe at the first entry that the read holds
+    model.table_error_pct = 25;
+    for (int n = 0; n < 6 * NUM_LANES; n++) begin
+      element_t elements[$];
+      int lane;
+      int depth;
+      lane = n % NUM_LANES;
+      depth = random_range(1, 3);
+      for (int i = 0, count = depth * random_range(2, 8); i < count; i++)
+        elements.push_back(element_in(lane, 0, 32768, random_range(100, 700), 1));
+      u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, depth));
+    end
+    drain();
+    model.table_error_pct = 0;
+    if (model.table_errors == 0)
+      fail("no table read failed");
+    note($sformatf("%0d table reads failed", model.table_errors));
     check_idle_ports("faults");
     check_counters("faults");
 
@@ -849,6 +907,7 @@ module gorgonea_sgl_tb;
 
   task automatic test_allowance();
     int unsigned peak;
+    int unsigned first_beats;
     for (int lane = 0; lane < NUM_LANES; lane++)
       make_region(lane, 0, 65536);
     warm_up(0, 65536);
@@ -863,6 +922,26 @@ module gorgonea_sgl_tb;
         elements.push_back(element_in(lane, 0, 65536, random_range(2048, 4096), 1));
       u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
     end
+
+    // payload rate from the first beat until a lane runs out of messages
+    first_beats = u_packet.beats;
+    wait (u_packet.beats > first_beats);
+    u_packet.window = 1;
+    forever begin
+      bit lane_empty;
+      lane_empty = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (model.lane_wqes[lane].size() == 0)
+          lane_empty = 1;
+      if (lane_empty && u_wqe.idle())
+        break;
+      @(posedge clk);
+    end
+    u_packet.window = 0;
+    $display("FIGURE payload_gbps_latency400 %0.2f",
+             u_packet.window_bytes * 8.0 / (u_packet.window_cycles * period_ns));
+    note($sformatf("host latency %0d: %0d payload bytes in %0d cycles", u_host.latency, u_packet.window_bytes,
+                   u_packet.window_cycles));
     drain();
     peak = 0;
     for (int lane = 0; lane < NUM_LANES; lane++)
@@ -967,6 +1046,100 @@ module gorgonea_sgl_tb;
     drain();
     check_idle_ports("long core reset");
     check_counters("long core reset");
+
+    for (int sent = 1; sent <= 2; sent++)
+      reset_inside_wqe(sent);
+    reset_with_page_miss();
+  endtask
+
+  // a core reset after some beats of a three-beat wqe
+  task automatic reset_inside_wqe(int sent);
+    element_t elements[$];
+    sgl_wqe partial;
+    sgl_wqe next;
+    int lane;
+    int unsigned waited;
+    lane = random_range(0, NUM_LANES - 1);
+    for (int i = 0; i < 4; i++)
+      elements.push_back(element_in(lane, 0, 65536, random_range(64, 1500), 1));
+    partial = model.inline_wqe(lane_qp(lane), 3'd2, elements);
+    elements.delete();
+    for (int i = 0; i < 4; i++)
+      elements.push_back(element_in(lane, 0, 65536, random_range(64, 1500), 1));
+    next = model.inline_wqe(lane_qp(lane), 3'd1, elements);
+
+    u_wqe.stop_beat = sent;
+    u_wqe.send(partial);
+    waited = 0;
+    while (!(u_wqe.active && u_wqe.current == partial && u_wqe.beat == sent) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(8);
+    fork
+      core_reset_pulse(64);
+      begin
+        wait (cpl_flush === 1'b1);
+        u_wqe.send(next);
+      end
+    join
+    wait (cpl_flush === 1'b0);
+    if (u_wqe.dropped_wqe != partial || u_wqe.dropped_beats != sent)
+      fail($sformatf("core reset did not meet %s with %0d of its 3 beats taken", partial.name(), sent));
+    if (!model.dropped.exists(partial.tag()))
+      fail($sformatf("%s was not in the engine when the core reset came", partial.name()));
+    drain();
+    if (next.sent != next.deliver || next.deliver == 0 || next.eom_cycle == 0)
+      fail($sformatf("%s after the reset: %0d of %0d bytes sent", next.name(), next.sent, next.deliver));
+    check_idle_ports("reset inside a wqe");
+    check_counters("reset inside a wqe");
+  endtask
+
+  // a core reset while the agent holds a lane's page fill
+  task automatic reset_with_page_miss();
+    bit [63:0] base;
+    bit [63:0] first_page;
+    bit [63:0] second_page;
+    bit [23:0] key;
+    int lane;
+    int unsigned waited;
+    int unsigned dropped;
+    int unsigned misses;
+    lane = random_range(0, NUM_LANES - 1);
+    base = 64'h0000_0040_0000_0000 + 64'(lane) * 64'h0100_0000;
+    key = 24'h7e0000 + 24'(lane);
+    // both pages fall on one page cache entry
+    first_page = base + 5 * 4096;
+    second_page = first_page + 256 * 4096;
+    model.add_key(key, base, 40'h20_0000);
+    model.map_pages(first_page, 4096);
+    model.map_pages(second_page, 4096);
+
+    u_xlt.page_delay = 3000;
+    u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, '{'{va: first_page + 100, len: 900, key: key}}));
+    waited = 0;
+    while (!u_xlt.holds_fill(lane, 1) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(8);
+    if (!u_xlt.holds_fill(lane, 1))
+      fail($sformatf("lane %0d has no page miss outstanding before the core reset", lane));
+    dropped = u_xlt.dropped_page_fills[lane];
+    core_reset_pulse(64);
+    wait (cpl_flush === 1'b0);
+    if (u_xlt.dropped_page_fills[lane] != dropped + 1)
+      fail($sformatf("the core reset did not meet lane %0d's page miss", lane));
+    u_xlt.page_delay = 0;
+
+    misses = u_xlt.page_misses[lane];
+    u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, '{'{va: second_page + 200, len: 1500, key: key}}));
+    drain();
+    if (u_xlt.page_misses[lane] != misses + 1 || u_xlt.last_page_miss[lane] != second_page)
+      fail($sformatf("lane %0d after the reset: %0d page misses, last %h, expected one for %h", lane,
+                     u_xlt.page_misses[lane] - misses, u_xlt.last_page_miss[lane], second_page));
+    check_idle_ports("reset with a page miss");
+    check_counters("reset with a page miss");
   endtask
 
   task automatic test_apb_reset();
@@ -1108,6 +1281,34 @@ module gorgonea_sgl_tb;
     end
     enable_irq(32'h2);
     u_xlt.ready_pct = 50;
+
+    // one lane's slots fill while its first element waits on a slow key fill
+    begin
+      int lane;
+      int unsigned start;
+      int unsigned last;
+      int unsigned taken;
+      lane = NUM_LANES - 1;
+      model.add_key(24'h7d0000, region_va(lane, 0), 32768);
+      u_xlt.lane_delay[lane] = 1500;
+      start = u_wqe.wqes_taken;
+      for (int n = 0; n < LANE_SLOTS + 8; n++)
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd2, '{'{va: region_va(lane, 0) + n * 64, len: 64,
+                                                             key: 24'h7d0000}}));
+      do begin
+        last = u_wqe.wqes_taken;
+        clocks(100);
+      end while (u_wqe.wqes_taken != last);
+      taken = u_wqe.wqes_taken - start;
+      note($sformatf("lane %0d took %0d wqes while its first element waited", lane, taken));
+      if (taken < LANE_SLOTS || taken > LANE_SLOTS + 4)
+        fail($sformatf("lane %0d took %0d wqes with its elements stalled, it has %0d slots", lane, taken,
+                       LANE_SLOTS));
+      if (u_wqe.idle())
+        fail("no wqe waited for a free slot");
+      u_xlt.lane_delay[lane] = 0;
+      drain();
+    end
 
     // a second pass over a warm set must hit in every lane
     make_cache_set();

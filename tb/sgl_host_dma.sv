@@ -41,6 +41,11 @@ module sgl_host_dma
   int unsigned used_cycles = 0;
   int unsigned beats_sent = 0;
 
+  // cycles in which one lane's reads start a new element
+  int spacing_lane = -1;
+  int unsigned element_starts[$];
+  int unsigned spacing_min = 0;
+
   initial begin
     req_ready = 0;
     cpl_valid = 0;
@@ -106,8 +111,16 @@ module sgl_host_dma
                      destination, outstanding_beats[destination], beats_of(length)));
     read = '{addr: req_addr, len: length, tag: req_tag, due: cycle + latency, err: 0, beat: 0};
     if (destination == PREFETCHER) begin
+      string problem;
       if (!model.table_covers(req_addr, length))
         fail($sformatf("prefetcher reads %h+%0d outside every element table", req_addr, length));
+      problem = model.check_table_read(req_addr, length);
+      if (problem != "")
+        fail(problem);
+      if (model.table_error_pct != 0 && chance(model.table_error_pct)) begin
+        read.err = 1;
+        model.table_read_failed(req_addr, length);
+      end
     end else begin
       sgl_wqe wqe;
       int index;
@@ -119,6 +132,8 @@ module sgl_host_dma
         fail($sformatf("lane %0d request %h+%0d, expected %h+%0d (%s, offset %0d)", destination,
                        req_addr, length, wqe.segments[index].host, wqe.segments[index].len,
                        wqe.name(), wqe.segments[index].offset));
+      if (destination == spacing_lane && wqe.segments[index].first)
+        element_started();
       if (model.read_error_pct != 0 && chance(model.read_error_pct)) begin
         read.err = 1;
         wqe.segment_failed[index] = 1;
@@ -132,6 +147,20 @@ module sgl_host_dma
     queue = reads[destination];
     queue.items.push_back(read);
   endtask
+
+  // a lane takes at most one element every 4 cycles, so 16 element starts span at least 64
+  // cycles; 8 cycles of slack allow for elements that bunch up behind one stall
+  function automatic void element_started();
+    int unsigned span;
+    element_starts.push_back(cycle);
+    if (element_starts.size() <= 24)
+      return;
+    span = cycle - element_starts[element_starts.size() - 17];
+    if (spacing_min == 0 || span < spacing_min)
+      spacing_min = span;
+    if (span < 56)
+      fail($sformatf("lane %0d starts 16 elements in %0d cycles", spacing_lane, span));
+  endfunction
 
   task automatic send_beat(int destination);
     read_t read;

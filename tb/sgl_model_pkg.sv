@@ -39,6 +39,15 @@ package sgl_model_pkg;
     bit [2:0] fault;
     bit read_error;
 
+    // where each element starts, so that a later fault can cut the message there
+    int unsigned element_offset[$];
+    int element_segment[$];
+    int fault_element;
+
+    // table entries in walk order, each with the index of the next element
+    bit [63:0] walk_address[$];
+    int walk_element[$];
+
     // progress on pl_
     int unsigned sent;
     int unsigned packet_bytes;
@@ -72,6 +81,19 @@ package sgl_model_pkg;
     bit [63:0] table_start[$];
     int unsigned table_bytes[$];
 
+    // tables reached by a wqe, with the next entry that the prefetcher must read
+    sgl_wqe table_owner[bit [63:0]];
+    int unsigned table_count[bit [63:0]];
+    bit [63:0] table_chain[bit [63:0]];
+    bit [63:0] table_cursor[bit [63:0]];
+
+    // keys {lane, key} and pages {lane, page} that a lane may miss on
+    bit lane_key[bit [25:0]];
+    bit lane_page[bit [53:0]];
+
+    // tags of wqes that a core reset dropped
+    bit dropped[bit [23:0]];
+
     sgl_wqe lane_wqes[NUM_LANES][$];
     sgl_wqe lane_status[NUM_LANES][$];
     sgl_wqe request_wqe[NUM_LANES][$];
@@ -85,8 +107,11 @@ package sgl_model_pkg;
     int unsigned statuses;
     int unsigned status_errors;
 
-    // read error injection on lane reads, in percent
+    // read error injection on lane reads and on table reads, in percent
     int unsigned read_error_pct;
+    int unsigned table_error_pct;
+    int unsigned table_errors;
+    int unsigned table_reads;
     bit latency_check;
     int unsigned latency_max;
 
@@ -243,22 +268,29 @@ package sgl_model_pkg;
         predict(wqe, walked, CODE_MALFORMED, 0);
         return wqe;
       end
-      stop = walk(address, count, walked);
+      stop = walk(wqe, address, count, walked);
       predict(wqe, walked, stop, 1);
       return wqe;
     endfunction
 
     // walks a table and its chains, and returns 4 where a chain is malformed
-    function bit [2:0] walk(bit [63:0] address, bit [15:0] count, ref element_t walked[$]);
+    function bit [2:0] walk(sgl_wqe wqe, bit [63:0] address, bit [15:0] count, ref element_t walked[$]);
       int level;
       level = 1;
       forever begin
         bit chained;
         chained = 0;
+        table_owner[address] = wqe;
+        table_count[address] = count;
+        table_chain[address] = 0;
+        table_cursor[address] = address;
         for (int i = 0; i < count; i++) begin
           bit [127:0] bits;
           bits = table_entry.exists(address + i * 16) ? table_entry[address + i * 16] : '0;
+          wqe.walk_address.push_back(address + i * 16);
+          wqe.walk_element.push_back(walked.size());
           if (bits[120]) begin
+            table_chain[address] = address + i * 16;
             if (level == 3 || bits[79:64] == 0)
               return CODE_MALFORMED;
             address = bits[63:0];
@@ -279,8 +311,12 @@ package sgl_model_pkg;
       int unsigned offset;
       offset = 0;
       wqe.fault = CODE_OK;
+      wqe.fault_element = elements.size();
+      foreach (elements[i])
+        allow_lookups(wqe.lane, elements[i]);
       if (stop == CODE_MALFORMED && !from_table) begin
         wqe.fault = CODE_MALFORMED;
+        wqe.fault_element = 0;
         wqe.deliver = 0;
         return;
       end
@@ -288,7 +324,11 @@ package sgl_model_pkg;
         element_t element;
         bit [63:0] va;
         int unsigned remaining;
+        bit first;
         element = elements[i];
+        wqe.element_offset.push_back(offset);
+        wqe.element_segment.push_back(wqe.segments.size());
+        wqe.fault_element = i;
         if (element.len == 0 || element.va[63:48] != 0) begin
           wqe.fault = CODE_MALFORMED;
           break;
@@ -298,6 +338,7 @@ package sgl_model_pkg;
           wqe.fault = CODE_KEY;
           break;
         end
+        first = 1;
         va = element.va;
         remaining = element.len;
         while (remaining > 0) begin
@@ -311,7 +352,9 @@ package sgl_model_pkg;
             chunk = 4096 - va[11:0];
           if (chunk > wqe.mtu - offset % wqe.mtu)
             chunk = wqe.mtu - offset % wqe.mtu;
-          wqe.segments.push_back('{offset: offset, host: {16'h0, page_map[va[63:12]], va[11:0]}, len: chunk});
+          wqe.segments.push_back('{offset: offset, host: {16'h0, page_map[va[63:12]], va[11:0]}, len: chunk,
+                                   first: first});
+          first = 0;
           wqe.segment_failed.push_back(0);
           offset += chunk;
           va += chunk;
@@ -320,9 +363,105 @@ package sgl_model_pkg;
         if (wqe.fault != CODE_OK)
           break;
       end
+      if (wqe.fault == CODE_OK)
+        wqe.fault_element = elements.size();
       if (wqe.fault == CODE_OK && stop != CODE_OK)
         wqe.fault = stop;
       wqe.deliver = offset;
+    endfunction
+
+    function void allow_lookups(int lane, element_t element);
+      bit [51:0] page;
+      lane_key[{2'(lane), element.key}] = 1;
+      if (element.len == 0)
+        return;
+      page = element.va[63:12];
+      for (int n = 0; n < 64 && page <= (element.va + element.len - 1) >> 12; n++, page++)
+        lane_page[{2'(lane), page}] = 1;
+    endfunction
+
+    // table reads
+
+    // each table is read in order from its next unread entry, exactly to the next 64-byte boundary or
+    // the table's end, and nothing after its chain entry; returns the fault, or an empty string
+    function string check_table_read(bit [63:0] address, int unsigned length);
+      foreach (table_owner[start])
+        if (address >= start && address < start + table_count[start] * 16) begin
+          bit [63:0] table_end;
+          bit [63:0] stop;
+          table_end = start + table_count[start] * 16;
+          stop = {address[63:6], 6'h00} + 64;
+          if (stop > table_end)
+            stop = table_end;
+          if (address != table_cursor[start])
+            return $sformatf("prefetcher reads table %h at %h, its next unread entry is %h", start, address,
+                             table_cursor[start]);
+          if (address + length != stop)
+            return $sformatf("prefetcher reads table %h at %h for %0d bytes, expected %0d", start, address,
+                             length, stop - address);
+          table_reads++;
+          table_cursor[start] = address + length;
+          if (table_chain[start] != 0 && table_chain[start] < address + length)
+            table_cursor[start] = table_end;
+          return "";
+        end
+      return $sformatf("prefetcher reads %h+%0d, in no table that a wqe reaches", address, length);
+    endfunction
+
+    // a failed table read ends its wqe at the first entry that the read holds
+    function void table_read_failed(bit [63:0] address, int unsigned length);
+      foreach (table_owner[start])
+        if (address >= start && address < start + table_count[start] * 16) begin
+          sgl_wqe wqe;
+          wqe = table_owner[start];
+          foreach (wqe.walk_address[i])
+            if (wqe.walk_address[i] >= address && wqe.walk_address[i] < address + length) begin
+              cut(wqe, wqe.walk_element[i], CODE_READ);
+              table_errors++;
+              return;
+            end
+          return;
+        end
+    endfunction
+
+    // ends a wqe before an element, unless an earlier fault ends it first
+    function void cut(sgl_wqe wqe, int element, bit [2:0] code);
+      int unsigned offset;
+      int keep;
+      sgl_wqe kept_wqes[$];
+      int kept_segments[$];
+      if (element > wqe.fault_element)
+        return;
+      if (element < wqe.element_offset.size()) begin
+        offset = wqe.element_offset[element];
+        keep = wqe.element_segment[element];
+      end else begin
+        offset = wqe.deliver;
+        keep = wqe.segments.size();
+      end
+      while (wqe.segments.size() > keep) begin
+        void'(wqe.segments.pop_back());
+        void'(wqe.segment_failed.pop_back());
+      end
+      wqe.deliver = offset;
+      wqe.fault = code;
+      wqe.fault_element = element;
+
+      // reads that the lane will never issue
+      while (request_wqe[wqe.lane].size() != 0) begin
+        sgl_wqe queued;
+        int segment;
+        queued = request_wqe[wqe.lane].pop_front();
+        segment = request_segment[wqe.lane].pop_front();
+        if (queued != wqe || segment < keep) begin
+          kept_wqes.push_back(queued);
+          kept_segments.push_back(segment);
+        end
+      end
+      foreach (kept_wqes[i]) begin
+        request_wqe[wqe.lane].push_back(kept_wqes[i]);
+        request_segment[wqe.lane].push_back(kept_segments[i]);
+      end
     endfunction
 
     // scoreboard
@@ -388,6 +527,10 @@ package sgl_model_pkg;
     // a core reset drops every wqe in the engine
     function void core_reset();
       for (int lane = 0; lane < NUM_LANES; lane++) begin
+        foreach (lane_wqes[lane][i])
+          dropped[lane_wqes[lane][i].tag()] = 1;
+        foreach (lane_status[lane][i])
+          dropped[lane_status[lane][i].tag()] = 1;
         lane_wqes[lane].delete();
         lane_status[lane].delete();
         request_wqe[lane].delete();

@@ -64,6 +64,8 @@ module sgl_packet_builder
       fail("pl_ beat sent without a payload credit");
     else
       available--;
+    if (model.dropped.exists(pl_wqe))
+      fail($sformatf("pl_ beat of qp %0d wqe %04h, which a core reset dropped", pl_wqe[23:16], pl_wqe[15:0]));
     wqe = model.open_message(lane);
     if (wqe == null) begin
       fail($sformatf("pl_ beat of qp %0d wqe %04h, lane %0d has no message open", pl_wqe[23:16],

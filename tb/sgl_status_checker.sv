@@ -31,6 +31,8 @@ module sgl_status_checker
     lane = sts_qp % NUM_LANES;
     if (!held)
       offer_cycle = cycle;
+    if (model.dropped.exists({sts_qp, sts_wqe}))
+      fail($sformatf("status of qp %0d wqe %04h, which a core reset dropped", sts_qp, sts_wqe));
     wqe = model.next_status(lane);
     if (wqe == null) begin
       fail($sformatf("status of qp %0d wqe %04h code %0d before its last payload beat, or unexpected",

@@ -94,6 +94,7 @@ package sgl_tb_pkg;
     int unsigned offset;
     bit [63:0] host;
     int unsigned len;
+    bit first;
   } segment_t;
 
   function automatic bit [127:0] pack_element(element_t element);

@@ -16,6 +16,8 @@ module sgl_wqe_driver
   bit armed = 0;
   bit pause = 0;
   bit blocked = 0;
+  // beat of the current wqe that is held back, -1 for none
+  int stop_beat = -1;
 
   sgl_wqe queue[$];
   sgl_wqe current;
@@ -24,6 +26,8 @@ module sgl_wqe_driver
   int unsigned wqes_taken = 0;
   int unsigned first_take_cycle = 0;
   bit after_flush = 0;
+  sgl_wqe dropped_wqe;
+  int dropped_beats = 0;
 
   initial begin
     wqe_valid = 0;
@@ -51,6 +55,9 @@ module sgl_wqe_driver
           fail("wqe_ready high while the core is in reset");
         // a begun wqe is dropped, and one not yet begun stays offered
         if (active && beat != 0) begin
+          dropped_wqe = current;
+          dropped_beats = beat;
+          stop_beat = -1;
           active = 0;
           wqe_valid <= 0;
         end
@@ -76,7 +83,9 @@ module sgl_wqe_driver
         active = 1;
         beat = 0;
       end
-      if (active && just_taken && gap_pct != 0 && chance(gap_pct))
+      if (active && beat == stop_beat)
+        wqe_valid <= 0;
+      else if (active && just_taken && gap_pct != 0 && chance(gap_pct))
         wqe_valid <= 0;
       else if (active) begin
         wqe_valid <= 1;

@@ -24,6 +24,7 @@ module sgl_xlt_agent
     int lane;
     bit kind;
     int unsigned due;
+    int unsigned epoch;
     bit err;
     bit [63:0] data[2];
   } fill_t;
@@ -32,7 +33,15 @@ module sgl_xlt_agent
   int unsigned latency_max = 40;
   int unsigned ready_pct = 100;
   int unsigned lane_delay[4] = '{0, 0, 0, 0};
+  int unsigned page_delay = 0;
+  bit ready_waits_for_valid = 0;
   bit armed = 0;
+
+  // core resets seen, and the page fills that they dropped
+  int unsigned epoch = 0;
+  bit in_flush = 0;
+  int unsigned dropped_page_fills[4] = '{0, 0, 0, 0};
+  bit [63:0] last_page_miss[4];
 
   fill_t fills[$];
   bit sending = 0;
@@ -73,10 +82,16 @@ module sgl_xlt_agent
     outstanding[lane] = 1;
     fill.lane = lane;
     fill.kind = xlt_req_kind;
-    fill.due = cycle + random_range(latency_min, latency_max) + lane_delay[lane];
+    fill.due = cycle + random_range(latency_min, latency_max) + lane_delay[lane] +
+               (xlt_req_kind ? page_delay : 0);
+    fill.epoch = epoch;
     fill.err = 0;
     fill.data[0] = '0;
     fill.data[1] = '0;
+    if (xlt_req_kind == 0 && !model.lane_key.exists({2'(lane), xlt_req_addr[23:0]}))
+      fail($sformatf("lane %0d misses on key %h, which none of its wqes uses", lane, xlt_req_addr[23:0]));
+    if (xlt_req_kind == 1 && !model.lane_page.exists({2'(lane), xlt_req_addr[63:12]}))
+      fail($sformatf("lane %0d misses on page %h, which none of its wqes touches", lane, xlt_req_addr));
     if (xlt_req_kind == 0) begin
       key_misses[lane]++;
       if (model.key_base.exists(xlt_req_addr[23:0])) begin
@@ -86,6 +101,7 @@ module sgl_xlt_agent
         fill.err = 1;
     end else begin
       page_misses[lane]++;
+      last_page_miss[lane] = xlt_req_addr;
       if (xlt_req_addr[11:0] != 0)
         fail($sformatf("page miss address %h has offset bits set", xlt_req_addr));
       if (model.page_map.exists(xlt_req_addr[63:12]))
@@ -98,7 +114,16 @@ module sgl_xlt_agent
     fills.push_back(fill);
   endtask
 
+  function automatic bit holds_fill(int lane, bit kind);
+    foreach (fills[i])
+      if (fills[i].lane == lane && fills[i].kind == kind)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic present(int index, int unsigned beat);
+    if (fills[index].epoch != epoch)
+      fail($sformatf("fill for a lane %0d miss from before the core reset offered", fills[index].lane));
     xlt_fill_valid <= 1;
     xlt_fill_kind <= fills[index].kind;
     xlt_fill_lane <= 2'(fills[index].lane);
@@ -112,6 +137,15 @@ module sgl_xlt_agent
       xlt_req_ready <= 0;
       xlt_fill_valid <= 0;
     end else if (xlt_flush) begin
+      if (xlt_fill_ready !== 1'b0)
+        fail("xlt_fill_ready high while xlt_flush is high");
+      if (!in_flush) begin
+        epoch++;
+        foreach (fills[i])
+          if (fills[i].kind)
+            dropped_page_fills[fills[i].lane]++;
+      end
+      in_flush = 1;
       fills.delete();
       sending = 0;
       held = 0;
@@ -120,6 +154,7 @@ module sgl_xlt_agent
       xlt_fill_valid <= 0;
       xlt_req_ready <= chance(ready_pct);
     end else begin
+      in_flush = 0;
 
       // fill beat taken
       if (xlt_fill_valid) begin
@@ -144,7 +179,11 @@ module sgl_xlt_agent
         held = 1;
         held_request = {xlt_req_kind, xlt_req_lane, xlt_req_addr};
       end
-      xlt_req_ready <= chance(ready_pct);
+      // a receiver may wait for valid before it raises ready
+      if (ready_waits_for_valid)
+        xlt_req_ready <= xlt_req_valid === 1'b1 && !xlt_req_ready && chance(ready_pct);
+      else
+        xlt_req_ready <= chance(ready_pct);
 
       // next fill beat
       if (!sending)
