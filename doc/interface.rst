@@ -112,7 +112,8 @@ bits      field        meaning
 Table pointer (beat 0, bits 255:128, when ``table`` is 1) and chain entry (``chain`` = 1):
 bits 63:0 hold the host address of the table, 16-byte aligned, and bits 79:64 the number of
 entries in it, 1 to 65,535 (0 is malformed). Table addresses are host bus addresses and are
-not translated. A chain entry must be the last entry of its table; entries after it may be fetched
+not translated. A table read that returns with ``cpl_err`` ends the WQE before
+the first entry that the read holds, with code 3, as a fault does on the payload bus. A chain entry must be the last entry of its table; entries after it may be fetched
 but are never used. A table reached through three chain entries below the WQE's own table (a fourth level)
 is malformed at that chain entry.
 
@@ -274,7 +275,8 @@ port                width direction meaning
 ``xlt_flush``       1     out       the core is in reset; see below
 =================== ===== ========= ====================================================
 
-Both directions are valid/ready. Each lane has at most one miss outstanding, so at most
+Both directions are valid/ready, and the agent may wait for ``xlt_req_valid`` before it
+raises ``xlt_req_ready``. Each lane has at most one miss outstanding, so at most
 four. The agent answers every request with one fill, in any order between lanes. A key fill
 is two beats: beat 0 carries the region's base virtual address (bits 47:0) and beat 1 its
 length in bytes (bits 39:0); ``xlt_fill_last`` is set on beat 1. A page fill is one beat with
