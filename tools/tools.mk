@@ -4,6 +4,9 @@ SYNTH = TMPDIR=/tmp gatesyn $(SYNTH_SCRIPT)
 
 # layout: one stage script
 PNR = laypnr -exit
+# The clock tree builder trades skew for slack unless bounded, and port
+# registers must stay within 30 ps of the mean arrival. The bound is in ps.
+export CTS_OPTIONS := -max_skew 25
 
 # simulation: file list, top, seed
 SIM = poppy sim
