@@ -12,7 +12,7 @@ BENCH_TOP = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 SETTINGS := flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all flow synth report route-trial picture sim equivalence early check-floorplan signoff ci clean
+.PHONY: all flow synth report route-trial picture xcheck sim equivalence early check-floorplan signoff ci clean
 
 all: flow
 
@@ -41,14 +41,18 @@ synth:
 	$(call run_stage,synth,$(wildcard design.json) $(DESIGN_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,$(SYNTH) $(FLOW) $(THREADS) constraints/func.sdc $(DESIGN_FILES))
 
 # layout stages, each on the database of the one before it
-# Clock tree, routing and finishing join this list as their scripts land.
-STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch
+STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch \
+  cts:detail_place route:cts eco:route finish:eco
 LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
+
+# inputs of a stage beyond its script, the settings and the constraints
+cts_inputs := tools/tools.mk
+finish_inputs := flow/merge_gds.py
 
 define layout_stage
 .PHONY: $(1)
 $(1): $(2)
-	$$(call run_stage,$(1),$(FLOW)/$(2).stamp flow/$(1).tcl $(SETTINGS) $(SDC),$$(PNR) flow/$(1).tcl)
+	$$(call run_stage,$(1),$(FLOW)/$(2).stamp flow/$(1).tcl $(SETTINGS) $(SDC) $$($(1)_inputs),$$(PNR) flow/$(1).tcl)
 endef
 $(foreach pair,$(STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
@@ -59,13 +63,20 @@ report: $(LAST_STAGE)
 flow: report
 
 # global-route trial of the placed design
-route-trial: $(LAST_STAGE)
-	$(call run_stage,route_trial,$(FLOW)/$(LAST_STAGE).stamp flow/route_trial.tcl $(SETTINGS),$(PNR) flow/route_trial.tcl)
+route-trial: detail_place
+	$(call run_stage,route_trial,$(FLOW)/detail_place.stamp flow/route_trial.tcl $(SETTINGS),$(PNR) flow/route_trial.tcl)
 	@cat $(FLOW)/route_trial.txt
 
-# layout picture of the last stage, committed beside the README
+# layout picture of the routed design, committed beside the README
 picture: $(LAST_STAGE)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/$(LAST_STAGE).def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
+
+# four-state check: no control output unknown after reset
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	@printf '%s\n' $(sort $(wildcard tb/models/*.sv)) $(DESIGN_FILES) tests/xcheck/x_after_reset_tb.sv > $(BUILD)/xcheck/files.f
+	$(SIM) --seed $(SEED) -f $(BUILD)/xcheck/files.f --top x_after_reset_tb > $(BUILD)/xcheck/run.log 2>&1 || { tail -n 5 $(BUILD)/xcheck/run.log; exit 1; }
+	@tail -n 1 $(BUILD)/xcheck/run.log
 
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
@@ -83,19 +94,43 @@ equivalence: report
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
 
 # sign-off
-early: $(LAST_STAGE)
-	signoff run signoff/gorgonea_sgl.toml --early $(FLOW)/$(LAST_STAGE).def
+early: detail_place
+	signoff run signoff/gorgonea_sgl.toml --early $(FLOW)/detail_place.def
 
-check-floorplan: $(LAST_STAGE)
-	python3 scripts/check_floorplan.py --def $(FLOW)/$(LAST_STAGE).def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt
+check-floorplan: detail_place
+	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt
+
+# own checks on the final layout, each failing on its own
+OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+check-slvt: finish
+	python3 scripts/check_slvt.py --def $(FLOW)/final.def
+
+check-utilization: finish
+	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(FLOW)/outline.txt --settings $(SETTINGS)
+
+# every mode at the slow and the fast corner, on the ECO's extracted parasitics
+check-clock-tree: finish
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FLOW)/final.def CHECK_SPEF=$(FLOW)/eco.spef \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock_tree.tcl > $(FLOW)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|clock tree)' $(FLOW)/clock_tree_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+check-scan: finish
+	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(BUILD)/scan_shift --simulator "$(SIM) --seed $(SEED)"
 
 signoff: flow
-	signoff run signoff/gorgonea_sgl.toml
+	@status=0; signoff run signoff/gorgonea_sgl.toml || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 ci:
 	python3 -m pytest -q tests
 	signoff run signoff/gorgonea_sgl.toml --only lock,design,bench
 	$(MAKE) sim LANES=4
+	$(MAKE) xcheck
 	$(MAKE) flow
 	$(MAKE) early check-floorplan equivalence
 

@@ -65,9 +65,22 @@ proc macros_of {master} {
   return [lsort -dictionary $found]
 }
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
+# Macro origins go down to the macro grid, which is both the row pitch and the
+# M4 track pitch, so that every M4 pin lies on a track. The router finds no
+# access to a pin between tracks.
+# In x the pin column sits a quarter of an M5 pitch off the track grid (M5 pitch
+# 0.048 um from 0.012 um). Banks whose pins were centred on an M5 track, or
+# six nm from it, left over a thousand spacing faults and shorts at their pins
+# after detailed routing, and those twelve nm off routed clean.
 proc place {name x y orient} {
-  global site_width row_height
-  place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation $orient -exact
+  global macro_grid m5_pitch m5_offset
+  set y [expr {floor($y / $macro_grid + 1e-6) * $macro_grid}]
+  set inst [[ord::get_db_block] findInst $name]
+  set width [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set pin_centre [expr {$orient eq "MY" ? $width - 0.012 : 0.012}]
+  set target [expr {$m5_offset + $m5_pitch / 4.0}]
+  set x [expr {round(($x + $pin_centre - $target) / $m5_pitch) * $m5_pitch + $target - $pin_centre}]
+  place_macro -macro_name $name -location [list [format %.3f $x] $y] -orientation $orient -exact
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
 }
@@ -133,7 +146,7 @@ foreach pair {0 1} offset [list [expr {-$context_offset}] $context_offset] {
 # half of the lanes is west, the second east, the lower lane of a side first.
 lassign [size_of fakeram_256x64] page_width page_height
 lassign [size_of fakeram7_64x28] region_width region_height
-set region_pitch [expr {$region_height + $row_height * 2}]
+set region_pitch [expr {ceil(($region_height + $row_height * 2) / $macro_grid) * $macro_grid}]
 set lanes_per_side [expr {$lanes / 2}]
 set lane_low [expr {$row_height * 8}]
 set lane_high [expr {$bank_bottom - $row_height * 8 - $page_height}]

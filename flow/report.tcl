@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[string match FILLER* $name]} continue
   if {[string match TAPCELL* $name]} {
     dict incr counts taps
     continue
@@ -61,4 +62,4 @@ report_check_types -max_slew -max_capacitance -violators >> $build_dir/report.tx
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
-write_verilog -remove_cells {TAPCELL*} $build_dir/placed_eq.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/placed_eq.v

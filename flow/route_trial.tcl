@@ -4,12 +4,14 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
-read_db $build_dir/$last_stage.odb
+read_db $build_dir/detail_place.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/route_trial_congestion.rpt
 
 # overflow in the south band, where the crossbars sit
@@ -35,7 +37,7 @@ if {[file exists $build_dir/route_trial_congestion.rpt]} {
   close $rpt
 }
 set record [open $build_dir/route_trial.txt w]
-puts $record [format "layer adjustment %.2f on %s to %s" $route_adjustment $min_routing_layer $max_routing_layer]
+puts $record "layer adjustments $route_adjustments"
 puts $record "congested gcell markers $markers"
 puts $record [format "overflow below %.1f um (south band) %d, above %d" $band_top $band $elsewhere]
 close $record

@@ -36,6 +36,11 @@ set row_height 0.270
 set site_width 0.054
 set core_margin 0.54
 set macro_halo 1.08
+# common multiple of the row height and the M4 track pitch (0.048 um)
+set macro_grid 2.16
+# M5 track grid, which sets where a macro stands in x
+set m5_pitch 0.048
+set m5_offset 0.012
 set row_min_width 5.0
 set bank_channel 9.0
 set min_bank_channel 6.0
@@ -69,16 +74,54 @@ set macro_grid_halo 0.54
 # drive strengths, which crowd the lower metals.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* SDFH*_R SDFH*_SL}
 set place_density 0.68
+# densities in percent above the bank row and in its centre gap
+set north_band_density 25
+set centre_gap_density 20
 set place_seed 1
 set setup_margin 0
 
+# clock tree
+# LVT buffers of 12 and more on a tree estimated on M5
+set clock_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_cluster_diameter 40
+# SRAM clock pins hang on a buffer of their own, fed this many levels above
+# the leaf of their nearest flop
+set macro_clock_levels 2
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+# The fast corner reads hold with estimated wires, so a little is kept in hand.
+set hold_margin 0
+# hold buffers at most, in percent of the cells
+set hold_buffer_percent 40
+
 # routing
-set route_adjustment 0.25
+# Hold on global routes is repaired without margin, because every hold buffer
+# lands in the crowded SRAM channels; the ECO takes what extraction shows.
+set route_hold_margin 0
+# Capacity held back for the detailed router, per layer. M2 and M3 carry the
+# pin access, and the upper layers have few pins to reach.
+set route_adjustments {M2 0.40 M3 0.30 M4-M7 0.10}
+# detailed routing starts only within this setup miss on global routes, in ps
+set route_setup_limit 10
+# Detailed routing also starts with up to this many tracks over the adjusted
+# capacity, where every gcell edge still has free tracks. The router cleared
+# such a route of 5 tracks to no violation; more stops the run.
+set route_overflow_limit 10
 
 # scan
 set scan_chains 32
 set apb_chain 31
 set scan_master_prefix SDFH
 
+# ECO
+# hold margin on extracted wires, where only the fast corner's spread is left
+set eco_hold_margin 5
+
+# finish
+# each threshold implant needs its own fillers
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # report
-set last_stage detail_place
+set last_stage final

@@ -16,3 +16,12 @@ two_lanes_seed_2,31e0628 (RTL uncommitted),global route trial,30.5,0.0,,544,,132
 two_lanes_seed_3,31e0628 (RTL uncommitted),global route trial,14.6,0.0,,465,,13304.1,
 two_lanes_context_035_seed_2,31e0628 (RTL uncommitted),global route trial,23.4,0.0,,676,,13289.2,
 two_lanes_context_035_seed_3,31e0628 (RTL uncommitted),global route trial,28.8,0.0,,364,,13296.1,
+band_blockage_35,47e435e (RTL uncommitted),global route trial,-25.6,,,471,,,
+band_25_gap_20_upper_010,47e435e (RTL uncommitted),global route trial,-5.9,,,2,,,
+cts_macros_on_leaf,47e435e (RTL uncommitted),clock tree (hold buffer limit),-9.9,,,,,,71.0
+cts_macros_two_levels_unbuffered,47e435e (RTL uncommitted),clock tree,-113.0,-32988.9,-0.4,,,,69.0
+cts_macro_buffer,47e435e (RTL uncommitted),clock tree,2.5,0.0,5.2,,,,70.0
+route_off_track_macros,47e435e (RTL uncommitted),detailed route (no pin access),,,,,,,
+route_rows_on_m4_grid,47e435e (RTL uncommitted),detailed route,-28.2,,1.3,117,1992,,
+route_macros_on_track_grid,2210105,detailed route,4.4,0.0,0.4,5,0,,
+eco_hold_margin_5,2210105,ECO and finish (GDS),4.3,0.0,5.0,5,0,15098.5,69.4
