@@ -24,5 +24,5 @@ write_verilog -remove_cells [list TAPCELL* {*}$fill_cells] $build_dir/final.v
 # The cells come from the platform's GDS, the wires from the final DEF. The
 # SRAM stand-ins have no layout, so their cells stay empty.
 set gds_files [lmap vt {L R SL} { set path $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
-exec python3 flow/merge_gds.py $platform_dir/KLayout/asap7.lyt $build_dir/final.def $build_dir/final.gds \
-  $tech_lef {*}$cell_lefs {*}$macro_lefs -- {*}$gds_files >@ stdout 2>@ stderr
+exec python3 flow/merge_gds.py --tech $platform_dir/KLayout/asap7.lyt --def $build_dir/final.def --out $build_dir/final.gds \
+  --lef $tech_lef {*}$cell_lefs {*}$macro_lefs --gds {*}$gds_files --black-box {*}$macro_masters >@ stdout 2>@ stderr
