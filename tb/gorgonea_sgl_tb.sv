@@ -678,21 +678,28 @@ module gorgonea_sgl_tb;
     end
     drain();
 
-    // one lane alone on 64 B elements, at most one element every 4 cycles
-    begin
-      int lane;
-      lane = random_range(0, NUM_LANES - 1);
+    // each lane alone on 64 B elements, at most one element every 4 cycles, with every other wqe
+    // faulting at its first element so that its three followers are taken and dropped
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      u_host.element_starts.delete();
+      u_host.element_numbers.delete();
+      u_host.spacing_min = 0;
       u_host.spacing_lane = lane;
-      for (int n = 0; n < 30; n++) begin
+      for (int n = 0; n < 52; n++) begin
         element_t elements[$];
         for (int i = 0; i < 4; i++)
           elements.push_back(element_in(lane, 0, 4096, 64, 64));
+        if (n % 2 == 1)
+          elements[0].va = region_va(lane, 0) + 262144 - 32;
         u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd0, elements));
       end
       drain();
       u_host.spacing_lane = -1;
       if (u_host.element_starts.size() < 100)
         fail($sformatf("element spacing measured on only %0d elements", u_host.element_starts.size()));
+      else if (u_host.element_numbers[u_host.element_numbers.size() - 1] - u_host.element_numbers[0] <
+               u_host.element_starts.size() + 60)
+        fail("too few elements dropped after faults in the spacing measurement");
       note($sformatf("lane %0d: 16 elements took at least %0d cycles", lane, u_host.spacing_min));
     end
     check_idle_ports("short");
@@ -709,6 +716,33 @@ module gorgonea_sgl_tb;
     if (apb_irq !== expected)
       fail($sformatf("%s: apb_irq is %b, expected %b", what, apb_irq, expected));
   endtask
+
+  function automatic sgl_wqe malformed_wqe(int lane, int kind);
+    element_t elements[$];
+    element_t element;
+    bit [7:0] qp;
+    qp = lane_qp(lane);
+    for (int i = 0; i < 4; i++)
+      elements.push_back(element_in(lane, 0, 32768, random_range(1, 400), 1));
+    case (kind)
+      0: return model.inline_wqe(qp, 3'(random_range(5, 7)), elements[0:0]);
+      1: return model.inline_wqe(qp, 3'd1, elements[0:0], 0);
+      2: return model.inline_wqe(qp, 3'd1, elements, random_range(5, 7));
+      3: return model.inline_wqe(qp, 3'd2, elements, 4, random_range(1, 2));
+      4: return model.inline_wqe(qp, 3'd2, elements[0:1], 2, 3);
+      5, 9: begin
+        int position;
+        position = random_range(kind == 5 ? 0 : 1, 3);
+        element = elements[position];
+        element.len = 0;
+        elements[position] = element;
+        return model.inline_wqe(qp, 3'd0, elements);
+      end
+      6: return model.table_wqe(qp, 3'd2, model.allocate_table(1, 0), 0);
+      7: return model.table_wqe(qp, 3'd2, model.allocate_table(1, 0), 1, 2);
+      default: return model.table_wqe(qp, 3'(random_range(5, 7)), model.allocate_table(1, 0), 1);
+    endcase
+  endfunction
 
   task automatic test_faults();
     for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -808,6 +842,12 @@ module gorgonea_sgl_tb;
     end
     drain();
 
+    // a malformed wqe in every slot of every lane, each kind in turn
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int n = 0; n < LANE_SLOTS; n++)
+        u_wqe.send(malformed_wqe(lane, (n + lane) % 10));
+    drain();
+
     // host read errors
     model.read_error_pct = 15;
     for (int n = 0; n < 12; n++) begin
@@ -819,6 +859,27 @@ module gorgonea_sgl_tb;
       u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements));
     end
     drain();
+
+    // read errors and key faults while payload credits run short, so that closing beats wait
+    u_packet.drain_interval = 2;
+    u_packet.starve_period = 80;
+    model.read_error_pct = 20;
+    for (int n = 0; n < 16 * NUM_LANES; n++) begin
+      element_t elements[$];
+      int lane;
+      lane = n % NUM_LANES;
+      for (int i = 0, count = random_range(1, 4); i < count; i++) begin
+        element_t element;
+        element = element_in(lane, 0, 32768, random_range(40, 700), 1);
+        if (chance(8))
+          element.va = region_va(lane, 0) + 65536 - random_range(1, 39);
+        elements.push_back(element);
+      end
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 2)), elements));
+    end
+    drain();
+    u_packet.drain_interval = 1;
+    u_packet.starve_period = 0;
     model.read_error_pct = 0;
 
     // failed table reads, each ending its wqe at the first entry that the read holds
@@ -868,6 +929,40 @@ module gorgonea_sgl_tb;
     end
   endtask
 
+  task automatic preference_traffic(int busy, int unsigned length);
+    int unsigned stop;
+    int unsigned next_fresh;
+    int unsigned latency;
+    latency = u_host.latency;
+    u_packet.return_delay = 2;
+    u_packet.drain_interval = 3;
+    u_packet.starve_period = 0;
+    u_host.latency = 20;
+    stop = cycle + length;
+    next_fresh = cycle;
+    while (cycle < stop) begin
+      if (model.lane_wqes[busy].size() < 4 && u_wqe.idle()) begin
+        element_t elements[$];
+        for (int i = 0, count = random_range(2, 4); i < count; i++)
+          elements.push_back(element_in(busy, 0, 65536, random_range(256, 1024), 1));
+        u_wqe.send(model.inline_wqe(lane_qp(busy), 3'(random_range(0, 2)), elements));
+      end
+      if (cycle >= next_fresh && NUM_LANES > 1) begin
+        element_t elements[$];
+        int lane;
+        lane = (busy + random_range(1, NUM_LANES - 1)) % NUM_LANES;
+        for (int i = 0, count = random_range(1, 2); i < count; i++)
+          elements.push_back(element_in(lane, 0, 65536, random_range(64, 600), 1));
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 1)), elements));
+        next_fresh = cycle + random_range(40, 180);
+      end
+      @(posedge clk);
+    end
+    drain(30000);
+    u_packet.drain_interval = 1;
+    u_host.latency = latency;
+  endtask
+
   task automatic test_credits();
     for (int lane = 0; lane < NUM_LANES; lane++)
       make_region(lane, 0, 65536);
@@ -884,6 +979,20 @@ module gorgonea_sgl_tb;
     drain(30000);
     check_idle_ports("credits");
     check_counters("credits");
+
+    // each lane in turn keeps a queue of messages on a slow payload bus while the others get
+    // fresh ones, so that aged and fresh packets meet at packet boundaries
+    u_host.ready_pct = 100;
+    u_host.gap_pct = 0;
+    u_xlt.ready_pct = 100;
+    u_status.stall_pct = 0;
+    u_wqe.gap_pct = 0;
+    for (int busy = 0; busy < NUM_LANES; busy++)
+      preference_traffic(busy, 3000);
+    note($sformatf("grant preference: a preferred packet waited at %0d boundaries, %0d fresh packets granted",
+                   u_packet.contested, u_packet.fresh_grants));
+    check_idle_ports("grant preference");
+    check_counters("grant preference");
   endtask
 
   task automatic test_latency();
@@ -1050,6 +1159,12 @@ module gorgonea_sgl_tb;
     for (int sent = 1; sent <= 2; sent++)
       reset_inside_wqe(sent);
     reset_with_page_miss();
+
+    // the packet age starts afresh after a core reset
+    for (int busy = 0; busy < NUM_LANES; busy++)
+      preference_traffic(busy, 2000);
+    check_idle_ports("grant preference after reset");
+    check_counters("grant preference after reset");
   endtask
 
   // a core reset after some beats of a three-beat wqe

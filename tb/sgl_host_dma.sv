@@ -32,6 +32,9 @@ module sgl_host_dma
   int unsigned peak_beats[5] = '{0, 0, 0, 0, 0};
   bit [4:0] next_sequence[5];
   int last_destination = 0;
+  // last cycles in which req_ was stalled or carried a table read
+  int unsigned last_stall = 0;
+  int unsigned last_table_read = 0;
   bit held = 0;
   bit [84:0] held_request = '0;
 
@@ -41,9 +44,10 @@ module sgl_host_dma
   int unsigned used_cycles = 0;
   int unsigned beats_sent = 0;
 
-  // cycles in which one lane's reads start a new element
+  // cycles in which one lane's reads start a new element, and the element's place in the lane's stream
   int spacing_lane = -1;
   int unsigned element_starts[$];
+  int unsigned element_numbers[$];
   int unsigned spacing_min = 0;
 
   initial begin
@@ -109,9 +113,11 @@ module sgl_host_dma
     if (outstanding_beats[destination] + beats_of(length) > allowance(destination))
       fail($sformatf("destination %0d exceeds its allowance: %0d beats outstanding, %0d more",
                      destination, outstanding_beats[destination], beats_of(length)));
-    read = '{addr: req_addr, len: length, tag: req_tag, due: cycle + latency, err: 0, beat: 0};
+    read = '{addr: req_addr, len: length, tag: req_tag, due: cycle + latency, err: 0, beat: 0, owner: null,
+             segment: 0};
     if (destination == PREFETCHER) begin
       string problem;
+      last_table_read = cycle;
       if (!model.table_covers(req_addr, length))
         fail($sformatf("prefetcher reads %h+%0d outside every element table", req_addr, length));
       problem = model.check_table_read(req_addr, length);
@@ -133,13 +139,22 @@ module sgl_host_dma
                        req_addr, length, wqe.segments[index].host, wqe.segments[index].len,
                        wqe.name(), wqe.segments[index].offset));
       if (destination == spacing_lane && wqe.segments[index].first)
-        element_started();
+        foreach (wqe.element_segment[i])
+          if (wqe.element_segment[i] == index)
+            element_started(wqe.stream_base + i);
       if (model.read_error_pct != 0 && chance(model.read_error_pct)) begin
         read.err = 1;
         wqe.segment_failed[index] = 1;
         wqe.read_error = 1;
       end
+      // a lane request waits at most a few cycles behind the other lanes unless the port stalls
+      wqe.segment_requested[index] = cycle;
+      wqe.segment_prompt[index] = cycle > last_stall + 40 && cycle > last_table_read + 40;
+      read.owner = wqe;
+      read.segment = index;
     end
+    model.requests_taken[destination]++;
+    model.request_beats_taken[destination] += beats_of(length);
     outstanding[destination]++;
     outstanding_beats[destination] += beats_of(length);
     if (outstanding_beats[destination] > peak_beats[destination])
@@ -148,18 +163,29 @@ module sgl_host_dma
     queue.items.push_back(read);
   endtask
 
-  // a lane takes at most one element every 4 cycles, so 16 element starts span at least 64
-  // cycles; 8 cycles of slack allow for elements that bunch up behind one stall
-  function automatic void element_started();
+  // a lane takes at most one element every 4 cycles, those that it drops after a fault included, so
+  // the starts of elements n and n + d lie at least 4 d cycles apart, less 8 cycles of slack for
+  // elements that bunch up behind one stall
+  function automatic void element_started(int unsigned number);
     int unsigned span;
+    int unsigned distance;
+    int earlier;
     element_starts.push_back(cycle);
+    element_numbers.push_back(number);
     if (element_starts.size() <= 24)
       return;
-    span = cycle - element_starts[element_starts.size() - 17];
-    if (spacing_min == 0 || span < spacing_min)
-      spacing_min = span;
-    if (span < 56)
-      fail($sformatf("lane %0d starts 16 elements in %0d cycles", spacing_lane, span));
+    earlier = element_starts.size() - 2;
+    while (earlier > 0 && number - element_numbers[earlier] < 16)
+      earlier--;
+    distance = number - element_numbers[earlier];
+    if (distance < 16)
+      return;
+    span = cycle - element_starts[earlier];
+    if (spacing_min == 0 || span * 16 / distance < spacing_min)
+      spacing_min = span * 16 / distance;
+    if (span + 8 < 4 * distance)
+      fail($sformatf("lane %0d takes elements %0d to %0d in %0d cycles", spacing_lane,
+                     element_numbers[earlier], number, span));
   endfunction
 
   task automatic send_beat(int destination);
@@ -194,6 +220,8 @@ module sgl_host_dma
     if (model.latency_check && destination != PREFETCHER)
       model.completion_beat(destination, cycle + 1);
     if (read.beat + 1 == beats_of(read.len)) begin
+      if (read.owner != null)
+        read.owner.segment_returned[read.segment] = cycle + 1;
       void'(queue.items.pop_front());
       outstanding[destination]--;
     end else
@@ -207,6 +235,7 @@ module sgl_host_dma
       cpl_valid <= 0;
     end else if (cpl_flush) begin
       drop_all();
+      last_stall = cycle;
       req_ready <= chance(ready_pct);
       cpl_valid <= 0;
       cpl_err <= 0;
@@ -236,6 +265,8 @@ module sgl_host_dma
         held = 1;
         held_request = {req_addr, req_len, req_tag};
       end
+      if (!req_ready)
+        last_stall = cycle;
       req_ready <= chance(ready_pct);
 
       // one completion beat, round robin over destinations with a credit
@@ -264,6 +295,10 @@ module sgl_host_dma
         cpl_err <= 0;
         cpl_last <= 0;
       end
+    end
+    for (int d = 0; d < 5; d++) begin
+      model.window_reads[d] = outstanding[d];
+      model.window_beats[d] = outstanding_beats[d];
     end
   end
 

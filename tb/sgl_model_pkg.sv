@@ -4,7 +4,9 @@ package sgl_model_pkg;
 
   import sgl_tb_pkg::*;
 
-  // one host read held by the host-DMA model
+  typedef class sgl_wqe;
+
+  // one host read held by the host-DMA model, with the wqe segment that it carries
   typedef struct {
     bit [63:0] addr;
     int unsigned len;
@@ -12,6 +14,8 @@ package sgl_model_pkg;
     int unsigned due;
     bit err;
     int unsigned beat;
+    sgl_wqe owner;
+    int segment;
   } read_t;
 
   // module-level arrays of queues lose entries in Verilator when written from a task, so each
@@ -35,6 +39,11 @@ package sgl_model_pkg;
     // expected outcome
     segment_t segments[$];
     bit segment_failed[$];
+    // req_ cycle of each read (0 until taken), cpl_ cycle of its last beat, and whether the
+    // request port was free of stalls and table reads for a while before it
+    int unsigned segment_requested[$];
+    int unsigned segment_returned[$];
+    bit segment_prompt[$];
     int unsigned deliver;
     bit [2:0] fault;
     bit read_error;
@@ -47,6 +56,10 @@ package sgl_model_pkg;
     // table entries in walk order, each with the index of the next element
     bit [63:0] walk_address[$];
     int walk_element[$];
+
+    // elements that the lane takes for this wqe, and how many the lane took before it
+    int unsigned stream_elements;
+    int unsigned stream_base;
 
     // progress on pl_
     int unsigned sent;
@@ -104,6 +117,7 @@ package sgl_model_pkg;
     int unsigned next_host_page;
     int unsigned next_table_byte;
     int unsigned accepted;
+    int unsigned lane_elements[NUM_LANES];
     int unsigned statuses;
     int unsigned status_errors;
 
@@ -114,6 +128,12 @@ package sgl_model_pkg;
     int unsigned table_reads;
     bit latency_check;
     int unsigned latency_max;
+
+    // each destination's reads and beats outstanding at the host, and all that it has requested
+    int unsigned window_reads[5];
+    int unsigned window_beats[5];
+    int unsigned requests_taken[5];
+    int unsigned request_beats_taken[5];
 
     function new();
       next_id = 16'h1000;
@@ -241,13 +261,19 @@ package sgl_model_pkg;
         wqe.beats.push_back({8{random32()}});
       foreach (wqe.beats[i])
         wqe.lasts.push_back(i == wqe.beats.size() - 1);
-      if (malformed)
+      if (malformed) begin
         predict(wqe, elements, CODE_MALFORMED, 0);
-      else begin
+        wqe.stream_elements = 1;
+      end else begin
         element_t used[$];
         for (int i = 0; i < count_field; i++)
           used.push_back(elements[i]);
         predict(wqe, used, CODE_OK, 0);
+        // a zero length is the last element passed on
+        wqe.stream_elements = count_field;
+        for (int i = count_field - 1; i >= 0; i--)
+          if (elements[i].len == 0)
+            wqe.stream_elements = i + 1;
       end
       return wqe;
     endfunction
@@ -266,10 +292,12 @@ package sgl_model_pkg;
         wqe.lasts.push_back(i == wqe.beats.size() - 1);
       if (mtu_code > 4 || count == 0 || beats != 1) begin
         predict(wqe, walked, CODE_MALFORMED, 0);
+        wqe.stream_elements = 1;
         return wqe;
       end
       stop = walk(wqe, address, count, walked);
       predict(wqe, walked, stop, 1);
+      wqe.stream_elements = walked.size() + (stop != CODE_OK);
       return wqe;
     endfunction
 
@@ -356,6 +384,9 @@ package sgl_model_pkg;
                                    first: first});
           first = 0;
           wqe.segment_failed.push_back(0);
+          wqe.segment_requested.push_back(0);
+          wqe.segment_returned.push_back(0);
+          wqe.segment_prompt.push_back(0);
           offset += chunk;
           va += chunk;
           remaining -= chunk;
@@ -442,6 +473,9 @@ package sgl_model_pkg;
       while (wqe.segments.size() > keep) begin
         void'(wqe.segments.pop_back());
         void'(wqe.segment_failed.pop_back());
+        void'(wqe.segment_requested.pop_back());
+        void'(wqe.segment_returned.pop_back());
+        void'(wqe.segment_prompt.pop_back());
       end
       wqe.deliver = offset;
       wqe.fault = code;
@@ -464,10 +498,49 @@ package sgl_model_pkg;
       end
     endfunction
 
+    // req_ cycle of the last read of the packet that starts at message byte start, whether that read
+    // met a prompt request port, and whether every read that feeds the first payload beat had
+    // returned by cycle ready_by, or 0 while a read is not yet requested and for the packet that a
+    // fault closes
+    function bit packet_timing(sgl_wqe wqe, int unsigned start, int unsigned ready_by,
+                               output int unsigned last_request, output bit prompt, output bit first_ready,
+                               output bit first_ends_message);
+      int unsigned stop;
+      bit found;
+      last_request = 0;
+      prompt = 0;
+      first_ready = 1;
+      found = 0;
+      if (start >= wqe.deliver)
+        return 0;
+      stop = start + wqe.mtu;
+      if (stop > wqe.deliver)
+        stop = wqe.deliver;
+      if (wqe.fault != CODE_OK && stop == wqe.deliver)
+        return 0;
+      first_ends_message = stop == wqe.deliver && stop - start <= 64;
+      foreach (wqe.segments[i])
+        if (wqe.segments[i].offset >= start && wqe.segments[i].offset < stop) begin
+          found = 1;
+          if (wqe.segment_requested[i] == 0)
+            return 0;
+          if (wqe.segment_requested[i] >= last_request) begin
+            last_request = wqe.segment_requested[i];
+            prompt = wqe.segment_prompt[i];
+          end
+          if (wqe.segments[i].offset < start + 64 &&
+              (wqe.segment_returned[i] == 0 || wqe.segment_returned[i] > ready_by))
+            first_ready = 0;
+        end
+      return found;
+    endfunction
+
     // scoreboard
 
     // called when beat 0 of a wqe is taken
     function void accept(sgl_wqe wqe);
+      wqe.stream_base = lane_elements[wqe.lane];
+      lane_elements[wqe.lane] += wqe.stream_elements;
       lane_wqes[wqe.lane].push_back(wqe);
       foreach (wqe.segments[i]) begin
         request_wqe[wqe.lane].push_back(wqe);

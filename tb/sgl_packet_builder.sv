@@ -40,8 +40,85 @@ module sgl_packet_builder
   int unsigned packets = 0;
   int unsigned bytes_total = 0;
 
+  // boundaries at which a preferred packet waited, and grants of packets that were not preferred
+  // while one waited, each judged once the lane's window at the grant is known
+  typedef struct {
+    int unsigned due;
+    int lane;
+    int unsigned reads;
+    int unsigned beats;
+    int unsigned requests_taken;
+    int unsigned request_beats_taken;
+    string problem;
+  } grant_t;
+  grant_t grants_due[$];
+  int unsigned contested = 0;
+  int unsigned fresh_grants = 0;
+
   initial
     pl_credit = 0;
+
+  // a packet whose last read is at least 128 cycles old is preferred, and one whose last read is
+  // under 97 cycles old and whose window is not full is not, with reads timed at req_, which a lane
+  // reaches a few cycles after issue when the port is prompt
+  function automatic void check_grant(int lane, sgl_wqe wqe);
+    int unsigned granted;
+    int unsigned last_request;
+    bit prompt;
+    bit ready;
+    bit ends;
+    string waiting;
+    granted = cycle - 1;
+    waiting = "";
+    for (int other = 0; other < NUM_LANES; other++) begin
+      sgl_wqe next;
+      if (other == lane)
+        continue;
+      next = model.open_message(other);
+      if (next == null || next.in_packet)
+        continue;
+      if (!model.packet_timing(next, next.sent, granted - 8, last_request, prompt, ready, ends))
+        continue;
+      if (ready && granted >= last_request + 136 && !(ends && model.lane_status[other].size() != 0) &&
+          waiting == "")
+        waiting = $sformatf("lane %0d's %s waited at byte %0d, last read %0d cycles old", other,
+                            next.name(), next.sent, granted - last_request);
+    end
+    if (waiting != "")
+      contested++;
+    if (!model.packet_timing(wqe, wqe.sent, granted, last_request, prompt, ready, ends))
+      return;
+    if (!prompt || granted >= last_request + 64)
+      return;
+    fresh_grants++;
+    if (waiting != "") begin
+      grant_t grant;
+      grant.due = cycle + 16;
+      grant.lane = lane;
+      grant.reads = model.window_reads[lane];
+      grant.beats = model.window_beats[lane];
+      grant.requests_taken = model.requests_taken[lane];
+      grant.request_beats_taken = model.request_beats_taken[lane];
+      grant.problem = $sformatf("lane %0d granted %s at byte %0d, last read %0d cycles old, while %s",
+                                lane, wqe.name(), wqe.sent, granted - last_request, waiting);
+      grants_due.push_back(grant);
+    end
+  endfunction
+
+  // the window was not full if the reads outstanding at the grant and those issued just before
+  // it, which reach req_ within 16 cycles, stay well inside it
+  function automatic void judge_grants();
+    while (grants_due.size() != 0 && grants_due[0].due <= cycle) begin
+      grant_t grant;
+      int unsigned reads;
+      int unsigned beats;
+      grant = grants_due.pop_front();
+      reads = grant.reads + model.requests_taken[grant.lane] - grant.requests_taken;
+      beats = grant.beats + model.request_beats_taken[grant.lane] - grant.request_beats_taken;
+      if (reads <= 16 && beats <= 100)
+        fail(grant.problem);
+    end
+  endfunction
 
   task automatic check_beat();
     sgl_wqe wqe;
@@ -82,6 +159,7 @@ module sgl_packet_builder
     if (!wqe.in_packet) begin
       if (!pl_sop)
         fail($sformatf("%s: beat outside a packet without pl_sop", wqe.name()));
+      check_grant(lane, wqe);
       wqe.in_packet = 1;
       open_lane = lane;
       wqe.packet_bytes = 0;
@@ -212,6 +290,7 @@ module sgl_packet_builder
       available = 0;
       open_lane = -1;
       releases.delete();
+      grants_due.delete();
       pl_credit <= 0;
     end else begin
       if (in_flush) begin
@@ -224,6 +303,7 @@ module sgl_packet_builder
         if (pl_valid === 1'b1)
           window_bytes += pl_bytes;
       end
+      judge_grants();
       if (pl_valid === 1'b1) begin
         int unsigned due;
         check_beat();
