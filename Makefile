@@ -42,11 +42,15 @@ synth:
 
 # layout stages, each on the database of the one before it
 STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch \
-  cts:detail_place route:cts eco:route finish:eco
+  cts:detail_place route:cts eco:route eco_shift:eco finish:eco_shift
 LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
 
 # inputs of a stage beyond its script, the settings and the constraints
-cts_inputs := tools/tools.mk
+detail_place_inputs := flow/port_buffers.tcl
+cts_inputs := tools/tools.mk flow/port_buffers.tcl
+route_inputs := flow/port_buffers.tcl
+eco_inputs := flow/eco_route.tcl flow/port_buffers.tcl
+eco_shift_inputs := flow/eco_route.tcl
 finish_inputs := flow/merge_gds.py
 
 define layout_stage
@@ -115,7 +119,7 @@ check-utilization: finish
 # every mode at the slow and the fast corner, on the ECO's extracted parasitics
 check-clock-tree: finish
 	@status=0; for mode in func shift; do for corner in SS FF; do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FLOW)/final.def CHECK_SPEF=$(FLOW)/eco.spef \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FLOW)/final.def CHECK_SPEF=$(FLOW)/eco_shift.spef \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock_tree.tcl > $(FLOW)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|clock tree)' $(FLOW)/clock_tree_$${mode}_$${corner}.log; \
 	done; done; exit $$status
@@ -128,7 +132,7 @@ signoff: flow
 
 ci:
 	python3 -m pytest -q tests
-	signoff run signoff/gorgonea_sgl.toml --only lock,design,bench
+	signoff run signoff/gorgonea_sgl.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) sim LANES=4
 	$(MAKE) xcheck
 	$(MAKE) flow

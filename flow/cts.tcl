@@ -10,6 +10,7 @@ read_db $build_dir/detail_place.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+source flow/port_buffers.tcl
 
 set block [ord::get_db_block]
 
@@ -133,9 +134,12 @@ report_clock_latency -clock core_clk
 # repair at both corners
 # Setup is judged at the slow corner and hold at the fast one, and the SRAM
 # inputs take their hold buffers in the channels in front of the pins.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+buffer_logic_ports
 
 detailed_placement
 optimize_mirroring

@@ -8,13 +8,19 @@ read_db $build_dir/scan_stitch.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+source flow/port_buffers.tcl
 
 # slew, load and fan-out, scan_en and the chains included
+# Case analysis holds scan_en in the functional constraints, which would hide
+# its net from design repair, so it is set free for that step alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # setup before the clock tree
 repair_timing -setup -setup_margin $setup_margin
+buffer_logic_ports
 
 detailed_placement
 optimize_mirroring

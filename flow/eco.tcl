@@ -11,17 +11,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+source flow/port_buffers.tcl
 
 set block [ord::get_db_block]
 
+source flow/eco_route.tcl
+
 # parasitics of the routed wires
-proc extract_corners {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  read_spef -corner slow $build_dir/$name.spef
-  read_spef -corner fast $build_dir/$name.spef
-}
 extract_corners route
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
@@ -37,39 +33,17 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
   write_def $build_dir/eco.def
   file copy -force $build_dir/route.spef $build_dir/eco.spef
 } else {
-  # cells as routed
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+  set before [cells_as_routed $block]
 
   # repair on the extracted wires
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  buffer_logic_ports
   detailed_placement
   check_placement
 
-  # Every net on a new, resized or moved cell loses its wires, so that the
-  # router joins it afresh.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
-
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build_dir/eco_drc.rpt -verbose 1
+  route_again $block $before eco
 
   write_db $build_dir/eco.odb
   write_def $build_dir/eco.def

@@ -38,7 +38,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # that the 6 um region caches meet both nets. The grid's halo stays inside the
 # rows' own, or the rails next to a macro get no via.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [join $macro_masters |] -halo $macro_grid_halo
-add_pdn_stripe -grid memories -layer M5 -width [lindex $m5_strap 0] -pitch 2.4 -offset 0.6
+lassign $macro_strap strap_width pitch offset
+add_pdn_stripe -grid memories -layer M5 -width $strap_width -pitch $pitch -offset $offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -5,9 +5,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
 read_db $build_dir/$last_stage.odb
+set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/eco_shift.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

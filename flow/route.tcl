@@ -12,6 +12,7 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use_cells
+source flow/port_buffers.tcl
 
 # global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -25,9 +26,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+buffer_logic_ports
 detailed_placement
 file delete $build_dir/route_congestion.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/route_congestion.rpt
@@ -60,7 +64,7 @@ if {$setup_slack < -$route_setup_limit} { error "route: setup misses by [format 
 # detailed route
 set_propagated_clock [all_clocks]
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/route_drc.rpt -verbose 1
+  -output_drc $build_dir/route_drc.rpt -verbose 1 -or_seed $route_seed
 check_antennas
 
 write_db $build_dir/route.odb

@@ -24,6 +24,7 @@ proc corner_libs {corner} {
   return $libs
 }
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 
 # floorplan
 # cell area of the scan-inserted netlist over the free area of revision B
@@ -61,13 +62,19 @@ set max_routing_layer M7
 
 # power grid
 set rail_width 0.018
+# width, pitch and offset in um, one strap of each net per pitch. The block
+# draws about 9 uW/um2 in the workload, so every level of the mesh is dense,
+# and M8 and M9 carry no signal.
 set m5_strap {0.12 10.8 0.30}
 set m6_strap {0.288 5.4 1.35}
-set m7_strap {0.544 21.6 5.40}
-set m8_strap {1.6 21.6 10.8}
-set m9_strap {1.6 21.6 10.8}
+set m7_strap {0.544 10.8 5.40}
+set m8_strap {1.6 5.4 1.35}
+set m9_strap {1.6 5.4 1.35}
 set tap_distance 25
 set macro_grid_halo 0.54
+# An SRAM draws up to 14 mA (10 mW in the workload), so wide M5 straps cross
+# its M4 supply bars every 1.2 um.
+set macro_strap {0.216 1.2 0.6}
 
 # placement
 # Repair keeps flops in LVT with a scan twin, and leaves out the smallest
@@ -78,6 +85,8 @@ set place_density 0.68
 set north_band_density 25
 set centre_gap_density 20
 set place_seed 1
+# Each port that meets logic directly gets a buffer of its own beside its pin.
+set port_buffer_cell BUFx4_ASAP7_75t_R
 set setup_margin 0
 
 # clock tree
@@ -109,6 +118,9 @@ set route_setup_limit 10
 # capacity, where every gcell edge still has free tracks. The router cleared
 # such a route of 5 tracks to no violation; more stops the run.
 set route_overflow_limit 10
+# The router's default draw left 30 violations at the pins of two prefetch
+# banks, which did not clear in later rounds; this draw routes clean.
+set route_seed 2
 
 # scan
 set scan_chains 32
@@ -118,6 +130,10 @@ set scan_master_prefix SDFH
 # ECO
 # hold margin on extracted wires, where only the fast corner's spread is left
 set eco_hold_margin 5
+# Shift-mode repair pads every endpoint below its margin, and those that meet
+# hold narrowly there are shared with functional paths, whose setup the
+# padding costs. A margin just below zero repairs only the endpoints that fail.
+set shift_hold_margin -0.1
 
 # finish
 # each threshold implant needs its own fillers

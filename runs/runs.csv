@@ -25,3 +25,14 @@ route_off_track_macros,47e435e (RTL uncommitted),detailed route (no pin access),
 route_rows_on_m4_grid,47e435e (RTL uncommitted),detailed route,-28.2,,1.3,117,1992,,
 route_macros_on_track_grid,2210105,detailed route,4.4,0.0,0.4,5,0,,
 eco_hold_margin_5,2210105,ECO and finish (GDS),4.3,0.0,5.0,5,0,15098.5,69.4
+grid_first_port_buffers,8056934 (flow uncommitted),detailed route (violations),9.9,,0.2,14,19,,
+grid_m7_10_8,8056934 (flow uncommitted),detailed route (violations),10.3,,2.1,5,275,,
+grid_m5_5_4,8056934 (flow uncommitted),global route (overflow),-35.8,,0.1,470,,,
+grid_sram_straps_1_2,8056934 (flow uncommitted),detailed route (violations),0.6,,4.2,2,30,,
+grid_m7_offset_2_27,8056934 (flow uncommitted),detailed route (violations),-19.5,,4.5,35,330,,
+grid_m7_offset_0_59,8056934 (flow uncommitted),global route (overflow),-21.1,,0.0,82,,,
+no_scan_en_repair,8056934 (flow uncommitted),global route (overflow),-25.4,,3.9,131,,,
+no_port_buffers,8056934 (flow uncommitted),global route (overflow),8.3,,0.2,28,,,
+route_violation_nets_again,8056934 (flow uncommitted),detailed route (violations),0.6,,4.2,2,78,,
+router_seed_1,8056934 (flow uncommitted),detailed route (violations),0.6,,4.2,2,29,,
+router_seed_2,8056934 (flow uncommitted),ECO and finish (GDS),12.6,0.0,6.3,2,0,15405.4,70.4

@@ -1,0 +1,50 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+define_corners slow fast
+foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
+foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_sdc $shift_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+source flow/eco_route.tcl
+
+# shift mode on the routed wires
+# Every other repair runs under the functional constraints, where the port
+# resets are asynchronous. In shift mode they are data into the reset
+# synchronizers' first stage, and only this stage sees their hold.
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+set setup_before [worst_slack -max]
+set hold_before [worst_slack -min]
+puts [format "eco_shift: shift mode, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+report_checks -path_delay min -group_path_count 5 -format end
+
+if {$hold_before >= 0} {
+  puts "eco_shift: nothing to mend"
+  write_db $build_dir/eco_shift.odb
+  write_def $build_dir/eco_shift.def
+  file copy -force $build_dir/eco.spef $build_dir/eco_shift.spef
+} else {
+  set before [cells_as_routed $block]
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $shift_hold_margin
+  detailed_placement
+  check_placement
+
+  route_again $block $before eco_shift
+
+  write_db $build_dir/eco_shift.odb
+  write_def $build_dir/eco_shift.def
+
+  extract_corners eco_shift
+  puts [format "eco_shift: after, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
