@@ -25,9 +25,9 @@ puts [format "eco: routed, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $h
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
-# The ECO runs where setup fails or hold keeps less than its margin, which
+# The ECO runs where setup or hold keeps less than its margin, which
 # covers the difference between this extraction and sign-off's.
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   puts "eco: nothing to mend"
   write_db $build_dir/eco.odb
   write_def $build_dir/eco.def
@@ -37,7 +37,7 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin} {
 
   # repair on the extracted wires
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   buffer_logic_ports
   detailed_placement

@@ -27,7 +27,39 @@ set hold_before [worst_slack -min]
 puts [format "eco_shift: shift mode, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 report_checks -path_delay min -group_path_count 5 -format end
 
-if {$hold_before >= 0} {
+# reset inputs that keep less than the ECO's margin
+# The port resets reach the synchronizers' first stage through buffers and
+# inverters alone, so the walk stops at any other cell.
+proc reset_flop_inputs {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[reset_flop_inputs $output] }
+    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+      lappend pins "[$inst getName]/D"
+    }
+  }
+  return $pins
+}
+proc short_reset_loads {} {
+  global block eco_hold_margin
+  set pins {}
+  foreach port {rst_n apb_rst_n} {
+    foreach name [reset_flop_inputs [[$block findBTerm $port] getNet]] {
+      set slack [get_property [get_pins $name] slack_min]
+      if {[string is double -strict $slack] && $slack < $eco_hold_margin} { lappend pins $name }
+    }
+  }
+  return $pins
+}
+set reset_loads [short_reset_loads]
+puts "eco_shift: [llength $reset_loads] reset inputs keep less than $eco_hold_margin ps of hold"
+
+if {$hold_before >= 0 && [llength $reset_loads] == 0} {
   puts "eco_shift: nothing to mend"
   write_db $build_dir/eco_shift.odb
   write_def $build_dir/eco_shift.def
@@ -37,6 +69,12 @@ if {$hold_before >= 0} {
 
   global_route -start_incremental
   repair_timing -hold -hold_margin $shift_hold_margin
+
+  # Each reset input that is still short of the margin gets a delay buffer of
+  # its own, which pads that path alone.
+  foreach pin [short_reset_loads] {
+    insert_buffer -buffer_cell $reset_hold_buffer -load_pins $pin -buffer_name reset_hold -net_name reset_hold
+  }
   detailed_placement
   check_placement
 

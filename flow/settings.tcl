@@ -65,7 +65,7 @@ set rail_width 0.018
 # width, pitch and offset in um, one strap of each net per pitch. The block
 # draws about 9 uW/um2 in the workload, so every level of the mesh is dense,
 # and M8 and M9 carry no signal.
-set m5_strap {0.12 10.8 0.30}
+set m5_strap {0.216 10.8 0.30}
 set m6_strap {0.288 5.4 1.35}
 set m7_strap {0.544 10.8 5.40}
 set m8_strap {1.6 5.4 1.35}
@@ -112,15 +112,17 @@ set route_hold_margin 0
 # Capacity held back for the detailed router, per layer. M2 and M3 carry the
 # pin access, and the upper layers have few pins to reach.
 set route_adjustments {M2 0.40 M3 0.30 M4-M7 0.10}
-# detailed routing starts only within this setup miss on global routes, in ps
-set route_setup_limit 10
+# detailed routing starts only within this setup miss on global routes, in ps.
+# Setup on extracted wires has come out 12 to 23 ps better than on global
+# routes, and the ECO repairs what is left.
+set route_setup_limit 30
 # Detailed routing also starts with up to this many tracks over the adjusted
 # capacity, where every gcell edge still has free tracks. The router cleared
 # such a route of 5 tracks to no violation; more stops the run.
 set route_overflow_limit 10
-# The router's default draw left 30 violations at the pins of two prefetch
-# banks, which did not clear in later rounds; this draw routes clean.
-set route_seed 2
+# Other draws of the router left up to 250 violations at the pins of two
+# prefetch banks, which did not clear in later rounds; this draw routes clean.
+set route_seed 3
 
 # scan
 set scan_chains 32
@@ -130,10 +132,15 @@ set scan_master_prefix SDFH
 # ECO
 # hold margin on extracted wires, where only the fast corner's spread is left
 set eco_hold_margin 5
+# setup margin of the ECO on extracted wires, in ps, since sign-off's
+# extraction has read up to 8 ps apart from this one
+set eco_setup_margin 10
 # Shift-mode repair pads every endpoint below its margin, and those that meet
 # hold narrowly there are shared with functional paths, whose setup the
 # padding costs. A margin just below zero repairs only the endpoints that fail.
 set shift_hold_margin -0.1
+# delay cell on a reset input that keeps less than the ECO's margin in shift mode
+set reset_hold_buffer BUFx2_ASAP7_75t_R
 
 # finish
 # each threshold implant needs its own fillers

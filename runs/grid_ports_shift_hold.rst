@@ -33,8 +33,25 @@ M7 10.8, M8 and M9 5.4, SRAM straps 0.216 um every 1.2 um               2.63%
 ======================================================================= ==========
 
 The last one was taken (VSS 2.38% in the same analysis). A denser M5 core grid (5.4 um)
-overflowed global routing by 470 tracks after repair and was dropped. The sign-off figure of
-the final layout is in the README.
+overflowed global routing by 470 tracks after repair and was dropped.
+
+The whole sign-off run on the first layout with that grid (commit fefe93f) then read::
+
+  fail drop/VDD: 3.3917 % (at most 3), 23.7 mV at port_buffer13455 (42.309, 0.81)
+
+All 23 points over 3% lie in the bottom rows of the pin band. On that layout, with that run's
+instance power, the same analysis gave:
+
+======================================================== ==========
+grid change                                              VDD drop
+======================================================== ==========
+none (reproduces the sign-off figure)                    3.39%
+M5 core straps every 7.2 um                              2.63%
+M6 straps moved to start 0.27 um above the core          3.07%
+M5 core straps 0.216 um wide, same places                2.71%
+======================================================== ==========
+
+The wider straps were taken, because they keep the M5 tracks between the straps free.
 
 Ports, scan enable and shift-mode hold
 --------------------------------------
@@ -48,10 +65,15 @@ timing repair. With ``scan_en`` free during timing repair too, hold repair at th
 found 2,751 more endpoints and stopped at its buffer limit.
 
 A new stage after the functional ECO times the routed layout under the ``shift``
-constraints and repairs hold where it keeps less than 5 ps::
+constraints. Hold repair there with the ECO's 5 ps margin found one failing endpoint but
+padded 1,745 others that met hold narrowly, and those are shared with functional paths:
+functional setup fell from +12.6 to -15.7 ps. The stage therefore repairs only failing
+endpoints (a margin of -0.1 ps) and then puts a delay buffer on each reset input that still
+keeps less than 5 ps. On the final layout::
 
-  eco_shift: shift mode, setup WNS 247.5 ps, hold WNS -3.0 ps
-  eco_shift: after, setup WNS 247.5 ps, hold WNS 6.4 ps
+  eco_shift: shift mode, setup WNS 250.2 ps, hold WNS -3.6 ps
+  eco_shift: 2 reset inputs keep less than 5 ps of hold
+  eco_shift: after, setup WNS 250.2 ps, hold WNS 5.0 ps
 
 Routing
 -------
@@ -76,6 +98,12 @@ offset 5.4, the violations' nets routed again (3)  2         30, 44, 78 +0.6
 offset 5.4, router seed 1                          2         29         +0.6
 offset 5.4, router seed 2                          2         0          +0.6
 ================================================== ========= ========== ==========
+
+With the wider M5 straps (see IR drop), global routing overflowed by 10 tracks and
+setup read -25.1 ps. The M5 straps every 7.2 um overflowed by 14 tracks. With the wider
+straps, router seed 2 left 31 violations at the same two banks, seed 4 left 26, seed 5 left
+251, and seed 3 routed clean. The ECO then took setup from -2.6 to +8.5 ps with a 10 ps
+margin (+1.6 ps with none).
 
 Overflow (tracks) and setup WNS (ps) are on global routes after repair. The run that routed
 clean read +12.6 ps setup and +6.3 ps hold on its extracted wires after the ECO. Routing the violating nets again made

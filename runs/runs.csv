@@ -36,3 +36,6 @@ no_port_buffers,8056934 (flow uncommitted),global route (overflow),8.3,,0.2,28,,
 route_violation_nets_again,8056934 (flow uncommitted),detailed route (violations),0.6,,4.2,2,78,,
 router_seed_1,8056934 (flow uncommitted),detailed route (violations),0.6,,4.2,2,29,,
 router_seed_2,8056934 (flow uncommitted),ECO and finish (GDS),12.6,0.0,6.3,2,0,15405.4,70.4
+m5_wide_router_seed_2,fefe93f (flow uncommitted),detailed route (violations),-25.1,,0.7,10,31,,
+m5_7_2,fefe93f (flow uncommitted),global route (overflow),,,,14,,,
+m5_wide_router_seed_3,fefe93f (flow uncommitted),ECO and finish (GDS),1.6,0.0,4.9,10,0,15256.7,69.9
