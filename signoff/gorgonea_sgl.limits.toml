@@ -63,6 +63,14 @@ modes = ["func"]
 input_ns = [0.0, 0.270]
 output_ns = [0.0, 0.270]
 
+# scan ports in functional mode, where scan_en holds them idle: half the
+# period of their chain's clock, as in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 # east edge, APB at 100 MHz in both modes
 [[timing.port]]
 name = ["apb_*"]
@@ -92,3 +100,8 @@ min = 755.0
 [[goal]]
 figure = "bench_cpl_use_pct"
 min = 99.0
+
+# revision A's outline, fixed at RTL freeze: 219.942 x 146.61 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 32246.0
