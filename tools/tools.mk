@@ -17,3 +17,10 @@ EQ_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_64
 EQUIV_REFERENCE = gatesyn ref --top gorgonea_sgl $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) --remove-port scan_out --threads $(THREADS)
 EQUIV = eqcheck --config
 EQUIV_JOB = sed "s|LIBS|[$(shell echo $(EQ_LIBS) $(EQ_MACRO_LIBS) | sed 's/ /, /g')]|" tools/eqcheck.yaml
+
+# equivalence of revision B's final netlist to revision A's, job in tools/eq_revision.yaml
+EQUIV_REVISION_JOB = sed "s|LIBS|[$(shell echo $(EQ_LIBS) $(EQ_MACRO_LIBS) | sed 's/ /, /g')]|" tools/eq_revision.yaml
+
+# surviving mutants: reference of the unmutated RTL, then the job in tools/mutant_equiv.yaml
+MUTANT_REFERENCE = gatesyn ref --top gorgonea_sgl $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) --threads $(THREADS)
+MUTANT_JOB = sed -e "s|LIBS|[$(shell echo $(EQ_LIBS) $(EQ_MACRO_LIBS) | sed 's/ /, /g')]|" -e "s|THREADS|$(THREADS)|" tools/mutant_equiv.yaml
