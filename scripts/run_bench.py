@@ -14,7 +14,7 @@ def pending_runs(path):
     runs = {}
     if path.exists():
         for line in path.read_text().splitlines():
-            match = re.match(r"\s*[\w*-]+:bench:run/(\S+)\s+(.*)", line)
+            match = re.match(r"\s*(?:[\w*-]+:bench:run|bench_run)/(\S+)\s+(.*)", line)
             if match:
                 runs[match[1]] = match[2]
     return runs
@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--period-ns", default="0.6779")
+    parser.add_argument("--seeds", type=int, nargs="+", help="bench +seed values, each added to every run")
+    parser.add_argument("--tests", nargs="+", help="only the runs whose +test= is one of these")
     args = parser.parse_args()
 
     design = json.loads(Path("design.json").read_text())
@@ -39,8 +41,20 @@ def main():
     models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
     files.write_text("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
 
-    passed, failed, open_runs = 0, 0, 0
+    runs = []
     for plusargs in design["bench"]["plusargs"]:
+        test = re.search(r"\+test=(\S+)", plusargs)
+        if args.tests and not (test and test[1] in args.tests):
+            continue
+        if args.seeds and "+seed=" not in plusargs:
+            runs.extend(f"{plusargs} +seed={seed}" for seed in args.seeds)
+        else:
+            runs.append(plusargs)
+    if not runs:
+        sys.exit("no run of design.json matches --tests")
+
+    passed, failed, open_runs = 0, 0, 0
+    for plusargs in runs:
         name = run_name(plusargs)
         log = args.out / (re.sub(r"[^\w=,.+-]", "_", name) + ".log")
         command = [*shlex.split(args.simulator), "-f", str(files), "--top", design["bench"]["top"],

@@ -614,8 +614,8 @@ module gorgonea_sgl_tb;
       @(posedge clk);
     end
     u_host.window = 0;
-    note($sformatf("completion port: %0d of %0d cycles with a beat ready carried one",
-                   u_host.used_cycles, u_host.ready_cycles));
+    note($sformatf("completion port: %0d of %0d cycles with a beat ready carried one, window %0d cycles",
+                   u_host.used_cycles, u_host.ready_cycles, u_host.window_cycles));
     $display("FIGURE cpl_use_pct %0.2f", u_host.ready_cycles == 0 ? 0.0 :
              100.0 * u_host.used_cycles / u_host.ready_cycles);
     if (u_host.ready_cycles == 0 || 100.0 * u_host.used_cycles / u_host.ready_cycles < 99.0)

@@ -40,6 +40,7 @@ module sgl_host_dma
 
   // completion port use, counted while window is set
   bit window = 0;
+  int unsigned window_cycles = 0;
   int unsigned ready_cycles = 0;
   int unsigned used_cycles = 0;
   int unsigned beats_sent = 0;
@@ -283,10 +284,20 @@ module sgl_host_dma
       end
       if (chosen >= 0 && gap_pct != 0 && chance(gap_pct))
         chosen = -1;
+      if (window)
+        window_cycles++;
       if (window && any_ready) begin
         ready_cycles++;
         if (chosen >= 0)
           used_cycles++;
+      end
+      if (trace && any_ready && chosen < 0) begin
+        string waiting;
+        waiting = "";
+        for (int d = 0; d < 5; d++)
+          if (reads[d].items.size() != 0 && reads[d].items[0].due <= cycle)
+            waiting = {waiting, $sformatf(" %0d:%0d", d, cycle - reads[d].items[0].due)};
+        $display("trace %0d cpl idle window %0d ready%s", cycle + 1, window, waiting);
       end
       if (chosen >= 0)
         send_beat(chosen);
