@@ -1,8 +1,28 @@
 THREADS ?= 8
 BUILD := build
-FLOW := $(BUILD)/flow
 SEED ?= 1
-export THREADS
+REVISION ?= A
+export THREADS REVISION
+
+# Revision B is A's stitched netlist in an outline less a strip along the
+# north edge: it has stages and a build folder of its own, and no scan stages.
+ifeq ($(REVISION),B)
+FLOW := $(BUILD)/flow_b
+STAGES := floorplan:netlist_a pdn:floorplan place:pdn detail_place:place \
+  cts:detail_place route:cts eco:route eco_hold:eco eco_shift:eco_hold finish:eco_shift
+export FLOW_NETLIST := $(BUILD)/flow/scan_stitch.v
+SIGNOFF_CONFIG := signoff/gorgonea_sgl_b.toml
+PICTURE := doc/layout_b.png
+else
+FLOW := $(BUILD)/flow
+STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch \
+  cts:detail_place route:cts eco:route eco_hold:eco eco_shift:eco_hold finish:eco_shift
+unexport FLOW_NETLIST
+SIGNOFF_CONFIG := signoff/gorgonea_sgl.toml
+PICTURE := doc/layout.png
+endif
+
+export FLOW_BUILD := $(FLOW)
 
 include tools/tools.mk
 -include model/model.mk
@@ -12,7 +32,7 @@ BENCH_TOP = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 SETTINGS := flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all flow synth report route-trial picture xcheck sim equivalence early check-floorplan signoff ci clean
+.PHONY: all flow gate synth report route-trial picture xcheck sim bench-seeds mutant-proof equivalence early check-floorplan signoff ci clean
 
 all: flow
 
@@ -40,9 +60,15 @@ endef
 synth:
 	$(call run_stage,synth,$(wildcard design.json) $(DESIGN_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,$(SYNTH) $(FLOW) $(THREADS) constraints/func.sdc $(DESIGN_FILES))
 
+# revision B's start: A's stitched netlist, whose hash is its stamp
+.PHONY: netlist_a
+netlist_a:
+	@$(MAKE) --no-print-directory REVISION=A scan_stitch
+	@mkdir -p $(FLOW)
+	@cp $(BUILD)/flow/scan_chains.txt $(FLOW)/scan_chains.txt
+	@sha256sum < $(BUILD)/flow/scan_stitch.v | cut -d' ' -f1 > $(FLOW)/netlist_a.stamp
+
 # layout stages, each on the database of the one before it
-STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch \
-  cts:detail_place route:cts eco:route eco_shift:eco finish:eco_shift
 LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
 
 # inputs of a stage beyond its script, the settings and the constraints
@@ -50,13 +76,14 @@ detail_place_inputs := flow/port_buffers.tcl
 cts_inputs := tools/tools.mk flow/port_buffers.tcl
 route_inputs := flow/port_buffers.tcl
 eco_inputs := flow/eco_route.tcl flow/port_buffers.tcl
+eco_hold_inputs := flow/eco_route.tcl
 eco_shift_inputs := flow/eco_route.tcl
 finish_inputs := flow/merge_gds.py
 
 define layout_stage
 .PHONY: $(1)
 $(1): $(2)
-	$$(call run_stage,$(1),$(FLOW)/$(2).stamp flow/$(1).tcl $(SETTINGS) $(SDC) $$($(1)_inputs),$$(PNR) flow/$(1).tcl)
+	$$(call run_stage,$(1),$(FLOW)/$(2).stamp flow/$(1).tcl $(SETTINGS) $(SDC) $$($(1)_inputs),FLOW_INPUT=$(2) $$(PNR) flow/$(1).tcl)
 endef
 $(foreach pair,$(STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
@@ -64,7 +91,16 @@ report: $(LAST_STAGE)
 	$(call run_stage,report,$(FLOW)/$(LAST_STAGE).stamp flow/report.tcl $(SETTINGS) $(SDC),$(PNR) flow/report.tcl)
 	@cat $(FLOW)/report.txt | head -n 12
 
-flow: report
+# end-of-flow gate: router violations, unrouted nets, and negative slack in
+# either mode at any corner that signoff/pending does not list
+GATE_RUNS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode):$(corner)))
+gate: report
+	@rm -f $(FLOW)/gate_*.txt
+	@echo $(GATE_RUNS) | tr ' ' '\n' | xargs -P 6 -I{} sh -c 'mode=$${1%%:*}; corner=$${1##*:}; \
+	  GATE_MODE=$$mode GATE_CORNER=$$corner THREADS=2 $(PNR) flow/gate.tcl > $(FLOW)/gate_$${mode}_$${corner}.log 2>&1' sh {}
+	python3 scripts/flow_gate.py --build $(FLOW)
+
+flow: gate
 
 # global-route trial of the placed design
 route-trial: detail_place
@@ -73,7 +109,7 @@ route-trial: detail_place
 
 # layout picture of the routed design, committed beside the README
 picture: $(LAST_STAGE)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE=doc/layout.png openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
 
 # four-state check: no control output unknown after reset
 xcheck:
@@ -85,7 +121,28 @@ xcheck:
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
 sim:
-	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --lanes $(LANES) --out $(BUILD)/sim/lanes$(LANES)
+	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --lanes $(LANES) --seeds $(SEED) --out $(BUILD)/sim/lanes$(LANES)
+
+# workload and tables runs at more bench seeds, with misses listed in signoff/pending
+BENCH_SEEDS ?= 5 8 12
+bench-seeds:
+	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --lanes $(LANES) --tests workload tables \
+	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/seeds_lanes$(LANES)
+
+# sequential equivalence of each surviving mutant's RTL, synthesized, to the RTL as written
+MUTANTS ?= 5 19
+MUTANT_DIR = $(realpath $(BUILD))/mutant_proof
+mutant-proof:
+	@status=0; for mutant in $(MUTANTS); do \
+	  dir=$(MUTANT_DIR)/$$mutant; rm -rf $$dir && mkdir -p $$dir/in; \
+	  python3 scripts/mutate_rtl.py $$mutant --out $$dir/rtl || exit 1; \
+	  $(SYNTH) $$dir/in $(THREADS) constraints/func.sdc $$(cat $$dir/rtl/files.txt) > $$dir/synth.log 2>&1 || { tail -n 5 $$dir/synth.log; exit 1; }; \
+	  $(MUTANT_REFERENCE) -o $$dir/in/golden.v $(DESIGN_FILES) > $$dir/reference.log 2>&1 || { tail -n 5 $$dir/reference.log; exit 1; }; \
+	  $(MUTANT_JOB) > $$dir/job.yaml; \
+	  if (cd $$dir && $(EQUIV) job.yaml > run.log 2>&1); then echo "mutant $$mutant: proved"; \
+	  else echo "mutant $$mutant: not proved, log in $$dir/run.log"; status=1; fi; \
+	  grep -m1 -i 'verdict' $$dir/run.log; \
+	done; exit $$status
 
 # equivalence of the placed, stitched netlist to the RTL
 EQUIV_DIR = $(realpath $(BUILD))/flow/equivalence
@@ -99,7 +156,7 @@ equivalence: report
 
 # sign-off
 early: detail_place
-	signoff run signoff/gorgonea_sgl.toml --early $(FLOW)/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def
 
 check-floorplan: detail_place
 	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt
@@ -114,7 +171,7 @@ check-slvt: finish
 	python3 scripts/check_slvt.py --def $(FLOW)/final.def
 
 check-utilization: finish
-	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(FLOW)/outline.txt --settings $(SETTINGS)
+	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(BUILD)/flow/outline.txt --settings $(SETTINGS) --revision $(REVISION)
 
 # every mode at the slow and the fast corner, on the ECO's extracted parasitics
 check-clock-tree: finish
@@ -125,10 +182,16 @@ check-clock-tree: finish
 	done; done; exit $$status
 
 check-scan: finish
-	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(BUILD)/scan_shift --simulator "$(SIM) --seed $(SEED)"
+	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(FLOW)/scan_shift --simulator "$(SIM) --seed $(SEED)"
 
-signoff: flow
-	@status=0; signoff run signoff/gorgonea_sgl.toml || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+# both revisions, each with its own configuration and own checks
+.PHONY: signoff-revision
+signoff-revision: flow
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+signoff:
+	@status=0; for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	  $(MAKE) --no-print-directory bench-seeds || status=1; exit $$status
 
 ci:
 	python3 -m pytest -q tests
@@ -137,6 +200,54 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) flow
 	$(MAKE) early check-floorplan equivalence
+
+# hand-off views of both revisions: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, SPEF, the SDC of each mode, pin order and scan chains
+FLOW_A := $(BUILD)/flow
+FLOW_B := $(BUILD)/flow_b
+VIEWS := $(BUILD)/views
+VIEW_STEPS := abstract func shift SS TT FF
+
+.PHONY: views views-A views-B compare-pins equivalence-b
+
+# $(1) revision, $(2) its layout folder
+define views_of
+views-$(1):
+	@for file in final.odb final.def final.v final.gds scan_chains.txt; do \
+	  test -f $(2)/$$$$file || { echo "views $(1): no $(2)/$$$$file, the layout of revision $(1) is not finished"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1)/work
+	@for view in $(VIEW_STEPS); do \
+	  echo "views $(1): $$$$view, log in $(VIEWS)/$(1)/work/$$$$view.log"; \
+	  FLOW_BUILD=$(2) REVISION=$(1) VIEW=$$$$view VIEWS_DIR=$(VIEWS)/$(1) $$(PNR) flow/views.tcl \
+	    > $(VIEWS)/$(1)/work/$$$$view.log 2>&1 || { tail -n 20 $(VIEWS)/$(1)/work/$$$$view.log; exit 1; }; \
+	done
+	@ls $(VIEWS)/$(1)
+endef
+$(eval $(call views_of,A,$(FLOW_A)))
+$(eval $(call views_of,B,$(FLOW_B)))
+
+# each revision's layout is brought up to date first
+views:
+	$(MAKE) --no-print-directory REVISION=A finish
+	$(MAKE) --no-print-directory REVISION=B finish
+	$(MAKE) --no-print-directory views-A views-B
+
+# south, east and west pins of B exactly as in A, north pins in A's order on B's edge
+compare-pins:
+	@mkdir -p $(VIEWS)
+	@python3 scripts/compare_pins.py --a $(FLOW_A)/final.def --b $(FLOW_B)/final.def > $(VIEWS)/pin_comparison.txt; \
+	  status=$$?; cat $(VIEWS)/pin_comparison.txt; exit $$status
+
+# B's final netlist against A's, register by register, scan included
+EQUIV_B_DIR = $(realpath $(BUILD))/equivalence_b
+equivalence-b:
+	@test -f $(FLOW_A)/final.v && test -f $(FLOW_B)/final.v || { echo "equivalence-b: needs $(FLOW_A)/final.v and $(FLOW_B)/final.v"; exit 1; }
+	@rm -rf $(EQUIV_B_DIR) && mkdir -p $(EQUIV_B_DIR)/in
+	cp $(FLOW_A)/final.v $(EQUIV_B_DIR)/in/a.v
+	cp $(FLOW_B)/final.v $(EQUIV_B_DIR)/in/b.v
+	$(EQUIV_REVISION_JOB) > $(EQUIV_B_DIR)/job.yaml
+	cd $(EQUIV_B_DIR) && $(EQUIV) job.yaml
 
 clean:
 	rm -rf $(FLOW)

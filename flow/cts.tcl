@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 define_corners slow fast
 foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
 foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
-read_db $build_dir/detail_place.odb
+read_db $build_dir/[stage_input detail_place].odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -74,11 +74,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -balance_levels {*}$cts_options
 
 # SRAM clock pins on the register tree
-# Each macro gets a buffer of its own at its clock pins, fed from the tree a
-# few levels above the leaf of its nearest flop. The macro then loads no leaf
-# net, and is clocked a little ahead of the flops that drive its inputs. The
-# macros need 50 ps of hold at their inputs, and an early clock gives part of
-# that without hold buffers while the read paths gain the same time.
+# Each macro gets a buffer of its own at its clock pins, so that it loads no
+# leaf net. The buffer size and the tree net that feeds it, at or above the
+# leaf of the macro's nearest flop, are those that bring the macro nearest the
+# flops' mean arrival plus an offset, read from the placed tree for every
+# candidate in turn. Fed from a fixed level, the banks arrived from 25 ps
+# before to 44 ps after the port registers. A buffer beside the driver of its
+# tree net, with the long wire on its output, spared the port registers 15 ps
+# of skew but left ten macro pins up to 54 ps early once routed.
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -90,7 +93,13 @@ proc driver_input {net} {
   }
   return NULL
 }
-set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+proc clock_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e9} { error "cts: $pin has no clock arrival" }
+  return $value
+}
+set macro_buffer_master [[ord::get_db] findMaster [lindex $macro_clock_buffers 0]]
+set macro_candidates [dict create]
 set macro_nets [dict create]
 foreach anchor $macro_anchors {
   lassign $anchor iterm flop
@@ -98,10 +107,11 @@ foreach anchor $macro_anchors {
   set macro_name [$macro getName]
   if {![dict exists $macro_nets $macro_name]} {
     set net [[$flop findITerm CLK] getNet]
+    set candidates [list $net]
     for {set level 0} {$level < $macro_clock_levels} {incr level} {
-      set upper [driver_input $net]
-      if {$upper eq "NULL"} break
-      set net $upper
+      set net [driver_input $net]
+      if {$net eq "NULL"} break
+      lappend candidates $net
     }
     set index [dict size $macro_nets]
     set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
@@ -110,14 +120,56 @@ foreach anchor $macro_anchors {
     $buffer setPlacementStatus PLACED
     set macro_net [odb::dbNet_create $block clknet_macro_$index]
     $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [lindex $candidates end]
     [$buffer findITerm Y] connect $macro_net
     dict set macro_nets $macro_name $macro_net
+    dict set macro_candidates $macro_name [list $buffer $candidates]
   }
   $iterm connect [dict get $macro_nets $macro_name]
 }
 global_connect
 detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  if {![string match $scan_master_prefix* [[$inst getMaster] getName]]} continue
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_full_name $clock }]} continue
+  lappend flop_arrivals [clock_arrival "[$inst getName]/CLK"]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set macro_target [expr {$flop_mean + $macro_clock_offset}]
+puts [format "cts: core flops arrive at %.1f ps on average, SRAM target %.1f ps" $flop_mean $macro_target]
+dict for {macro_name entry} $macro_candidates {
+  lassign $entry buffer candidates
+  set pins [lmap iterm [[dict get $macro_nets $macro_name] getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+  set best ""
+  set best_error 0
+  foreach master $macro_clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    set level 0
+    foreach net $candidates {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]
+      set error [expr {abs($arrival - $macro_target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $net $level $arrival $master]
+        set best_error $error
+      }
+      incr level
+    }
+  }
+  lassign $best net level arrival master
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  puts [format "cts: %s fed %d levels above its leaf through %s, arrives at %.1f ps" $macro_name $level $master $arrival]
+}
 
 # scan enable
 # A buffer tree feeds scan_en, so its slew stays inside the limits in shift.
@@ -125,7 +177,6 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 puts "cts: scan_en drives [llength [$scan_enable getITerms]] pins directly"
 
 # constraints with the tree built
-set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_skew

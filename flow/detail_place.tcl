@@ -4,7 +4,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
-read_db $build_dir/scan_stitch.odb
+read_db $build_dir/[stage_input scan_stitch].odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 define_corners slow fast
 foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
 foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
-read_db $build_dir/route.odb
+read_db $build_dir/[stage_input route].odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -32,6 +32,7 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   write_db $build_dir/eco.odb
   write_def $build_dir/eco.def
   file copy -force $build_dir/route.spef $build_dir/eco.spef
+  file copy -force $build_dir/route_drc.rpt $build_dir/eco_drc.rpt
 } else {
   set before [cells_as_routed $block]
 

@@ -1,11 +1,11 @@
 # routed ECO, shared by the functional and the shift-mode stage
 
-proc extract_corners {name} {
+proc extract_corners {name {corners {slow fast}}} {
   global platform_dir build_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  read_spef -corner slow $build_dir/$name.spef
-  read_spef -corner fast $build_dir/$name.spef
+  if {![llength $corners]} { read_spef $build_dir/$name.spef }
+  foreach corner $corners { read_spef -corner $corner $build_dir/$name.spef }
 }
 
 proc cells_as_routed {block} {

@@ -3,10 +3,8 @@ set_thread_count $threads
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-define_corners slow fast
-foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
-foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
-read_db $build_dir/eco.odb
+foreach lib [corner_libs FF] { read_liberty $lib }
+read_db $build_dir/[stage_input eco_hold].odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 source $platform_dir/setRC.tcl
@@ -16,12 +14,12 @@ set block [ord::get_db_block]
 
 source flow/eco_route.tcl
 
-# shift mode on the routed wires
+# shift mode on the routed wires, at the fast corner alone
 # Every other repair runs under the functional constraints, where the port
 # resets are asynchronous. In shift mode they are data into the reset
-# synchronizers' first stage, and only this stage sees their hold.
-read_spef -corner slow $build_dir/eco.spef
-read_spef -corner fast $build_dir/eco.spef
+# synchronizers' first stage, and only this stage sees their hold. Shift
+# setup keeps over 200 ps, so the slow corner is not loaded.
+read_spef $build_dir/[stage_input eco_hold].spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco_shift: shift mode, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -63,7 +61,8 @@ if {$hold_before >= 0 && [llength $reset_loads] == 0} {
   puts "eco_shift: nothing to mend"
   write_db $build_dir/eco_shift.odb
   write_def $build_dir/eco_shift.def
-  file copy -force $build_dir/eco.spef $build_dir/eco_shift.spef
+  file copy -force $build_dir/[stage_input eco_hold].spef $build_dir/eco_shift.spef
+  file copy -force $build_dir/[stage_input eco_hold]_drc.rpt $build_dir/eco_shift_drc.rpt
 } else {
   set before [cells_as_routed $block]
 
@@ -83,6 +82,6 @@ if {$hold_before >= 0 && [llength $reset_loads] == 0} {
   write_db $build_dir/eco_shift.odb
   write_def $build_dir/eco_shift.def
 
-  extract_corners eco_shift
+  extract_corners eco_shift {}
   puts [format "eco_shift: after, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 }

@@ -4,7 +4,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
-read_verilog $build_dir/synth.v
+read_verilog $netlist
 link_design $design
 read_sdc $func_sdc
 
@@ -30,19 +30,14 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# B's free area holds the cells at the target utilization, and A adds the strip.
-set free_area [expr {$cell_area / $utilization}]
-set area_b [expr {$free_area + $macro_area}]
-set height_exact [expr {sqrt($area_b / ($aspect * (1.0 - $strip_share)))}]
-set rows_a [expr {int(ceil($height_exact / $row_height))}]
-set rows_strip [expr {int(round($strip_share * $rows_a))}]
-set rows_b [expr {$rows_a - $rows_strip}]
-set sites [expr {int(ceil($aspect * $rows_a * $row_height / $site_width))}]
-set width [expr {$sites * $site_width}]
-set height_a [expr {$rows_a * $row_height}]
-set height_b [expr {$rows_b * $row_height}]
+set free_area [expr {$die_width * $die_height_b - $macro_area}]
+set width $die_width
+set height_a $die_height_a
+set height_b $die_height_b
 set height [expr {$revision eq "B" ? $height_b : $height_a}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, B free %.1f um2" $cell_area $macro_area $free_area]
+set rows_a [expr {int(round($height_a / $row_height))}]
+set sites [expr {int(round($width / $site_width))}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, %.1f%% of B's free area %.1f um2" $cell_area $macro_area [expr {100.0 * $cell_area / $free_area}] $free_area]
 puts [format "outline: A %.3f x %.3f um, B %.3f x %.3f um, revision %s" $width $height_a $width $height_b $revision]
 
 # The core stands a little inside the die, so that no rail reaches the edge
@@ -72,13 +67,13 @@ proc snap {value grid} { expr {round($value / $grid) * $grid} }
 # 0.048 um from 0.012 um). Banks whose pins were centred on an M5 track, or
 # six nm from it, left over a thousand spacing faults and shorts at their pins
 # after detailed routing, and those twelve nm off routed clean.
-proc place {name x y orient} {
+proc place {name x y orient {pin_offset 0.25}} {
   global macro_grid m5_pitch m5_offset
   set y [expr {floor($y / $macro_grid + 1e-6) * $macro_grid}]
   set inst [[ord::get_db_block] findInst $name]
   set width [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
   set pin_centre [expr {$orient eq "MY" ? $width - 0.012 : 0.012}]
-  set target [expr {$m5_offset + $m5_pitch / 4.0}]
+  set target [expr {$m5_offset + $pin_offset * $m5_pitch}]
   set x [expr {round(($x + $pin_centre - $target) / $m5_pitch) * $m5_pitch + $target - $pin_centre}]
   place_macro -macro_name $name -location [list [format %.3f $x] $y] -orientation $orient -exact
   set inst [[ord::get_db_block] findInst $name]
@@ -103,6 +98,9 @@ proc size_of {master} {
 # both pin edges. The centre gap takes the clock entry and the north ports.
 # The channel is as wide as the outline allows, up to its planned width, since
 # the two-lane outline is too narrow for eight pairs at that width.
+# Both pin columns of a pair stand 12 nm outboard of an M5 track, so the
+# channel is a whole number of M5 pitches, rounded up. Pins whose via landed on
+# a track along the macro edge left M6 shorts between their stacked vias.
 lassign [size_of fakeregfile_128x64] bank_width bank_height
 set centre [expr {$width / 2.0}]
 set bank_top [expr {$height_b - $north_band}]
@@ -120,9 +118,25 @@ for {set pair 0} {$pair < 8} {incr pair} {
   } else {
     set x [expr {$centre + $centre_gap / 2.0 + $pair_space / 2.0 + ($pair - 4) * ($pair_width + $pair_space)}]
   }
-  place [lindex $banks [expr {2 * $pair}]] $x $bank_bottom MY
-  place [lindex $banks [expr {2 * $pair + 1}]] [expr {$x + $bank_width + $bank_channel}] $bank_bottom R0
+  set left [lindex $banks [expr {2 * $pair}]]
+  place $left $x $bank_bottom MY
+  set left_edge [expr {double([[[$block findInst $left] getBBox] xMax]) / $dbu}]
+  set channel [expr {ceil(($x + $bank_width + $bank_channel - $left_edge) / $m5_pitch - 1e-6) * $m5_pitch}]
+  place [lindex $banks [expr {2 * $pair + 1}]] [expr {$left_edge + $channel}] $bank_bottom R0 -0.25
   lappend bank_channels [list [expr {$x + $bank_width}] [expr {$x + $bank_width + $bank_channel}]]
+}
+
+# bank pin access
+# The M5 track along the inner edge of each pin column is blocked. A via there
+# gets its M4 patch toward the macro, onto the supply bars that end 24 nm from
+# the pins, so the pins are reached from the next track out.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_width [expr {round(0.024 * $dbu)}]
+foreach name $banks {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set track [expr {[$inst getOrient] eq "MY" ? [$box xMax] - $pin_width : [$box xMin] + $pin_width}]
+  odb::dbObstruction_create $block $m5 [expr {$track - $pin_width / 2}] [$box yMin] [expr {$track + $pin_width / 2}] [$box yMax]
 }
 
 # context macros

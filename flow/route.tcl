@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 define_corners slow fast
 foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
 foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
-read_db $build_dir/cts.odb
+read_db $build_dir/[stage_input cts].odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -64,7 +64,7 @@ if {$setup_slack < -$route_setup_limit} { error "route: setup misses by [format 
 # detailed route
 set_propagated_clock [all_clocks]
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/route_drc.rpt -verbose 1 -or_seed $route_seed
+  -output_drc $build_dir/route_drc.rpt -verbose 1
 check_antennas
 
 write_db $build_dir/route.odb

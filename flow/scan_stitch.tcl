@@ -4,7 +4,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
-read_db $build_dir/place.odb
+read_db $build_dir/[stage_input place].odb
 
 set block [ord::get_db_block]
 
@@ -61,23 +61,68 @@ foreach inst $flops {
 }
 puts "scan_stitch: [llength $flops] flops, [llength $first_stages] synchronizer first stages"
 
-# chains by location
+# chains by location and clock gate
 # Core flops are cut into vertical stripes of equal count, one per chain. Each
 # chain runs down the west half of its stripe and back up the east half, so
-# both ends lie near the scan ports on the north edge.
+# that both ends lie near the scan ports on the north edge. Each half is cut
+# into bands, and within a band the flops of one clock net, the root's or a
+# gate's, follow each other. Neighbours in a chain then share a clock gate and
+# mostly a leaf of the tree. Ordered by place alone, three links in five
+# crossed from one gate's tree to another's, and hold repair padded them with
+# about 10,000 buffers. Taller bands save more buffers but lengthen the scan
+# wires, which crowded the bank channels.
+proc half_order {entries down} {
+  global scan_band scan_band_top dbu
+  set bands [dict create]
+  foreach entry $entries {
+    set y [lindex $entry 2]
+    if {$y > $scan_band_top} {
+      set entry [lreplace $entry 3 3 all]
+      set band [expr {int($y / (0.27 * $dbu))}]
+    } else {
+      set band [expr {int($y / ($scan_band * $dbu))}]
+    }
+    dict lappend bands $band $entry
+  }
+  set order {}
+  set direction [expr {$down ? "-decreasing" : "-increasing"}]
+  foreach band [lsort -integer [expr {$down ? "-decreasing" : "-increasing"}] [dict keys $bands]] {
+    set groups [dict create]
+    foreach entry [dict get $bands $band] { dict lappend groups [lindex $entry 3] $entry }
+    set keys {}
+    dict for {net members} $groups {
+      lappend keys [list $net [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 1 }]] / [llength $members]}]]
+    }
+    # each group runs the other way from the one before
+    foreach key [lsort -real -index 1 $keys] {
+      set members [lsort -integer $direction -index 2 [dict get $groups [lindex $key 0]]]
+      lappend order {*}[lmap entry $members { lindex $entry 0 }]
+      set direction [expr {$direction eq "-decreasing" ? "-increasing" : "-decreasing"}]
+    }
+  }
+  return $order
+}
+proc stripe_order {entries} {
+  set entries [lsort -integer -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  concat [half_order [lrange $entries 0 [expr {$half - 1}]] 1] [half_order [lrange $entries $half end] 0]
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# Near the bank row the chains keep to plain place order, because the extra
+# scan wires of the bands crowded the channel mouths there.
+set scan_band_top [expr {$dbu * 1e9}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set scan_band_top [expr {min($scan_band_top, [[$inst getBBox] yMin] - $scan_band_clearance * $dbu)}]
+  }
+}
 set core_flops {}
 set apb_flops {}
 foreach inst $flops {
   lassign [$inst getLocation] x y
-  set entry [list [$inst getName] $x $y]
+  set entry [list [$inst getName] $x $y [[[$inst findITerm CLK] getNet] getName]]
   if {[dict get $domain_of [$inst getName]] eq "apb_clk"} { lappend apb_flops $entry } else { lappend core_flops $entry }
-}
-proc snake {entries} {
-  set entries [lsort -integer -index 1 $entries]
-  set half [expr {[llength $entries] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $entries 0 [expr {$half - 1}]]]
-  set up [lsort -integer -index 2 [lrange $entries $half end]]
-  lmap entry [concat $down $up] { lindex $entry 0 }
 }
 set core_chains [expr {$scan_chains - 1}]
 set core_flops [lsort -integer -index 1 $core_flops]
@@ -86,9 +131,9 @@ set chains [dict create]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  dict set chains $chain [snake [lrange $core_flops $first $last]]
+  dict set chains $chain [stripe_order [lrange $core_flops $first $last]]
 }
-dict set chains $apb_chain [snake $apb_flops]
+dict set chains $apb_chain [stripe_order $apb_flops]
 
 # no chain ends on a first stage
 dict for {chain names} $chains {
@@ -168,3 +213,4 @@ foreach net [$block getNets] {
 read_sdc $func_sdc
 write_db $build_dir/scan_stitch.odb
 write_def $build_dir/scan_stitch.def
+write_verilog -remove_cells {TAPCELL*} $build_dir/scan_stitch.v

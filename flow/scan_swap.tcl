@@ -4,7 +4,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs SS] { read_liberty $lib }
-read_db $build_dir/pdn.odb
+read_db $build_dir/[stage_input pdn].odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -3,6 +3,12 @@ set design gorgonea_sgl
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+# Revision B skips the scan stages, so make names each stage's input.
+proc stage_input {default} {
+  expr {[info exists ::env(FLOW_INPUT)] ? $::env(FLOW_INPUT) : $default}
+}
+# B starts from A's stitched netlist
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth.v"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set macro_masters {fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64}
 
@@ -30,9 +36,11 @@ set shift_sdc constraints/shift.sdc
 # cell area of the scan-inserted netlist over the free area of revision B
 set utilization 0.57
 set max_placed_utilization 0.70
-# revision A is 3:2, and B loses a strip along the north edge
-set aspect 1.5
-set strip_share 0.07
+# The outline was sized from the scan-inserted netlist at RTL freeze and is
+# kept as numbers, so that no later netlist moves it.
+set die_width 219.942
+set die_height_a 146.61
+set die_height_b 136.35
 set row_height 0.270
 set site_width 0.054
 set core_margin 0.54
@@ -96,10 +104,13 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_cluster_diameter 40
-# SRAM clock pins hang on a buffer of their own, fed this many levels above
-# the leaf of their nearest flop
-set macro_clock_levels 2
-set macro_clock_buffer BUFx4f_ASAP7_75t_L
+# SRAM clock pins hang on a buffer of their own, fed from up to this many
+# levels above the leaf of their nearest flop. The level and the buffer are
+# those that bring the macro nearest the flops' mean arrival plus the offset
+# (ps).
+set macro_clock_levels 4
+set macro_clock_offset 0
+set macro_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The fast corner reads hold with estimated wires, so a little is kept in hand.
 set hold_margin 0
 # hold buffers at most, in percent of the cells
@@ -117,24 +128,27 @@ set route_adjustments {M2 0.40 M3 0.30 M4-M7 0.10}
 # routes, and the ECO repairs what is left.
 set route_setup_limit 30
 # Detailed routing also starts with up to this many tracks over the adjusted
-# capacity, where every gcell edge still has free tracks. The router cleared
-# such a route of 5 tracks to no violation; more stops the run.
-set route_overflow_limit 10
-# Other draws of the router left up to 250 violations at the pins of two
-# prefetch banks, which did not clear in later rounds; this draw routes clean.
-set route_seed 3
+# capacity, where every gcell edge still has free tracks. The overflow sits in
+# the mouths of the bank channels, and the router cleared routes of 47 tracks
+# (revision A) and of 106 (revision B, 7% less area) there to no violation.
+set route_overflow_limit 150
 
 # scan
 set scan_chains 32
+# height of the bands in which a chain keeps a clock gate's flops together, um
+set scan_band 5
+# and not within this distance below the bank row, um
+set scan_band_clearance 15
 set apb_chain 31
 set scan_master_prefix SDFH
 
 # ECO
-# hold margin on extracted wires, where only the fast corner's spread is left
-set eco_hold_margin 5
-# setup margin of the ECO on extracted wires, in ps, since sign-off's
-# extraction has read up to 8 ps apart from this one
-set eco_setup_margin 10
+# Margins on the flow's extracted wires, in ps. On the same routed layout
+# the flow's extraction reads 13% more net capacitance than sign-off's, so
+# sign-off read hold at the fast corner 2.4 ps worse and setup at the slow
+# corner 7 ps better. The hold margin is sign-off's 3 ps plus that spread.
+set eco_hold_margin 6
+set eco_setup_margin 5
 # Shift-mode repair pads every endpoint below its margin, and those that meet
 # hold narrowly there are shared with functional paths, whose setup the
 # padding costs. A margin just below zero repairs only the endpoints that fail.

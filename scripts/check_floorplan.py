@@ -8,6 +8,9 @@ from collections import defaultdict
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MY90", "FW": "MX90"}
 MACROS = ("fakeregfile_128x64", "fakeregfile_32x46", "fakeram7_64x28", "fakeram_256x64")
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
+# revision A is 3:2, and B loses a strip of 7% of its height
+ASPECT = 1.5
+STRIP_SHARE = 0.07
 TOLERANCE = 0.01
 
 
@@ -174,8 +177,8 @@ def main():
 
     # outline
     _, _, width, height = layout.die
-    aspect = float(settings["aspect"])
-    strip = float(settings["strip_share"])
+    aspect = ASPECT
+    strip = STRIP_SHARE
     height_a = outline["height_a"]
     height_b = outline["height_b"]
     check.expect(abs(width - outline["width"]) < TOLERANCE and abs(height - height_a) < TOLERANCE,

@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True, help="outline record of the floorplan stage")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--revision", choices=("A", "B"), default="A")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -83,15 +84,19 @@ def main():
     die, cell_area, macro_area = read_def(args.def_file, read_lef_sizes(args.lef_dir))
 
     failures = 0
-    if abs(die[0] - outline["width"]) > 0.01 or abs(die[1] - outline["height_a"]) > 0.01:
-        print(f"FAIL: die {die[0]:.3f} x {die[1]:.3f} um is not the outline {outline['width']:.3f} x {outline['height_a']:.3f} um")
+    height = outline["height_a"] if args.revision == "A" else outline["height_b"]
+    if abs(die[0] - outline["width"]) > 0.01 or abs(die[1] - height) > 0.01:
+        print(f"FAIL: die {die[0]:.3f} x {die[1]:.3f} um is not revision {args.revision}'s outline {outline['width']:.3f} x {height:.3f} um")
         failures += 1
     free_b = outline["width"] * outline["height_b"] - macro_area
     frozen = 100.0 * outline["scan_cell_area"] / free_b
     final = 100.0 * cell_area / free_b
-    print(f"revision B free area {free_b:.1f} um2, macros {macro_area:.1f} um2")
+    free_a = outline["width"] * outline["height_a"] - macro_area
+    print(f"revision {args.revision}: B free area {free_b:.1f} um2, macros {macro_area:.1f} um2, "
+          f"final cells {100.0 * cell_area / free_a:.1f}% of A's free area")
 
-    # The outline was sized at RTL freeze from the scan-inserted netlist.
+    # The outline was fixed at RTL freeze. The scan-inserted netlist is the synthesized one
+    # with its scan flops, as revision A counts it at its floorplan.
     if abs(frozen - target) > 0.5:
         print(f"FAIL: scan-inserted cells {outline['scan_cell_area']:.1f} um2 are {frozen:.1f}% of B's free area, target {target:.0f}%")
         failures += 1
