@@ -24,3 +24,7 @@ EQUIV_REVISION_JOB = sed "s|LIBS|[$(shell echo $(EQ_LIBS) $(EQ_MACRO_LIBS) | sed
 # surviving mutants: reference of the unmutated RTL, then the job in tools/mutant_equiv.yaml
 MUTANT_REFERENCE = gatesyn ref --top gorgonea_sgl $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) --threads $(THREADS)
 MUTANT_JOB = sed -e "s|LIBS|[$(shell echo $(EQ_LIBS) $(EQ_MACRO_LIBS) | sed 's/ /, /g')]|" -e "s|THREADS|$(THREADS)|" tools/mutant_equiv.yaml
+
+# revision B's repairs rebuild no logic, so that B keeps A's netlist up to
+# sizes and buffers
+export REVISION_B_REPAIR := -keep_logic 1
