@@ -9,14 +9,14 @@ export THREADS REVISION
 ifeq ($(REVISION),B)
 FLOW := $(BUILD)/flow_b
 STAGES := floorplan:netlist_a pdn:floorplan place:pdn detail_place:place \
-  cts:detail_place route:cts eco:route eco_hold:eco eco_shift:eco_hold finish:eco_shift
+  cts:detail_place route:cts eco_hold:route eco:eco_hold eco_shift:eco finish:eco_shift
 export FLOW_NETLIST := $(BUILD)/flow/scan_stitch.v
 SIGNOFF_CONFIG := signoff/gorgonea_sgl_b.toml
 PICTURE := doc/layout_b.png
 else
 FLOW := $(BUILD)/flow
 STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch \
-  cts:detail_place route:cts eco:route eco_hold:eco eco_shift:eco_hold finish:eco_shift
+  cts:detail_place route:cts eco_hold:route eco:eco_hold eco_shift:eco finish:eco_shift
 unexport FLOW_NETLIST
 SIGNOFF_CONFIG := signoff/gorgonea_sgl.toml
 PICTURE := doc/layout.png
@@ -75,8 +75,8 @@ LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
 detail_place_inputs := flow/port_buffers.tcl
 cts_inputs := tools/tools.mk flow/port_buffers.tcl
 route_inputs := flow/port_buffers.tcl
-eco_inputs := flow/eco_route.tcl flow/port_buffers.tcl
 eco_hold_inputs := flow/eco_route.tcl
+eco_inputs := flow/eco_route.tcl flow/port_buffers.tcl
 eco_shift_inputs := flow/eco_route.tcl
 finish_inputs := flow/merge_gds.py
 
@@ -107,9 +107,13 @@ route-trial: detail_place
 	$(call run_stage,route_trial,$(FLOW)/detail_place.stamp flow/route_trial.tcl $(SETTINGS),$(PNR) flow/route_trial.tcl)
 	@cat $(FLOW)/route_trial.txt
 
-# layout picture of the routed design, committed beside the README
+# floorplan picture of the final layout, committed beside the README: macros
+# by group, cell density, pin bands and revision B's north edge
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 picture: $(LAST_STAGE)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE=$(PICTURE) openroad -exit -no_init flow/picture.tcl > $(FLOW)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(FLOW)/final.def --out $(PICTURE) --north-b 136.35 \
+	  --lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64,$(PLATFORM_LEF)/$(macro).lef)
 
 # four-state check: no control output unknown after reset
 xcheck:
@@ -200,6 +204,8 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) flow
 	$(MAKE) early check-floorplan equivalence
+	$(MAKE) REVISION=B flow
+	$(MAKE) compare-pins equivalence-b
 
 # hand-off views of both revisions: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, SPEF, the SDC of each mode, pin order and scan chains

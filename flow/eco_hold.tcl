@@ -8,7 +8,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs FF] { read_liberty $lib }
-read_db $build_dir/[stage_input eco].odb
+read_db $build_dir/[stage_input route].odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 
 source flow/eco_route.tcl
 
-read_spef $build_dir/[stage_input eco].spef
+# parasitics of the routed wires
+extract_corners [stage_input route] {}
 set hold_before [worst_slack -min]
 puts [format "eco_hold: fast corner alone, hold WNS %.1f ps" $hold_before]
 report_checks -path_delay min -group_path_count 5 -format end
@@ -27,8 +28,8 @@ if {$hold_before >= $eco_hold_margin} {
   puts "eco_hold: nothing to mend"
   write_db $build_dir/eco_hold.odb
   write_def $build_dir/eco_hold.def
-  file copy -force $build_dir/[stage_input eco].spef $build_dir/eco_hold.spef
-  file copy -force $build_dir/[stage_input eco]_drc.rpt $build_dir/eco_hold_drc.rpt
+  file copy -force $build_dir/[stage_input route].spef $build_dir/eco_hold.spef
+  file copy -force $build_dir/[stage_input route]_drc.rpt $build_dir/eco_hold_drc.rpt
 } else {
   set before [cells_as_routed $block]
 

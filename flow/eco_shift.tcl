@@ -4,7 +4,7 @@ set_thread_count $threads
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib [corner_libs FF] { read_liberty $lib }
-read_db $build_dir/[stage_input eco_hold].odb
+read_db $build_dir/[stage_input eco].odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc
 source $platform_dir/setRC.tcl
@@ -19,7 +19,7 @@ source flow/eco_route.tcl
 # resets are asynchronous. In shift mode they are data into the reset
 # synchronizers' first stage, and only this stage sees their hold. Shift
 # setup keeps over 200 ps, so the slow corner is not loaded.
-read_spef $build_dir/[stage_input eco_hold].spef
+read_spef $build_dir/[stage_input eco].spef
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts [format "eco_shift: shift mode, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
@@ -61,8 +61,8 @@ if {$hold_before >= 0 && [llength $reset_loads] == 0} {
   puts "eco_shift: nothing to mend"
   write_db $build_dir/eco_shift.odb
   write_def $build_dir/eco_shift.def
-  file copy -force $build_dir/[stage_input eco_hold].spef $build_dir/eco_shift.spef
-  file copy -force $build_dir/[stage_input eco_hold]_drc.rpt $build_dir/eco_shift_drc.rpt
+  file copy -force $build_dir/[stage_input eco].spef $build_dir/eco_shift.spef
+  file copy -force $build_dir/[stage_input eco]_drc.rpt $build_dir/eco_shift_drc.rpt
 } else {
   set before [cells_as_routed $block]
 

@@ -37,3 +37,9 @@ proc buffer_logic_ports {} {
   puts "port buffers: [llength $buffers] added"
   if {[llength $buffers] > 0} { set_dont_touch $buffers }
 }
+
+# Revision B keeps revision A's logic, so its repairs only size cells and add
+# buffers. The option that says so is set in the tools' make include.
+if {$revision eq "B" && [info exists ::env(REVISION_B_REPAIR)]} {
+  set_opt_config {*}$::env(REVISION_B_REPAIR)
+}

@@ -124,9 +124,10 @@ set route_hold_margin 0
 # pin access, and the upper layers have few pins to reach.
 set route_adjustments {M2 0.40 M3 0.30 M4-M7 0.10}
 # detailed routing starts only within this setup miss on global routes, in ps.
-# Setup on extracted wires has come out 12 to 23 ps better than on global
-# routes, and the ECO repairs what is left.
-set route_setup_limit 30
+# Setup on extracted wires has come out 12 to 66 ps better than on global
+# routes (revision B: -52.9 ps there, +12.9 ps extracted), and the ECO
+# repairs what is left.
+set route_setup_limit 80
 # Detailed routing also starts with up to this many tracks over the adjusted
 # capacity, where every gcell edge still has free tracks. The overflow sits in
 # the mouths of the bank channels, and the router cleared routes of 47 tracks
