@@ -1,112 +1,348 @@
 gorgonea-SGL integration
 ========================
 
-gorgonea-SGL abuts the host-DMA block on its south edge, the RDMA transport block on its
-north edge and the translation agent on its west edge, and hangs on the APB on its east edge.
-The port contract is in the interface document (gorgonea-SGL interface). This document lists
-what each neighbour must do for the engine to meet its rates and stay free of deadlock, and
-what chip integration must provide.
+gorgonea-SGL is one flat hard block, ``gorgonea_sgl``, in ASAP7 at 1.475 GHz, built with two
+lanes (``NUM_LANES`` = 2) and 30 SRAM macros. It abuts the host-DMA block on its south edge,
+the RDMA transport block on its north edge and the translation agent on its west edge, and
+hangs on the APB on its east edge. The port contract is the interface document
+(gorgonea-SGL interface), and the rules below are those that the neighbours and the chip must
+keep for the engine to meet its rates and stay free of deadlock.
+
+Figures are revision A's unless a table gives both. They come from the whole sign-off runs
+of both revisions on commit 47c3f91 (``runs/signoff_release.rst``) and from the views of
+the final layouts of that commit (``make views``).
+
+Outline
+-------
+
+Both revisions are rectangles with the long edge south and the origin at the south-west
+corner. Revision B is revision A less a strip along the north edge, 7% of A's height rounded
+to whole rows of 0.27 um. The core stands 0.54 um inside the die on every side.
+
+============================ ================== ==================
+item                         revision A         revision B
+============================ ================== ==================
+outline, um                  219.942 x 146.61   219.942 x 136.35
+die area                     32,245.7 um2       29,989.1 um2
+strip along the north edge   10.26 um, 38 rows  none
+============================ ================== ==================
+
+In revision A the strip holds standard cells only. Every macro and every east and west pin
+lies below revision B's north edge, so revision B keeps them and the south pins at A's exact
+coordinates. Only the north edge and its pins move, down by 10.26 um.
+
+Pins
+----
+
+Every signal pin is a rectangle that touches the die edge. Every port is driven from, or
+captured in, a register next to its pin, and each port whose net reaches other logic has a
+buffer of its own beside the pin.
+
+====== ===== ============ ==================== =================================================
+edge   pins  layers       span, um             contents
+====== ===== ============ ==================== =================================================
+south  1,425 M5 and M3    x 42.92 to 176.99    ``wqe_``, ``req_``, ``cpl_``, ``pl_``
+west   141   M4 and M6    y 48.30 to 89.82     ``xlt_``
+east   84    M4 and M6    y 48.40 to 89.68     ``apb_``, with ``apb_clk`` and ``apb_rst_n``
+north  129   M5           x 97.16 to 123.56    ``sts_``, ``rst_n``, ``clk``, test ports
+====== ===== ============ ==================== =================================================
+
+South pins follow the order of the interface document (South pin order) from west to east,
+alternating between M5 and M3 with the first on M5, at a mean step of 0.094 um. They sit
+between the lanes' corner memories, so no pin is under a macro. West and east pins alternate
+between M4 and M6 and run from south to north. The west edge carries the ``xlt_`` ports in
+the order of the interface document's table, and the east edge ``apb_clk``, ``apb_rst_n`` and
+then the APB ports in the order of theirs. Bits of a bus follow in rising index.
+
+North pins are on M5 at a pitch of 0.192 um. From west to east they are ``sts_valid``,
+``sts_ready``, ``sts_wqe[0]`` to ``[15]``, ``sts_qp[0]`` to ``[7]``, ``sts_code[0]`` to
+``[2]``, ``sts_bytes[0]`` to ``[31]`` and ``rst_n``, then ``clk`` at x = 109.98 um, then
+``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[31]`` and ``scan_out[0]`` to ``[31]``.
+Their centres are 0.042 um below the north edge (146.568 um in A), and in revision B they keep
+their x and layer on B's edge.
+
+The pin order file of each revision (``gorgonea_sgl_pins.txt`` in its views) gives every
+signal pin's name, edge, layer and centre in um. ``make compare-pins`` compares the two
+revisions' final DEFs and fails on any difference in these rules:
+
+=========== ============================================================================
+pins        rule from revision A to revision B
+=========== ============================================================================
+south       same name, direction, layer and rectangle, to the database unit
+east, west  same name, direction, layer and rectangle, to the database unit
+north       same name, layer and x span, same order, and touching B's north edge
+supply      same nets and layers, and the same x span for every strap
+=========== ============================================================================
+
+Port timing
+-----------
+
+Each figure is the time that the constraints give to the neighbour's side of a port's path,
+as input or output delay, counted from the mean clock arrival at the block's registers. The
+engine's side is the rest of the period less the clock uncertainty, and holds only the pin
+buffer and the port register.
+
+=============================== ======= ======================= ====================
+ports                           edge    ``func``                ``shift``
+=============================== ======= ======================= ====================
+``wqe_``, ``req_``, ``cpl_``,   south   270 ps                  5 ns
+``pl_``
+``xlt_``                        west    340 ps                  5 ns
+``sts_``                        north   270 ps                  5 ns
+``apb_``                        east    4 ns on ``apb_clk``     4 ns on ``apb_clk``
+``scan_in``, ``scan_out``       north   339 ps, chain 31 5 ns   5 ns
+                                        on ``apb_clk``
+=============================== ======= ======================= ====================
+
+Clocks
+------
+
+=========== ========= ============ ============ ==================== ======================
+clock port  edge      ``func``     ``shift``    uncertainty          relation
+=========== ========= ============ ============ ==================== ======================
+``clk``     north     0.6779 ns    10 ns        20 ps setup, 8 ps    asynchronous to
+            (centre)  (1.475 GHz)               hold                 ``apb_clk``
+``apb_clk`` east      10 ns        10 ns        20 ps setup, 8 ps    asynchronous to
+                                                hold                 ``clk``
+=========== ========= ============ ============ ==================== ======================
+
+Each clock is built as one balanced tree from its pin. The SRAM clock pins hang on the
+register tree. The timing models give the insertion delay from the clock pin to the
+registers, at an input transition of 0 and without OCV derates:
+
+====== ==================== ====================
+corner ``clk``, ps          ``apb_clk``, ps
+====== ==================== ====================
+SS     273.4 to 347.9       106.3 to 112.8
+TT     197.7 to 249.6       77.8 to 82.5
+FF     155.1 to 194.2       61.2 to 65.1
+====== ==================== ====================
+
+The two clocks meet only in the block's synchronizers. Every crossing wire is bounded to one
+core period, so the chip needs no constraint between them beyond declaring them
+asynchronous.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each enters a synchronizer of three
+flops on its own clock, so the logic sees it asserted and released on a clock edge. Either
+reset may come alone and at any time, and both clocks must run while it is asserted.
+
+============= ========================= ==================================================
+reset         minimum assertion         reason
+============= ========================= ==================================================
+``rst_n``     64 ``clk`` cycles         49 cycles clear the synchronizer, one gated clock
+                                        edge and the crossing that tells the APB side the
+                                        core is in reset, and 15 more are left for the
+                                        neighbours' flush handling
+``apb_rst_n`` 8 ``apb_clk`` cycles      7 cycles clear the synchronizer and return the
+                                        register handshake to idle
+============= ========================= ==================================================
+
+Inside the block the wire from each reset pin to its synchronizer's first stage is bounded
+to one core period. While the core is in reset the engine drives ``cpl_flush``, ``pl_flush``
+and ``xlt_flush`` high, holds ``cpl_credit`` at 0 and holds every valid and ready output low.
+A reset of the minimum length keeps the flushes high for at least 61 cycles. An APB reset
+alone leaves the datapath running with its last configuration.
+
+Neighbours
+----------
 
 Host-DMA block
---------------
+~~~~~~~~~~~~~~
 
-Requests. The block takes read requests on ``req_`` and must never make ``req_ready`` depend
-on the space in a destination's completion queue. The engine keeps each destination within
-its read-data allowance, so the block can always store the data of every request it has
-taken. It must buffer, apart for each destination:
+The block takes read requests on ``req_`` and must never make ``req_ready`` depend on the
+space in a destination's completion queue. Because the engine keeps each destination within
+its read-data allowance, the block must be able to buffer, apart for each destination:
 
-=================== ================== ====================== ======================
-destination         allowance, beats   ``NUM_LANES`` = 4      ``NUM_LANES`` = 2
-=================== ================== ====================== ======================
-each lane (0 to 3)  256                4 x 16 KB              2 x 16 KB
-prefetcher (4)      32                 2 KB                   2 KB
-total                                  66 KB (1,056 beats)    34 KB (544 beats)
-=================== ================== ====================== ======================
+=================== ================== =====================
+destination         allowance, beats   buffer at two lanes
+=================== ================== =====================
+each lane (0, 1)    256                2 x 16 KB
+prefetcher (4)      32                 2 KB
+total                                  34 KB (544 beats)
+=================== ================== =====================
 
-Completions. Each destination's completions return in its request order, packed per request
-(the request's first byte in byte 0 of its first beat, every beat but the last full). Beats of
+At two lanes destinations 2 and 3 are never used, and ``cpl_credit[3:2]`` stays 0.
+
+Each destination's completions return in its request order, packed per request. Beats of
 different destinations may interleave beat by beat. The block must keep one queue per
 destination and never hold one destination's beats behind another's, because the engine
 grants credits to one destination while another waits for the payload bus. A failed read
 returns all its beats with ``cpl_err`` set.
 
-Credits. The block sends a beat for destination ``d`` only against a credit on
-``cpl_credit[d]``. It must be able to send a beat in the cycle after it sees the credit. The
-engine's credit loop is exactly four cycles with four credits per lane, so each added cycle
-of turnaround lowers one lane's rate to 4/5, 4/6 and so on of line rate. The block may hold
-at most 4 credits for a lane and 2 for the prefetcher.
+The block sends a beat for destination ``d`` only against a credit on ``cpl_credit[d]``, and
+must be able to send it in the cycle after it sees the credit. The engine's credit loop is
+exactly four cycles with four credits per lane, so each added cycle of turnaround lowers a
+lane's rate to 4/5, 4/6 and so on of line rate. The block holds at most 4 credits for a lane
+and 2 for the prefetcher.
 
-WQEs. The block offers WQE beats on ``wqe_``, one to three per WQE, with ``wqe_last`` on the
-last. ``wqe_ready`` stays low while the lane of the WQE being taken has no free slot, so a
-busy lane blocks later WQEs of every lane.
+The block offers WQE beats on ``wqe_``, one to three per WQE, with ``wqe_last`` on the last.
+``wqe_ready`` stays low while the lane of the WQE being taken has no free slot, so a busy
+lane blocks later WQEs of every lane.
 
-Flush. ``cpl_flush`` is high while the engine's core is in reset, for at least 61 cycles.
-While it is high the block must drop every request of the engine that it has taken, every
-completion beat it holds for it, and the rest of any WQE that it had begun to send on
-``wqe_``, and set all five credit counts to zero. It must have done so by the cycle after the
+While ``cpl_flush`` is high the block must drop every request of the engine that it has
+taken, every completion beat it holds for it and the rest of any WQE that it had begun to
+send, and set all five credit counts to zero. It must have done so by the cycle after the
 flush falls, when the engine starts to grant credits afresh. A WQE whose first beats were
 taken before the flush is sent again in full, or not at all.
 
 Packet builder
---------------
+~~~~~~~~~~~~~~
 
 The packet builder grants payload credits as one-cycle pulses on ``pl_credit``, one per beat
-of buffer space, and the engine holds at most 255. It receives packets whole and in order per
+of buffer space, and the engine counts up to 255. It receives packets whole and in order per
 queue pair, interleaved between lanes at packet boundaries only, and must drop a packet whose
 last beat has ``pl_err``. A packet closed by a fault may end with a zero-byte beat. Its buffer
-is sized for the engine's bound of 8 cycles from a completion beat to its payload beat.
+must cover the engine's bound of 8 cycles from a completion beat to its payload beat (6 cycles
+measured in the whole sign-off run on 47c3f91).
 
 While ``pl_flush`` is high the builder must drop the partial packet that it holds from the
-engine and zero its credit count, and after the flush falls it grants its credits afresh.
-Credits it sends while the flush is high are ignored.
+engine and zero its credit count. It grants its credits afresh after the flush falls, and
+credits sent while the flush is high are ignored.
 
 Translation agent
------------------
+~~~~~~~~~~~~~~~~~
 
-The agent takes at most four misses at a time, one per lane, and answers each with exactly
-one fill, in any order between lanes. A key fill is two beats (base, then length) and a page
-fill one beat. A fill with ``xlt_fill_err`` is one beat of either kind. The engine takes fill
-beats whenever it is out of reset.
+The engine raises ``xlt_req_valid`` without waiting for ``xlt_req_ready``, so the agent may
+hold ``xlt_req_ready`` low until it sees a request. It takes at most one miss per lane at a
+time (two at two lanes) and answers each with exactly one fill, in any order between lanes. A
+key fill is two beats (base, then length) and a page fill one beat. A fill with
+``xlt_fill_err`` is one beat of either kind. The engine holds ``xlt_fill_ready`` high whenever
+it is out of reset, so a fill never waits on the engine.
 
 Software changes the key or page tables first and then writes ``INVALIDATE``. Every miss sent
 after that write must be answered from the new tables. A fill for a miss sent before the write
-may carry the old entry. A lane applies the command only when it has no miss outstanding,
-and clears every entry filled before that.
-
-While ``xlt_flush`` is high the agent must drop every request of the engine and every fill it
-holds for it.
+may carry the old entry. While ``xlt_flush`` is high the agent must drop every request of the
+engine and every fill it holds for it.
 
 RDMA transport block
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
-The transport block takes WQE statuses on ``sts_`` (valid/ready). Statuses of one lane come in
-that lane's WQE order. Each lane holds two statuses, and while both are held it sends no
-further eom beat, so a transport block that holds ``sts_ready`` low for long stops the
-payload bus. The transport block grows into a strip of 7% of the block's height in revision
-B. The north pins then move with the north edge, and no other pin moves.
+The transport block takes WQE statuses on ``sts_`` (valid/ready). Statuses of one lane come
+in that lane's WQE order. Each lane holds two statuses, and while both are held it sends no
+further eom beat, so a transport block that holds ``sts_ready`` low for long stops the payload
+bus. In revision B the transport block takes the 10.26 um strip, and the north pins move with
+the edge.
 
-Pins
+Host read latency
+-----------------
+
+A lane keeps at most 32 reads in flight (the 5-bit sequence number of the 8-bit tag) and at
+most 256 beats (its allowance). One lane therefore streams one beat per cycle while the host
+read latency plus the engine's own 8 cycles stays within its window: 128 beats at 256 B reads
+(a host latency of about 120 cycles, 81 ns) and 256 beats at 4 KB reads (about 248 cycles,
+168 ns). The second lane adds to this only while both lanes have packets ready.
+
+=================================== ====================== =====================================
+host read latency                   payload rate           source
+=================================== ====================== =====================================
+100 cycles (68 ns)                  755.27 Gb/s            workload run, 256 B to 4 KB elements
+400 cycles (271 ns)                 625.36 Gb/s            allowance run, 2 to 4 KB elements
+1 us (1,475 cycles)                 not covered            derived: at most about 260 Gb/s
+=================================== ====================== =====================================
+
+The first two rows were measured by the testbench in the whole sign-off run on 47c3f91. At
+1 us the two lanes' allowances (32 KB) bound the rate at about 260 Gb/s, and at 256 B reads
+the tag bounds it at about 130 Gb/s. Covering 1 us at line rate needs a wider tag and a larger
+allowance, which the interface does not have.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V typical (0.63 V at SS). Signals
+route on M1 to M7, and M8 and M9 carry supply only.
+
+============ ============ =========== ==========================================================
+layer        direction    width um    pitch um (one VDD and one VSS strap per pitch)
+============ ============ =========== ==========================================================
+M1, M2       horizontal   0.018       0.54, on the cell rails
+M5           vertical     0.216       10.8, and 1.2 over each SRAM and its halo
+M6           horizontal   0.288       5.4
+M7           vertical     0.544       10.8
+M8           horizontal   1.6         5.4
+M9           vertical     1.6         5.4
+============ ============ =========== ==========================================================
+
+The supply pins are the M9 straps, 40 of ``VDD`` and 41 of ``VSS``, from y = 0.531 um to
+0.531 um below the north edge, and the chip grid must connect to them. The LEF abstract also lists the M8 straps as ports of their nets, so that the chip's router sees
+every supply wire with its net.
+
+The whole sign-off run read a static drop of 2.63% on ``VDD`` (18.4 mV, at a context macro)
+and 2.38% on ``VSS``, with the block fed over its M9 straps, at 298.7 mW on the workload run
+at TT. The statement of work allows 3% per rail. The drops of the block and the chip grid
+add, so the chip must share the limit between its levels. If 3% is to hold from the chip's
+bumps, the chip grid may drop no more than 0.37% on ``VDD`` and 0.62% on ``VSS`` at the
+block's M9 straps.
+
+Test
 ----
 
-The south pins follow the order given in the interface document, from west to east, at a
-pitch of 0.144 um. South, east and west pin coordinates are identical in revisions A and B,
-and each revision ships a pin comparison that shows it. The ``xlt_`` pins sit beside lanes 0
-and 1 on the west edge, the ``apb_`` pins on the east edge, and ``sts_``, the clocks, the
-resets and the test ports at the centre of the north edge. All pins are below B's north edge
-except those on the north edge.
+In functional mode ``test_mode`` and ``scan_en`` must be 0. In scan test both are 1, both
+clocks run at 100 MHz and every port has half the shift period. ``scan_en`` reaches its
+22,700 pins through a buffer tree inside the block. In ``test_mode`` the reset pins drive the
+logic directly, bypassing the synchronizers.
 
-Clocks, resets and test
------------------------
+The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, one clock domain each.
+Every scan flop has only an inverting output, so a chain with an odd number of flops delivers
+the complement of what was shifted in. The SRAM macros are not scanned, but their inputs and
+the registers after them are.
 
-``clk`` (1.475 GHz) enters at the centre of the north edge and ``apb_clk`` (100 MHz) on the
-east edge. They are asynchronous. ``rst_n`` must be held low for at least 64 ``clk`` cycles
-and ``apb_rst_n`` for at least 8 ``apb_clk`` cycles, with both clocks running. Either reset
-may come alone and at any time. Both reset pins are asynchronous at the pins and are
-synchronized inside.
+========== =========== =================== ======================== =========================
+chains     clock       flops per chain     inverting                shift time at 100 MHz
+========== =========== =================== ======================== =========================
+0 to 30    ``clk``     729 or 730, 22,616  0, 2, 4, 6, 8, 11, 13,   7.3 us
+                       in all              15, 17, 19, 22, 24, 26,
+                                           28 (729 flops)
+31         ``apb_clk`` 62                  no                       0.6 us
+========== =========== =================== ======================== =========================
 
-In scan test ``test_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The 32 scan
-chains run from ``scan_in[i]`` to ``scan_out[i]``. Chain 31 holds the ``apb_clk`` flops and
-the others hold the ``clk`` flops. In functional mode ``test_mode`` and ``scan_en`` must be 0.
+Each revision's views hold the chain list (``gorgonea_sgl_scan_chains.txt``) with every
+chain's length, inversion and first and last flop. Revision B's netlist is proved equal to
+A's with registers paired one to one and with ``scan_en`` and ``test_mode`` left free, which
+covers the chains in both modes. The own scan shift simulation passed all 32 chains of both revisions (2,762 bits
+each, none wrong) on the layouts of 47c3f91.
 
-The block meets its IR drop limit of 3% per rail by itself. Where it sits under a chip grid
-the integrator must share that limit between the levels, because their drops add.
+Hand-off views
+--------------
+
+``make views`` writes each revision's views into ``build/views/A`` and ``build/views/B``.
+Each part is written in a session of its own, so that no corner or mode leaks into another.
+
+================================ ===============================================================
+file                             contents
+================================ ===============================================================
+``gorgonea_sgl.gds``             the final layout, in which the SRAM stand-ins are empty cells
+                                 that the chip must fill with the real memories' layout
+``gorgonea_sgl.lef``             abstract: outline, signal pins, M1 to M7 blocked over the whole
+                                 die, ``VDD`` and ``VSS`` ports on the M8 and M9 straps
+``gorgonea_sgl_SS.lib``,         timing models at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+``_TT.lib``, ``_FF.lib``         (0.77 V, 0 C), functional mode, on the extracted wires
+``gorgonea_sgl.v``               the final netlist, without tap and filler cells
+``gorgonea_sgl.spef``            parasitics of the final layout
+``gorgonea_sgl_func.sdc``,       the constraints of each mode as the layout was timed, with
+``gorgonea_sgl_shift.sdc``       propagated clocks
+``gorgonea_sgl_pins.txt``        pin order: name, edge, layer and centre of every signal pin
+``gorgonea_sgl_scan_chains.txt`` the scan chains
+================================ ===============================================================
+
+The timing models are written from the functional constraints without their driving cell and
+without the 5% OCV derates, because the writer counts a driving cell into every arc and the
+chip applies its own derates. The 10% derate of the SRAMs' typical-only views stays in. The
+model writer leaves out path exceptions that name ``-to`` or ``-through``, which here are the
+one-period bounds between the two clocks, so a model is tighter than the block on those
+paths. ``work/timing_model.sdc`` in the views holds the constraints that the models were made
+from.
+
+The extraction rules of the kit hold a single, typical model, so the one SPEF file serves
+every corner, as it does for the flow's own timing.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view only, which sign-off derates by 10%. Every figure
+that rests on them is an estimate: setup and hold slack at SS and FF on paths through an SRAM,
+the clock insertion delays of the timing models, the power of 298.7 mW and the IR drop. The
+payload rates and cycle counts come from the simulator on behavioural SRAM models and do not
+depend on the SRAMs' timing.
