@@ -242,11 +242,15 @@ in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
 Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the
 arbiter grants a lane whose next packet has the first completion beat in the lane and either
 has every read request issued or has a full request window (32 reads outstanding, a full
-request-info FIFO or a spent allowance). Among such lanes it prefers, round robin, those whose
-next packet had its last read request issued at least 128 cycles earlier or has a full
-request window, and grants another lane only while no preferred lane is waiting. A packet
-may count as preferred from 97 cycles after its last read request. A lane returns completion
-credits only while its next packet has every read request issued or a full request window.
+request-info FIFO or a spent allowance). A packet is preferred once its last read request was
+issued at least 128 cycles earlier, or while it has read requests still to issue and a full
+request window. It may count as preferred from 97 cycles after its last read request. A packet
+that is not preferred is granted only while no other lane's next packet is preferred, even
+one whose first completion beat has not yet arrived. Among preferred packets the arbiter takes
+the next lane round robin. With more than two lanes it takes first, round robin, the lanes
+with 16 or more read requests outstanding and the lanes whose packet has waited 65 to 96
+cycles at a boundary. A lane returns completion credits only while its next packet has every
+read request issued or a full request window.
 
 Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
 at most 8 cycles after the completion beat that completes it was on ``cpl_``. A payload beat
@@ -374,7 +378,9 @@ two lanes and the prefetcher on ``req_``   prefetcher first, then lanes round ro
 completions of two destinations            beat by beat interleaving is allowed; each
                                            destination's beats stay in request order
 two lanes ready for the payload bus        at packet boundaries, lanes whose packet is
-                                           preferred first, round robin, then the others
+                                           preferred first, round robin, then the others;
+                                           with more than two lanes, those with 16 or more
+                                           reads outstanding or a long wait first
 two lanes missing on one key or page       each lane has its own caches and fill
 a fill and a lookup on one cache entry     the lookup is replayed after the fill
 an APB write to a register the core reads  takes effect at one core edge; its order against

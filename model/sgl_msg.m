@@ -56,6 +56,7 @@ type
     landing: array [0..CREDITS-1] of beat_rec;
     owed: 0..CREDITS;
     waiting_fill: boolean;
+    aged: boolean;
   end;
 
   host_queue_rec: record
@@ -141,6 +142,29 @@ begin
        & (issued_all(l) | (GRANT_ON_FULL_WINDOW & window_full(l)));
 end;
 
+-- an incomplete packet with a full window counts as aged at once; a complete
+-- one ages at some later point, which stands for its read latency
+function is_aged(l: lane_t): boolean;
+begin
+  return lane[l].count > 0
+       & (lane[l].aged
+          | (GRANT_ON_FULL_WINDOW & window_full(l) & !issued_all(l)));
+end;
+
+-- a packet that is not aged waits while the other lane's packet is aged
+function may_grant(l: lane_t): boolean;
+begin
+  if is_aged(l) then
+    return true;
+  endif;
+  for k: lane_t do
+    if k != l & is_aged(k) then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
 function may_request(l: lane_t): boolean;
 begin
   return !in_reset
@@ -164,6 +188,7 @@ begin
   lane[l].landed := 0;
   lane[l].owed := 0;
   lane[l].waiting_fill := false;
+  lane[l].aged := false;
 end;
 
 procedure clear_expected();
@@ -401,9 +426,16 @@ endruleset;
 -- payload bus
 
 ruleset l: lane_t do
+  rule "a complete packet ages"
+    !in_reset & lane[l].count > 0 & issued_all(l) & !lane[l].aged
+  ==>
+  begin
+    lane[l].aged := true;
+  endrule;
+
   rule "arbiter grants the payload bus"
     !in_reset & !owner_valid & lane[l].landed > 0 & lane[l].send_beat = 0
-    & packet_ready(l)
+    & packet_ready(l) & may_grant(l)
   ==>
   begin
     owner_valid := true;
@@ -468,6 +500,7 @@ begin
     -- sender position
     if last_beat then
       ln.send_beat := 0;
+      ln.aged := false;
       owner_valid := false;
       if last_packet then
         assert ln.req_wqe > 0 "message ended before its reads";

@@ -305,6 +305,7 @@ module gorgonea_sgl #(
   logic                        fill_last;
   logic [NUM_LANES-1:0]        out_valid;
   logic [NUM_LANES-1:0]        out_aged;
+  logic [NUM_LANES-1:0]        out_loaded;
   logic [NUM_LANES-1:0]        out_ready;
   logic [NUM_LANES-1:0][511:0] out_data;
   logic [NUM_LANES-1:0][6:0]   out_bytes;
@@ -355,6 +356,7 @@ module gorgonea_sgl #(
       .fill_last      (fill_last),
       .out_valid      (out_valid[l]),
       .out_aged       (out_aged[l]),
+      .out_loaded     (out_loaded[l]),
       .out_ready      (out_ready[l]),
       .out_data       (out_data[l]),
       .out_bytes      (out_bytes[l]),
@@ -418,29 +420,30 @@ module gorgonea_sgl #(
 
   // payload bus
   sgl_pl_arb #(.NUM_LANES(NUM_LANES)) u_pl_arb (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .out_valid (out_valid),
-    .out_aged  (out_aged),
-    .out_ready (out_ready),
-    .out_data  (out_data),
-    .out_bytes (out_bytes),
-    .out_sop   (out_sop),
-    .out_eop   (out_eop),
-    .out_eom   (out_eom),
-    .out_err   (out_err),
-    .out_wqe   (out_wqe),
-    .pl_valid  (pl_valid),
-    .pl_data   (pl_data),
-    .pl_bytes  (pl_bytes),
-    .pl_sop    (pl_sop),
-    .pl_eop    (pl_eop),
-    .pl_eom    (pl_eom),
-    .pl_err    (pl_err),
-    .pl_wqe    (pl_wqe),
-    .pl_credit (pl_credit),
-    .pl_flush  (pl_flush)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .out_valid  (out_valid),
+    .out_aged   (out_aged),
+    .out_loaded (out_loaded),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_bytes  (out_bytes),
+    .out_sop    (out_sop),
+    .out_eop    (out_eop),
+    .out_eom    (out_eom),
+    .out_err    (out_err),
+    .out_wqe    (out_wqe),
+    .pl_valid   (pl_valid),
+    .pl_data    (pl_data),
+    .pl_bytes   (pl_bytes),
+    .pl_sop     (pl_sop),
+    .pl_eop     (pl_eop),
+    .pl_eom     (pl_eom),
+    .pl_err     (pl_err),
+    .pl_wqe     (pl_wqe),
+    .pl_credit  (pl_credit),
+    .pl_flush   (pl_flush)
   );
 
   // translation misses

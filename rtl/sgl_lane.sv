@@ -39,6 +39,7 @@ module sgl_lane #(
 
   output logic         out_valid,
   output logic         out_aged,
+  output logic         out_loaded,
   input  logic         out_ready,
   output logic [511:0] out_data,
   output logic [6:0]   out_bytes,
@@ -310,6 +311,9 @@ module sgl_lane #(
     .reads_outstanding (reads_outstanding),
     .idle              (segmenter_idle)
   );
+
+  // half the sequence numbers or more in use
+  assign out_loaded = reads_outstanding[5:4] != 2'd0;
 
   // request information fifo
   logic info_valid;

@@ -7,6 +7,7 @@ module sgl_pl_arb #(
 
   input  logic [NUM_LANES-1:0]        out_valid,
   input  logic [NUM_LANES-1:0]        out_aged,
+  input  logic [NUM_LANES-1:0]        out_loaded,
   output logic [NUM_LANES-1:0]        out_ready,
   input  logic [NUM_LANES-1:0][511:0] out_data,
   input  logic [NUM_LANES-1:0][6:0]   out_bytes,
@@ -51,11 +52,48 @@ module sgl_pl_arb #(
   // grant held for a packet and parked on its lane afterwards
   logic [LANE_BITS-1:0] owner;
   logic                 in_packet;
+  logic [NUM_LANES-1:0] aged_ready;
+  logic [NUM_LANES-1:0] candidates;
   logic                 next_found;
   logic [LANE_BITS-1:0] next_lane;
   logic                 aged_found;
   logic [LANE_BITS-1:0] aged_lane;
   logic [LANE_BITS-1:0] choice;
+
+  assign aged_ready = out_valid & out_sop & out_aged;
+
+  // with more than one other lane, loaded lanes and long waiters go first among aged ones
+  if (NUM_LANES > 2) begin : g_preference
+    logic [4:0]                tick;
+    logic [NUM_LANES-1:0][1:0] waited;
+    logic [NUM_LANES-1:0]      preferred;
+    logic [NUM_LANES-1:0]      others;
+
+    // time at a boundary in steps of 32 cycles
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tick   <= '0;
+        waited <= '0;
+      end else begin
+        tick <= tick + 5'd1;
+        for (int l = 0; l < NUM_LANES; l++) begin
+          if (!out_valid[l] || !out_sop[l] || out_ready[l])
+            waited[l] <= 2'd0;
+          else if (&tick && waited[l] != 2'd3)
+            waited[l] <= waited[l] + 2'd1;
+        end
+      end
+    end
+
+    for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+      assign preferred[l] = out_loaded[l] || waited[l] == 2'd3;
+      assign others[l]    = owner != LANE_BITS'(l);
+    end
+
+    assign candidates = |(aged_ready & preferred & others) ? aged_ready & preferred : aged_ready;
+  end else begin : g_candidates
+    assign candidates = aged_ready;
+  end
 
   always_comb begin
     next_found = 1'b0;
@@ -69,7 +107,7 @@ module sgl_pl_arb #(
         next_found = 1'b1;
         next_lane  = l;
       end
-      if (!aged_found && out_valid[l] && out_sop[l] && out_aged[l]) begin
+      if (!aged_found && candidates[l]) begin
         aged_found = 1'b1;
         aged_lane  = l;
       end
@@ -80,8 +118,9 @@ module sgl_pl_arb #(
   logic owner_ready;
   logic owner_yields;
 
-  // at a boundary a packet whose reads are recent gives way to an aged one
-  assign owner_yields = !in_packet && !out_aged[owner] && |(out_valid & out_sop & out_aged);
+  // at a boundary a packet whose reads are recent waits while any other lane's packet is aged,
+  // even one whose first beat is still on its way
+  assign owner_yields = !in_packet && !out_aged[owner] && |out_aged;
   assign owner_ready  = out_valid[owner] && (in_packet || out_sop[owner]) && !owner_yields;
   assign send         = owner_ready && credit_available && !rst;
 

@@ -307,7 +307,10 @@ module sgl_segmenter (
         for (int i = 1; i < 4; i++)
           completed_history[i] <= completed_history[i-1];
       end
-      packet_aged <= (packet_sent ? aged_two : aged_one) || info_full_next || !allowance_ok_next;
+      // a full window ages only a packet that still has reads to issue, because a complete
+      // one may still wait a host read latency for its data; the registered count keeps the
+      // segmenter's boundary choice off this path, at the cost of a cycle's delay after a push
+      packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == 6'd0 && !info_push);
     end
   end
 
