@@ -32,7 +32,7 @@ BENCH_TOP = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 SETTINGS := flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all flow gate synth report route-trial picture xcheck sim bench-seeds mutant-proof equivalence early check-floorplan signoff ci clean
+.PHONY: all flow gate synth report route-trial picture xcheck sim bench-seeds mutant-proof formal-sources mutant-formal mutant-formal-bad equivalence early check-floorplan signoff ci clean
 
 all: flow
 
@@ -134,7 +134,7 @@ bench-seeds:
 	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/seeds_lanes$(LANES)
 
 # sequential equivalence of each surviving mutant's RTL, synthesized, to the RTL as written
-MUTANTS ?= 5 19
+MUTANTS ?= 4 19
 MUTANT_DIR = $(realpath $(BUILD))/mutant_proof
 mutant-proof:
 	@status=0; for mutant in $(MUTANTS); do \
@@ -147,6 +147,47 @@ mutant-proof:
 	  else echo "mutant $$mutant: not proved, log in $$dir/run.log"; status=1; fi; \
 	  grep -m1 -i 'verdict' $$dir/run.log; \
 	done; exit $$status
+
+# compositional proofs that mutants 4 and 19 reach no port, with the open model checker
+# a job is an sby file and task, or the ready equivalence at a lane count
+FORMAL_DIR = $(realpath $(BUILD))/formal
+FORMAL_PROOFS := element_spacing:lanes2 element_spacing:lanes4 prefetch_ready:2 prefetch_ready:4 \
+  key_check_miter:proof context_access:lanes2 context_access:lanes4 context_edge_miter:proof
+FORMAL_BAD := element_spacing:spacing4 prefetch_ready:other_lane key_check_miter:unassumed \
+  context_access:any_address context_edge_miter:unassumed context_edge_miter:unregistered
+
+formal-sources:
+	@rm -rf $(FORMAL_DIR)/src $(FORMAL_DIR)/mutant_4 $(FORMAL_DIR)/mutant_19 && mkdir -p $(FORMAL_DIR)/src
+	@python3 scripts/mutate_rtl.py 4 --out $(FORMAL_DIR)/mutant_4
+	@python3 scripts/mutate_rtl.py 19 --out $(FORMAL_DIR)/mutant_19
+	@sed 's/^module sgl_key_check /module sgl_key_check_mutant /' $(FORMAL_DIR)/mutant_4/rtl/sgl_key_check.sv > $(FORMAL_DIR)/src/sgl_key_check_mutant.sv
+	@sed 's/^module sgl_mem_ctx /module sgl_mem_ctx_mutant /' $(FORMAL_DIR)/mutant_19/rtl/sgl_mem_ctx.sv > $(FORMAL_DIR)/src/sgl_mem_ctx_mutant.sv
+	@for file in formal/*.sby; do sed -e 's|@repo@|$(CURDIR)|g' -e 's|@mutants@|$(FORMAL_DIR)/src|g' $$file > $(FORMAL_DIR)/$$(basename $$file); done
+
+# $(1) jobs, $(2) the status that each must end with
+define run_formal
+	@status=0; for job in $(1); do \
+	  name=$${job%%:*}; task=$${job#*:}; dir=$(FORMAL_DIR)/$${name}_$$task; start=$$(date +%s); \
+	  if [ $$name = prefetch_ready ]; then \
+	    lanes=$$task; mask=1; if [ $$task = other_lane ]; then lanes=2; mask=2; fi; \
+	    mkdir -p $$dir; \
+	    if LANES=$$lanes READY_MASK=$$mask timeout 600 yosys -q -l $$dir/yosys.log -c formal/prefetch_ready.tcl > /dev/null 2>&1; then result=PASS; \
+	    elif grep -q 'unproven \$$equiv' $$dir/yosys.log; then result=FAIL; else result=ERROR; fi; \
+	  else \
+	    sby -f -d $$dir $(FORMAL_DIR)/$$name.sby $$task > /dev/null 2>&1; \
+	    result=$$(cut -d' ' -f1 $$dir/status 2>/dev/null || echo ERROR); \
+	  fi; \
+	  echo "$$name $$task: $$result in $$(( $$(date +%s) - start )) s"; \
+	  [ "$$result" = $(2) ] || status=1; \
+	done; exit $$status
+endef
+
+mutant-formal: formal-sources
+	$(call run_formal,$(FORMAL_PROOFS),PASS)
+
+# every bad input must be seen to fail
+mutant-formal-bad: formal-sources
+	$(call run_formal,$(FORMAL_BAD),FAIL)
 
 # equivalence of the placed, stitched netlist to the RTL
 EQUIV_DIR = $(realpath $(BUILD))/flow/equivalence
@@ -199,6 +240,7 @@ signoff:
 
 ci:
 	python3 -m pytest -q tests
+	$(MAKE) mutant-formal
 	signoff run signoff/gorgonea_sgl.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) sim LANES=4
 	$(MAKE) xcheck

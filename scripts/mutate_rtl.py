@@ -11,7 +11,7 @@ from pathlib import Path
 # the other instances of the module stay as written.
 MUTANTS = {
     # g_lane[1].u_lane.u_key_check: bit 1 of spacing stuck at 0 in 'spacing - 2'd1'
-    5: [
+    4: [
         ("rtl/sgl_key_check.sv",
          "module sgl_key_check (",
          "module sgl_key_check #(\n  parameter bit MUTANT = 0\n) ("),
@@ -33,6 +33,18 @@ MUTANTS = {
         ("rtl/gorgonea_sgl.sv",
          "sgl_mem_ctx u_context (",
          "sgl_mem_ctx #(.MUTANT(g == 3)) u_context ("),
+    ],
+    # g_lane[0].u_lane.u_segmenter: allowance_ok_next stuck at 0 in '!allowance_ok_next' of packet_aged
+    29: [
+        ("rtl/sgl_segmenter.sv",
+         "module sgl_segmenter (",
+         "module sgl_segmenter #(\n  parameter bit MUTANT = 0\n) ("),
+        ("rtl/sgl_segmenter.sv",
+         "!allowance_ok_next) && complete_packets",
+         "!(MUTANT ? 1'b0 : allowance_ok_next)) && complete_packets"),
+        ("rtl/sgl_lane.sv",
+         "sgl_segmenter u_segmenter (",
+         "sgl_segmenter #(.MUTANT(LANE == 0)) u_segmenter ("),
     ],
 }
 
