@@ -109,7 +109,7 @@ puts [format "eco: %d port registers, mean clock arrival %.1f ps, %d leaves late
 
 # Each late leaf takes the one resize, of itself or of a buffer up to three
 # levels above it, clock gates passed through, that brings its port registers
-# nearest the mean. A leaf behind a clock gate became later when resized
+# nearest the mean, unless an earlier resize above it has already done so. A leaf behind a clock gate became later when resized
 # itself, as its larger input loaded the gate. Moving the port registers onto
 # the leaf's input net read well on the routed parasitics but came out up to
 # 37 ps late once the new wires were routed, so it is not tried.
@@ -134,7 +134,7 @@ proc clock_driver {inst} {
   return ""
 }
 proc resize_late_leaves {block leaves} {
-  global port_leaves port_leaf_sizes
+  global port_leaves port_leaf_sizes port_leaf_margin
   foreach name $leaves {
     set pins [dict get $port_leaves $name]
     set candidates [list [$block findInst $name]]
@@ -144,6 +144,10 @@ proc resize_late_leaves {block leaves} {
       lappend candidates $driver
     }
     set start [arrival_spread $pins]
+    if {$start <= $port_leaf_margin} {
+      puts [format "eco: leaf %s now %.1f ps from the mean, left as it is" $name $start]
+      continue
+    }
     set best [list $start {} {}]
     foreach inst $candidates {
       set original [[$inst getMaster] getName]
