@@ -76,6 +76,7 @@
       "+test=faults",
       "+test=credits",
       "+test=latency",
+      "+test=grant_latency",
       "+test=allowance",
       "+test=core_reset +verilator+rand+reset+2",
       "+test=apb_reset +verilator+rand+reset+2",

@@ -1014,6 +1014,46 @@ module gorgonea_sgl_tb;
     check_counters("latency");
   endtask
 
+  task automatic lone_lane_traffic(int lane, int wqes);
+    for (int n = 0; n < wqes; n++) begin
+      element_t elements[$];
+      for (int i = 0, count = random_range(1, 4); i < count; i++)
+        elements.push_back(element_in(lane, 0, 131072, random_range(i == 0 ? 200 : 1, 1500), 1));
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements));
+      clocks(random_range(0, 300));
+    end
+    drain();
+  endtask
+
+  // The last lane carries all traffic, so that every other lane, lane 0 included, stays idle and
+  // must never hold its packets back. A host latency of 20 cycles keeps each packet far from its
+  // own age when it becomes eligible.
+  task automatic test_grant_latency();
+    int lane;
+    lane = NUM_LANES - 1;
+    make_region(lane, 0, 131072);
+    if (!$test$plusargs("host_latency="))
+      u_host.latency = 20;
+    u_packet.eligible_check = 1;
+
+    // messages apart and back to back, with page misses inside them
+    lone_lane_traffic(lane, 32);
+
+    // payload credits run short, so that first beats also wait for a credit
+    u_packet.drain_interval = 3;
+    u_packet.starve_period = 64;
+    lone_lane_traffic(lane, 24);
+    u_packet.drain_interval = 1;
+    u_packet.starve_period = 0;
+
+    $display("FIGURE eligible_to_pl_max_cycles %0d", u_packet.eligible_max);
+    note($sformatf("%0d first beats timed from their packet's eligibility", u_packet.eligible_packets));
+    if (u_packet.eligible_packets < 100)
+      fail($sformatf("only %0d first beats timed", u_packet.eligible_packets));
+    check_idle_ports("grant latency");
+    check_counters("grant latency");
+  endtask
+
   task automatic test_allowance();
     int unsigned peak;
     int unsigned first_beats;
@@ -1565,6 +1605,7 @@ module gorgonea_sgl_tb;
       "faults": test_faults();
       "credits": test_credits();
       "latency": test_latency();
+      "grant_latency": test_grant_latency();
       "allowance": test_allowance();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();

@@ -220,6 +220,8 @@ module sgl_host_dma
     beats_sent++;
     if (model.latency_check && destination != PREFETCHER)
       model.completion_beat(destination, cycle + 1);
+    if (read.beat == 0 && read.owner != null)
+      read.owner.segment_started[read.segment] = cycle + 1;
     if (read.beat + 1 == beats_of(read.len)) begin
       if (read.owner != null)
         read.owner.segment_returned[read.segment] = cycle + 1;

@@ -39,9 +39,10 @@ package sgl_model_pkg;
     // expected outcome
     segment_t segments[$];
     bit segment_failed[$];
-    // req_ cycle of each read (0 until taken), cpl_ cycle of its last beat, and whether the
-    // request port was free of stalls and table reads for a while before it
+    // req_ cycle of each read (0 until taken), cpl_ cycles of its first and last beats, and
+    // whether the request port was free of stalls and table reads for a while before it
     int unsigned segment_requested[$];
+    int unsigned segment_started[$];
     int unsigned segment_returned[$];
     bit segment_prompt[$];
     int unsigned deliver;
@@ -385,6 +386,7 @@ package sgl_model_pkg;
           first = 0;
           wqe.segment_failed.push_back(0);
           wqe.segment_requested.push_back(0);
+          wqe.segment_started.push_back(0);
           wqe.segment_returned.push_back(0);
           wqe.segment_prompt.push_back(0);
           offset += chunk;
@@ -474,6 +476,7 @@ package sgl_model_pkg;
         void'(wqe.segments.pop_back());
         void'(wqe.segment_failed.pop_back());
         void'(wqe.segment_requested.pop_back());
+        void'(wqe.segment_started.pop_back());
         void'(wqe.segment_returned.pop_back());
         void'(wqe.segment_prompt.pop_back());
       end

@@ -55,6 +55,14 @@ module sgl_packet_builder
   int unsigned contested = 0;
   int unsigned fresh_grants = 0;
 
+  // first beats timed from the cycle in which their packet became eligible at the ports
+  localparam int unsigned ELIGIBLE_BOUND = 8;
+  bit eligible_check = 0;
+  int unsigned eligible_packets = 0;
+  int unsigned eligible_max = 0;
+  int unsigned last_eop = 0;
+  int unsigned credit_since = 0;
+
   initial
     pl_credit = 0;
 
@@ -120,6 +128,57 @@ module sgl_packet_builder
     end
   endfunction
 
+  // A packet may be granted once every read of it is on req_, every completion beat that its
+  // first payload beat needs is on cpl_, the bus is free and a payload credit is held. With no
+  // other lane holding a message no packet can be preferred over it, so the latency bound runs
+  // from the last of these. A packet sent before its last read shows on req_ is not timed.
+  function automatic void check_eligible(int lane, sgl_wqe wqe);
+    int unsigned stop;
+    int unsigned eligible;
+    string last_event;
+    if (wqe.fault != CODE_OK)
+      return;
+    for (int other = 0; other < NUM_LANES; other++)
+      if (other != lane && model.open_message(other) != null)
+        return;
+    stop = wqe.sent + wqe.mtu;
+    if (stop > wqe.deliver)
+      stop = wqe.deliver;
+    eligible = last_eop;
+    last_event = "the previous packet's eop";
+    if (credit_since > eligible) begin
+      eligible = credit_since;
+      last_event = "a payload credit";
+    end
+    foreach (wqe.segments[i]) begin
+      if (wqe.segments[i].offset < wqe.sent || wqe.segments[i].offset >= stop)
+        continue;
+      if (wqe.segment_requested[i] == 0)
+        return;
+      if (wqe.segment_requested[i] > eligible) begin
+        eligible = wqe.segment_requested[i];
+        last_event = $sformatf("its read at message byte %0d", wqe.segments[i].offset);
+      end
+      if (wqe.segments[i].offset < wqe.sent + 64) begin
+        if (wqe.segment_started[i] == 0 || wqe.segment_started[i] >= cycle) begin
+          fail($sformatf("%s: first beat at message byte %0d on pl_ before the completion beat of byte %0d",
+                         wqe.name(), wqe.sent, wqe.segments[i].offset));
+          return;
+        end
+        if (wqe.segment_started[i] > eligible) begin
+          eligible = wqe.segment_started[i];
+          last_event = $sformatf("the completion beat of message byte %0d", wqe.segments[i].offset);
+        end
+      end
+    end
+    eligible_packets++;
+    if (cycle - eligible > eligible_max)
+      eligible_max = cycle - eligible;
+    if (cycle - eligible > ELIGIBLE_BOUND)
+      fail($sformatf("lane %0d alone: %s sent its packet at message byte %0d %0d cycles after %s", lane,
+                     wqe.name(), wqe.sent, cycle - eligible, last_event));
+  endfunction
+
   task automatic check_beat();
     sgl_wqe wqe;
     int lane;
@@ -160,6 +219,8 @@ module sgl_packet_builder
       if (!pl_sop)
         fail($sformatf("%s: beat outside a packet without pl_sop", wqe.name()));
       check_grant(lane, wqe);
+      if (eligible_check)
+        check_eligible(lane, wqe);
       wqe.in_packet = 1;
       open_lane = lane;
       wqe.packet_bytes = 0;
@@ -267,6 +328,7 @@ module sgl_packet_builder
       end
       wqe.in_packet = 0;
       open_lane = -1;
+      last_eop = cycle;
     end else begin
       if (pl_eom || pl_err)
         fail($sformatf("%s: pl_eom or pl_err without pl_eop", wqe.name()));
@@ -315,8 +377,11 @@ module sgl_packet_builder
       end
 
       // the engine holds the credit driven last cycle from this edge on
-      if (pl_credit)
+      if (pl_credit) begin
+        if (available == 0)
+          credit_since = cycle;
         available++;
+      end
       if (available > 255)
         fail("more than 255 payload credits outstanding");
 
