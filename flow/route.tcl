@@ -31,6 +31,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# The setup repair is taken back whole where it cost hold slack. On revision B
+# it reached +7 ps, was taken back, and left -182 ps. With hold padded first,
+# setup is repaired once more.
+if {[worst_slack -max] < -$route_setup_limit} {
+  puts [format "route: setup WNS %.1f ps after the repairs, repaired again" [worst_slack -max]]
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+}
 buffer_logic_ports
 detailed_placement
 file delete $build_dir/route_congestion.rpt
