@@ -1,11 +1,12 @@
 Surviving mutants
 =================
 
-On the RTL with the grant rule of this release, the sign-off's mutant check catches 27 of the
-30 mutants of its general draw (90%, at least 85% needed) and 20 of 20 in control logic.
-Three survive every testbench run: 4, 19 and 29. Mutants 4 and 19 cannot reach a port after
-reset, so no test can catch them, and each is instead proved unobservable by a compositional
-proof. Mutant 29 is new with the grant rule, and a bench check catches it (see its section).
+On the RTL with the grant rule of this release, the sign-off's mutant check caught 27 of the
+30 mutants of its general draw (90%, at least 85% needed) and 20 of 20 in control logic with
+the bench as it was. Three survived every testbench run: 4, 19 and 29. Mutant 29 is new with
+the grant rule, and the bench's ``grant_latency`` run now catches it, which gives 28 of 30.
+Mutants 4 and 19 cannot reach a port after reset, so no test can catch them, and each is
+instead proved unobservable by a compositional proof.
 On the RTL before the grant rule the draw numbered the key check mutant 5, and caught 28 of
 30 with 5 and 19 surviving.
 
@@ -105,22 +106,56 @@ the low phase with one read word in both macros and equal contents, except that 
 mutant already holds the word that a pending write carries. It asserts the same relation at
 every step.
 
+Mutant 29
+---------
+
+``allowance_ok_next`` is stuck at 0 in ``!allowance_ok_next`` of lane 0's ``packet_aged``
+(``rtl/sgl_segmenter.sv``), so lane 0 counts as aged all the time, idle or not. By the grant
+rule a packet that is not aged then waits while lane 0 is aged, so every other lane's packet
+is held back until it ages itself, 97 to 128 cycles after its last read. No run saw it,
+because the latency run uses lane 0 alone and times a payload beat from its completion beat
+once the bus is held.
+
+The ``grant_latency`` run sends its traffic on the last lane alone, so that no other lane can
+have a preferred packet, and asserts that each packet's first payload beat comes at most 8
+cycles after the last of the events that make it eligible at the ports: its last read on
+``req_``, the completion beats of that first payload beat on ``cpl_``, the previous packet's
+eop on ``pl_`` and a payload credit. The bound is the interface's latency bound, 6 cycles from
+``cpl_`` to ``pl_`` with the bus held and 2 for the grant.
+
+=============================== =================================== ==========================
+RTL                             bench seeds 1 to 12, 2 and 4 lanes  worst
+=============================== =================================== ==========================
+as written                      24 of 24 pass (also seeds 13 to 60) 7 cycles
+mutant 29 (mutate_rtl.py 29)    24 of 24 fail                       77 to 123 cycles at the
+                                                                    first failure
+=============================== =================================== ==========================
+
+At bench seed 1 with two lanes the mutant fails so::
+
+  BENCH FAIL cycle 1637: lane 1 alone: wqe 1000 qp 33 sent its packet at message byte 0 107
+    cycles after the completion beat of message byte 0
+
+With the run in the bench, ``signoff run ... --only bench,mutants`` read 16 of 16 bench items
+and caught 28 of 30 mutants (93.3%), mutant 29 by ``grant_latency``, and 20 of 20 in control
+logic. Mutants 4 and 19 remain the draw's survivors.
+
 Results
 -------
 
-All from ``make mutant-formal`` and ``make mutant-formal-bad`` on the RTL of this record,
-one thread each. A job is named by its file in ``formal/`` and its task.
+All from ``make mutant-formal`` and ``make mutant-formal-bad`` on the RTL with the grant rule
+(commit a9cff53 and the proofs of the commit after it), one thread each, beside a layout run. A job is named by its file in ``formal/`` and its task.
 
 ============================ ========================================== ====== ========
 job                          engine                                     result time
 ============================ ========================================== ====== ========
-element_spacing lanes2       k-induction, depth 6                       PASS   16 s
-element_spacing lanes4       k-induction, depth 6                       PASS   38 s
-prefetch_ready 2             equivalence by induction                   PASS   18 s
-prefetch_ready 4             equivalence by induction                   PASS   18 s
-key_check_miter proof        k-induction, depth 8                       PASS   2 s
-context_access lanes2        k-induction, depth 3                       PASS   64 s
-context_access lanes4        k-induction, depth 3                       PASS   72 s
+element_spacing lanes2       k-induction, depth 6                       PASS   24 s
+element_spacing lanes4       k-induction, depth 6                       PASS   36 s
+prefetch_ready 2             equivalence by induction                   PASS   15 s
+prefetch_ready 4             equivalence by induction                   PASS   19 s
+key_check_miter proof        k-induction, depth 8                       PASS   5 s
+context_access lanes2        k-induction, depth 3                       PASS   63 s
+context_access lanes4        k-induction, depth 3                       PASS   71 s
 context_edge_miter proof     k-induction, depth 4, both edges           PASS   15 s
 ============================ ========================================== ====== ========
 
@@ -136,15 +171,15 @@ Each check was seen to fail on a bad input, which ``make mutant-formal-bad`` rep
 ============================== =============================================== ================
 bad input                      failure                                         time
 ============================== =============================================== ================
-spacing asserted as 4 cycles   element offered 4 cycles after an accept,       40 s
+spacing asserted as 4 cycles   element offered 4 cycles after an accept,       33 s
                                step 4
-ready masked with the other    88 of 14067 compared bits unproven, among          70 s
+ready masked with the other    88 of 14067 compared bits unproven, among       71 s
 lane's valid                   ``free_request`` and ``free_slot``
-key check miter without the    ``elem_ready`` differs while ``elem_valid``     3 s
+key check miter without the    ``elem_ready`` differs while ``elem_valid``     4 s
 spacing assumption             is high, step 7
-access asserted for any        read and write of context macro 0 in one        6 s
+access asserted for any        read and write of context macro 0 in one        8 s
 address (bounded, depth 16)    cycle, step 7
-macro miter without the        read data differ, step 1                        1 s
+macro miter without the        read data differ, step 1                        2 s
 access assumption
 macro miter with pins not      contents differ, step 2                         2 s
 registered
@@ -197,13 +232,14 @@ design with an 8-word memory written on the falling edge in one copy and on the 
 in the other, and never read at the address being written, it gave no answer whatever start
 values it was allowed, which is why mutant 19 went to the open model checker.
 
-The sign-off's mutant check (``--only mutants``) gave the same figures before and after the
-testbench changes that added a trace line and a window count to the host model:
+The sign-off's mutant check (``--only mutants`` or ``--only bench,mutants``) over the
+changes of this record:
 
-============================ ============== ==============
-draw                         before         after
-============================ ============== ==============
-general, caught              28 of 30       28 of 30
-control logic, caught        20 of 20       20 of 20
-survivors                    5, 19          5, 19
-============================ ============== ==============
+============================ ============== ============== ==================
+draw                         RTL before     grant rule,    grant rule, with
+                             grant rule     bench before   ``grant_latency``
+============================ ============== ============== ==================
+general, caught              28 of 30       27 of 30       28 of 30
+control logic, caught        20 of 20       20 of 20       20 of 20
+survivors                    5, 19          4, 19, 29      4, 19
+============================ ============== ============== ==================
