@@ -9,7 +9,7 @@ hangs on the APB on its east edge. The port contract is the interface document
 keep for the engine to meet its rates and stay free of deadlock.
 
 Figures are revision A's unless a table gives both. They come from the whole sign-off runs
-of both revisions on commit 47c3f91 (``runs/signoff_release.rst``) and from the views of
+of both revisions on commit c5463cf (``runs/signoff_release.rst``) and from the views of
 the final layouts of that commit (``make views``).
 
 Outline
@@ -113,9 +113,9 @@ registers, at an input transition of 0 and without OCV derates:
 ====== ==================== ====================
 corner ``clk``, ps          ``apb_clk``, ps
 ====== ==================== ====================
-SS     273.4 to 347.9       106.3 to 112.8
-TT     197.7 to 249.6       77.8 to 82.5
-FF     155.1 to 194.2       61.2 to 65.1
+SS     294.7 to 346.7       110.6 to 116.8
+TT     220.6 to 259.7       81.0 to 85.5
+FF     176.6 to 210.6       63.9 to 67.8
 ====== ==================== ====================
 
 The two clocks meet only in the block's synchronizers. Every crossing wire is bounded to one
@@ -196,7 +196,7 @@ of buffer space, and the engine counts up to 255. It receives packets whole and 
 queue pair, interleaved between lanes at packet boundaries only, and must drop a packet whose
 last beat has ``pl_err``. A packet closed by a fault may end with a zero-byte beat. Its buffer
 must cover the engine's bound of 8 cycles from a completion beat to its payload beat (6 cycles
-measured in the whole sign-off run on 47c3f91).
+measured in the whole sign-off run on c5463cf).
 
 While ``pl_flush`` is high the builder must drop the partial packet that it holds from the
 engine and zero its credit count. It grants its credits afresh after the flush falls, and
@@ -243,7 +243,7 @@ host read latency                   payload rate           source
 1 us (1,475 cycles)                 not covered            derived: at most about 260 Gb/s
 =================================== ====================== =====================================
 
-The first two rows were measured by the testbench in the whole sign-off run on 47c3f91. At
+The first two rows were measured by the testbench in the whole sign-off run on c5463cf. At
 1 us the two lanes' allowances (32 KB) bound the rate at about 260 Gb/s, and at 256 B reads
 the tag bounds it at about 130 Gb/s. Covering 1 us at line rate needs a wider tag and a larger
 allowance, which the interface does not have.
@@ -270,7 +270,7 @@ The supply pins are the M9 straps, 40 of ``VDD`` and 41 of ``VSS``, from y = 0.5
 every supply wire with its net.
 
 The whole sign-off run read a static drop of 2.63% on ``VDD`` (18.4 mV, at a context macro)
-and 2.38% on ``VSS``, with the block fed over its M9 straps, at 298.7 mW on the workload run
+and 2.38% on ``VSS``, with the block fed over its M9 straps, at 298.8 mW on the workload run
 at TT. The statement of work allows 3% per rail. The drops of the block and the chip grid
 add, so the chip must share the limit between its levels. If 3% is to hold from the chip's
 bumps, the chip grid may drop no more than 0.37% on ``VDD`` and 0.62% on ``VSS`` at the
@@ -302,7 +302,7 @@ Each revision's views hold the chain list (``gorgonea_sgl_scan_chains.txt``) wit
 chain's length, inversion and first and last flop. Revision B's netlist is proved equal to
 A's with registers paired one to one and with ``scan_en`` and ``test_mode`` left free, which
 covers the chains in both modes. The own scan shift simulation passed all 32 chains of both revisions (2,762 bits
-each, none wrong) on the layouts of 47c3f91.
+each, none wrong) on the layouts of c5463cf.
 
 Hand-off views
 --------------
@@ -343,6 +343,6 @@ Estimates
 
 The SRAM macros have a typical timing view only, which sign-off derates by 10%. Every figure
 that rests on them is an estimate: setup and hold slack at SS and FF on paths through an SRAM,
-the clock insertion delays of the timing models, the power of 298.7 mW and the IR drop. The
+the clock insertion delays of the timing models, the power of 298.8 mW and the IR drop. The
 payload rates and cycle counts come from the simulator on behavioural SRAM models and do not
 depend on the SRAMs' timing.

@@ -39,3 +39,11 @@ router_seed_2,8056934 (flow uncommitted),ECO and finish (GDS),12.6,0.0,6.3,2,0,1
 m5_wide_router_seed_2,fefe93f (flow uncommitted),detailed route (violations),-25.1,,0.7,10,31,,
 m5_7_2,fefe93f (flow uncommitted),global route (overflow),,,,14,,,
 m5_wide_router_seed_3,fefe93f (flow uncommitted),ECO and finish (GDS),1.6,0.0,4.9,10,0,15256.7,69.9
+b_eco_leaves_next_size,47c3f91 (flow uncommitted),ECO and finish (GDS),5.7,0.0,7.6,,0,,
+b_eco_leaves_best_resize,47c3f91 (flow uncommitted),ECO and finish (GDS),5.7,0.0,7.6,,0,,
+b_eco_leaves_moved,47c3f91 (flow uncommitted),ECO and finish (GDS),-0.6,,7.6,,0,,
+a_grant_rule,078c264,ECO and finish (GDS),7.7,0.0,6.4,10,0,14953.9,69.0
+b_grant_rule_first,078c264,global route (setup),-128.9,,0.7,33,,,
+b_grant_rule,b2ab9e7 (flow uncommitted),ECO and finish (GDS),7.8,0.0,6.0,28,0,14900.3,74.0
+release_a,c5463cf,sign-off (SIGNOFF PASS),12.5,0.0,7.0,10,0,14953.9,69.4
+release_b,c5463cf,sign-off (SIGNOFF PASS),2.5,0.0,5.6,28,0,14900.3,74.5
