@@ -80,6 +80,22 @@ SRAM clock pins from that mean, SS -17.8 to +13.3 ps        -33.6 to +18.6 ps
 The flow's extraction reads the ECO's slack, and sign-off's figures are in
 ``runs/signoff_release.rst``.
 
+Router draws
+------------
+
+Each revision's clock-tree database of c5463cf was routed again with a scratch copy of
+``flow/route.tcl`` that passes ``-or_seed`` to the detailed router (3 threads, not kept).
+The draws changed the router's passes (3,471 violations after the second pass at draw 2
+against 3,456 at the default on A), and every draw ended clean:
+
+============ ============ ============
+router draw  revision A   revision B
+============ ============ ============
+default      0            0
+seed 2       0            0
+seed 4       0            0
+============ ============ ============
+
 Not checked and weaknesses
 --------------------------
 
@@ -88,4 +104,3 @@ Not checked and weaknesses
   estimated wires and are not revisited after routing.
 - The second setup repair on global routes runs only where the first was taken back far
   from the target. A repair taken back at a small miss would go to detailed routing as it is.
-- Other router draws than the default were not run on these layouts.
