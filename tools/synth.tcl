@@ -27,8 +27,16 @@ set_dont_use {DFFHQN*_R DFFHQN*_SL}
 # the block is wire-bound, so they are barred as in the platform's own flow.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
+# defines of the design description, such as a derivative's sizes
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+  foreach define $env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+
 # registers as written, for the reset check and the proof
-read_rtl -top $top {*}$rtl_files
+read_rtl -top $top {*}$defines {*}$rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
