@@ -27,7 +27,10 @@ export FLOW_BUILD := $(FLOW)
 include tools/tools.mk
 -include model/model.mk
 
-DESIGN_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+# the design description, design.json or a derivative's, gives the RTL files and defines
+DESIGN ?= design.json
+DESIGN_FILES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+export SYNTH_DEFINES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))'))
 BENCH_TOP = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),gorgonea_sgl_tb)
 SETTINGS := flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
@@ -58,7 +61,7 @@ endef
 
 # synthesis
 synth:
-	$(call run_stage,synth,$(wildcard design.json) $(DESIGN_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,$(SYNTH) $(FLOW) $(THREADS) constraints/func.sdc $(DESIGN_FILES))
+	$(call run_stage,synth,$(wildcard $(DESIGN)) $(DESIGN_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,$(SYNTH) $(FLOW) $(THREADS) constraints/func.sdc $(DESIGN_FILES))
 
 # revision B's start: A's stitched netlist, whose hash is its stamp
 .PHONY: netlist_a

@@ -1,9 +1,33 @@
 `ifndef SGL_NUM_LANES
 `define SGL_NUM_LANES 2
 `endif
+`ifndef SGL_READ_WINDOW
+`define SGL_READ_WINDOW 32
+`endif
+`ifndef SGL_BEAT_ALLOWANCE
+`define SGL_BEAT_ALLOWANCE 256
+`endif
+`ifndef SGL_TAG_WIDTH
+`define SGL_TAG_WIDTH 8
+`endif
+`ifndef SGL_INFO_IN_SRAM
+`define SGL_INFO_IN_SRAM 0
+`endif
+`ifndef SGL_AGE_REGISTER
+`define SGL_AGE_REGISTER 0
+`endif
+`ifndef SGL_RESET_QUIET
+`define SGL_RESET_QUIET 0
+`endif
 
 module gorgonea_sgl #(
-  parameter int NUM_LANES = `SGL_NUM_LANES
+  parameter int NUM_LANES      = `SGL_NUM_LANES,
+  parameter int READ_WINDOW    = `SGL_READ_WINDOW,
+  parameter int BEAT_ALLOWANCE = `SGL_BEAT_ALLOWANCE,
+  parameter int TAG_WIDTH      = `SGL_TAG_WIDTH,
+  parameter bit INFO_IN_SRAM   = `SGL_INFO_IN_SRAM,
+  parameter bit AGE_REGISTER   = `SGL_AGE_REGISTER,
+  parameter int RESET_QUIET    = `SGL_RESET_QUIET
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -23,11 +47,11 @@ module gorgonea_sgl #(
   input  logic          req_ready,
   output logic [63:0]   req_addr,
   output logic [12:0]   req_len,
-  output logic [7:0]    req_tag,
+  output logic [TAG_WIDTH-1:0] req_tag,
 
   input  logic          cpl_valid,
   input  logic [511:0]  cpl_data,
-  input  logic [7:0]    cpl_tag,
+  input  logic [TAG_WIDTH-1:0] cpl_tag,
   input  logic          cpl_last,
   input  logic          cpl_err,
   output logic [4:0]    cpl_credit,
@@ -77,6 +101,7 @@ module gorgonea_sgl #(
 );
 
   localparam int GROUPS = 4;
+  localparam int SEQUENCE_BITS = $clog2(READ_WINDOW);
 
   logic rst;
   logic apb_rst;
@@ -107,8 +132,12 @@ module gorgonea_sgl #(
   logic [31:0]          wqe_done_count;
   logic [31:0]          wqe_error_count;
   logic                 wqe_error_event;
+  logic [11:0]          grant_age;
 
-  sgl_regs #(.NUM_LANES(NUM_LANES)) u_regs (
+  sgl_regs #(
+    .NUM_LANES    (NUM_LANES),
+    .AGE_REGISTER (AGE_REGISTER)
+  ) u_regs (
     .apb_clk         (apb_clk),
     .apb_rst         (apb_rst),
     .clk             (clk),
@@ -128,7 +157,8 @@ module gorgonea_sgl #(
     .inval_done      (inval_done),
     .wqe_done_count  (wqe_done_count),
     .wqe_error_count (wqe_error_count),
-    .wqe_error_event (wqe_error_event)
+    .wqe_error_event (wqe_error_event),
+    .grant_age       (grant_age)
   );
 
   // intake
@@ -291,7 +321,7 @@ module gorgonea_sgl #(
   logic [NUM_LANES-1:0]        lreq_ready;
   logic [NUM_LANES-1:0][63:0]  lreq_addr;
   logic [NUM_LANES-1:0][12:0]  lreq_len;
-  logic [NUM_LANES-1:0][4:0]   lreq_seq;
+  logic [NUM_LANES-1:0][SEQUENCE_BITS-1:0] lreq_seq;
   logic [NUM_LANES-1:0]        lane_beat_valid;
   logic [NUM_LANES-1:0]        lane_credit;
   logic [NUM_LANES-1:0]        miss_valid;
@@ -322,7 +352,13 @@ module gorgonea_sgl #(
   logic [NUM_LANES-1:0][31:0]  lsts_bytes;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    sgl_lane #(.LANE(l)) u_lane (
+    sgl_lane #(
+      .LANE           (l),
+      .READ_WINDOW    (READ_WINDOW),
+      .BEAT_ALLOWANCE (BEAT_ALLOWANCE),
+      .INFO_IN_SRAM   (INFO_IN_SRAM),
+      .AGE_REGISTER   (AGE_REGISTER)
+    ) u_lane (
       .clk            (clk),
       .rst            (rst),
       .scan_en        (scan_en),
@@ -373,14 +409,21 @@ module gorgonea_sgl #(
       .lsts_bytes     (lsts_bytes[l]),
       .inval_keys     (inval_keys),
       .inval_pages    (inval_pages),
-      .inval_done     (inval_done[l])
+      .inval_done     (inval_done[l]),
+      .grant_age      (grant_age)
     );
   end
 
-  // host read requests
-  sgl_req_arb #(.NUM_LANES(NUM_LANES)) u_req_arb (
+  // host read requests, held during the quiet period after a core reset
+  logic request_hold;
+
+  sgl_req_arb #(
+    .NUM_LANES (NUM_LANES),
+    .TAG_WIDTH (TAG_WIDTH)
+  ) u_req_arb (
     .clk         (clk),
     .rst         (rst),
+    .hold        (request_hold),
     .table_valid (table_req_valid),
     .table_ready (table_req_ready),
     .table_addr  (table_req_addr),
@@ -399,7 +442,11 @@ module gorgonea_sgl #(
   );
 
   // completions
-  sgl_cpl_route #(.NUM_LANES(NUM_LANES)) u_cpl_route (
+  sgl_cpl_route #(
+    .NUM_LANES   (NUM_LANES),
+    .TAG_WIDTH   (TAG_WIDTH),
+    .RESET_QUIET (RESET_QUIET)
+  ) u_cpl_route (
     .clk              (clk),
     .rst              (rst),
     .cpl_valid        (cpl_valid),
@@ -409,6 +456,7 @@ module gorgonea_sgl #(
     .cpl_err          (cpl_err),
     .cpl_credit       (cpl_credit),
     .cpl_flush        (cpl_flush),
+    .request_hold     (request_hold),
     .lane_beat_valid  (lane_beat_valid),
     .table_beat_valid (table_beat_valid),
     .beat_data        (beat_data),

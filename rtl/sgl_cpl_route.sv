@@ -1,16 +1,19 @@
 module sgl_cpl_route #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES   = 4,
+  parameter int TAG_WIDTH   = 8,
+  parameter int RESET_QUIET = 0
 ) (
   input  logic                 clk,
   input  logic                 rst,
 
   input  logic                 cpl_valid,
   input  logic [511:0]         cpl_data,
-  input  logic [7:0]           cpl_tag,
+  input  logic [TAG_WIDTH-1:0] cpl_tag,
   input  logic                 cpl_last,
   input  logic                 cpl_err,
   output logic [4:0]           cpl_credit,
   output logic                 cpl_flush,
+  output logic                 request_hold,
 
   output logic [NUM_LANES-1:0] lane_beat_valid,
   output logic                 table_beat_valid,
@@ -29,13 +32,74 @@ module sgl_cpl_route #(
     if (rst) begin
       beat_valid       <= 1'b0;
       beat_destination <= '0;
-      cpl_credit       <= '0;
     end else begin
       beat_valid       <= cpl_valid;
-      beat_destination <= cpl_tag[7:5];
-      cpl_credit       <= {table_credit, 4'(lane_credit)};
+      beat_destination <= cpl_tag[TAG_WIDTH-1 -: 3];
     end
-    cpl_flush <= rst;
+  end
+
+  if (RESET_QUIET > 0) begin : g_quiet
+    localparam int QUIET_BITS = $clog2(RESET_QUIET + 1);
+
+    logic [QUIET_BITS-1:0] quiet_remaining;
+    logic                  quiet;
+    logic [4:0]            credit_in;
+    logic [4:0]            credit_out;
+    logic [4:0][2:0]       credit_deferred;
+
+    // quiet period after the core reset
+    assign quiet = quiet_remaining != '0;
+    assign request_hold = quiet;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        quiet_remaining <= QUIET_BITS'(RESET_QUIET);
+      else if (quiet)
+        quiet_remaining <= quiet_remaining - 1'b1;
+    end
+
+    // credits that the lanes and the prefetcher grant meanwhile are held back until the
+    // cycle after the flush falls, because the host-DMA block zeroes its counts until then
+    assign credit_in = {table_credit, 4'(lane_credit)};
+
+    always_comb begin
+      for (int d = 0; d < 5; d++)
+        credit_out[d] = !cpl_flush && !quiet && (credit_in[d] || credit_deferred[d] != 3'd0);
+    end
+
+    // written so that the late credit only enables a precomputed count
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credit_deferred <= '0;
+      end else begin
+        for (int d = 0; d < 5; d++) begin
+          if (cpl_flush || quiet) begin
+            if (credit_in[d])
+              credit_deferred[d] <= credit_deferred[d] + 3'd1;
+          end else if (!credit_in[d] && credit_deferred[d] != 3'd0) begin
+            credit_deferred[d] <= credit_deferred[d] - 3'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        cpl_credit <= '0;
+      else
+        cpl_credit <= credit_out;
+      cpl_flush <= rst || quiet;
+    end
+  end else begin : g_flush
+    assign request_hold = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        cpl_credit <= '0;
+      else
+        cpl_credit <= {table_credit, 4'(lane_credit)};
+      cpl_flush <= rst;
+    end
   end
 
   always_ff @(posedge clk) begin

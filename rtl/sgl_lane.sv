@@ -1,5 +1,9 @@
 module sgl_lane #(
-  parameter int LANE = 0
+  parameter int LANE           = 0,
+  parameter int READ_WINDOW    = 32,
+  parameter int BEAT_ALLOWANCE = 256,
+  parameter bit INFO_IN_SRAM   = 0,
+  parameter bit AGE_REGISTER   = 0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -19,7 +23,7 @@ module sgl_lane #(
   input  logic         lreq_ready,
   output logic [63:0]  lreq_addr,
   output logic [12:0]  lreq_len,
-  output logic [4:0]   lreq_seq,
+  output logic [$clog2(READ_WINDOW)-1:0] lreq_seq,
 
   input  logic         cpl_beat_valid,
   input  logic [511:0] cpl_beat_data,
@@ -58,8 +62,12 @@ module sgl_lane #(
 
   input  logic         inval_keys,
   input  logic         inval_pages,
-  output logic         inval_done
+  output logic         inval_done,
+
+  input  logic [11:0]  grant_age
 );
+
+  localparam int COUNT_BITS = $clog2(READ_WINDOW) + 1;
 
   // fill register
   logic fill_valid_q;
@@ -127,8 +135,8 @@ module sgl_lane #(
   logic pages_pending;
   logic requester_idle;
   logic apply;
-  logic [5:0] reads_outstanding;
-  logic [5:0] inval_wait;
+  logic [COUNT_BITS-1:0] reads_outstanding;
+  logic [COUNT_BITS-1:0] inval_wait;
   logic read_done;
   logic key_idle;
   logic xlate_idle;
@@ -143,21 +151,21 @@ module sgl_lane #(
     if (rst) begin
       keys_pending <= 1'b0;
       pages_pending <= 1'b0;
-      inval_wait <= 6'd0;
+      inval_wait <= '0;
       inval_done <= 1'b1;
     end else begin
       if (apply) begin
         keys_pending <= 1'b0;
         pages_pending <= 1'b0;
-        inval_wait <= reads_outstanding - {5'd0, read_done};
-      end else if (read_done && inval_wait != 6'd0) begin
-        inval_wait <= inval_wait - 6'd1;
+        inval_wait <= reads_outstanding - COUNT_BITS'(read_done);
+      end else if (read_done && inval_wait != '0) begin
+        inval_wait <= inval_wait - 1'b1;
       end
       if (inval_keys)
         keys_pending <= 1'b1;
       if (inval_pages)
         pages_pending <= 1'b1;
-      inval_done <= !inval_keys && !inval_pages && ((!keys_pending && !pages_pending && inval_wait == 6'd0) || (apply && reads_outstanding == {5'd0, read_done}));
+      inval_done <= !inval_keys && !inval_pages && ((!keys_pending && !pages_pending && inval_wait == '0) || (apply && reads_outstanding == COUNT_BITS'(read_done)));
     end
   end
 
@@ -278,7 +286,11 @@ module sgl_lane #(
   logic packet_ready;
   logic packet_sent;
 
-  sgl_segmenter u_segmenter (
+  sgl_segmenter #(
+    .READ_WINDOW    (READ_WINDOW),
+    .BEAT_ALLOWANCE (BEAT_ALLOWANCE),
+    .AGE_REGISTER   (AGE_REGISTER)
+  ) u_segmenter (
     .clk               (clk),
     .rst               (rst),
     .element_valid     (queue_head_valid && queue_read_pointer != xlate_pointer),
@@ -308,12 +320,13 @@ module sgl_lane #(
     .packet_sent       (packet_sent),
     .packet_ready      (packet_ready),
     .packet_aged       (out_aged),
+    .grant_age         (grant_age),
     .reads_outstanding (reads_outstanding),
     .idle              (segmenter_idle)
   );
 
   // half the sequence numbers or more in use
-  assign out_loaded = reads_outstanding[5:4] != 2'd0;
+  assign out_loaded = reads_outstanding[COUNT_BITS-1:COUNT_BITS-2] != 2'd0;
 
   // request information fifo
   logic info_valid;
@@ -321,8 +334,9 @@ module sgl_lane #(
   logic info_pop;
 
   sgl_req_info #(
-    .WIDTH (42),
-    .DEPTH (32)
+    .WIDTH   (42),
+    .DEPTH   (READ_WINDOW),
+    .IN_SRAM (INFO_IN_SRAM)
   ) u_req_info (
     .clk        (clk),
     .rst        (rst),

@@ -1,5 +1,6 @@
 module sgl_regs #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES    = 4,
+  parameter bit AGE_REGISTER = 0
 ) (
   input  logic                 apb_clk,
   input  logic                 apb_rst,
@@ -22,7 +23,8 @@ module sgl_regs #(
   input  logic [NUM_LANES-1:0] inval_done,
   input  logic [31:0]          wqe_done_count,
   input  logic [31:0]          wqe_error_count,
-  input  logic                 wqe_error_event
+  input  logic                 wqe_error_event,
+  output logic [11:0]          grant_age
 );
 
   localparam logic [9:0] WORD_ID         = 10'h000;
@@ -31,6 +33,7 @@ module sgl_regs #(
   localparam logic [9:0] WORD_IRQ_STATUS = 10'h005;
   localparam logic [9:0] WORD_IRQ_ENABLE = 10'h006;
   localparam logic [9:0] WORD_INVALIDATE = 10'h008;
+  localparam logic [9:0] WORD_GRANT_AGE  = 10'h009;
   localparam logic [9:0] WORD_WQE_DONE   = 10'h00c;
   localparam logic [9:0] WORD_WQE_ERRORS = 10'h00d;
 
@@ -100,6 +103,8 @@ module sgl_regs #(
     case (word)
       WORD_CTRL, WORD_IRQ_STATUS, WORD_IRQ_ENABLE, WORD_INVALIDATE, WORD_WQE_DONE, WORD_WQE_ERRORS:
         core_word = 1'b1;
+      WORD_GRANT_AGE:
+        core_word = AGE_REGISTER;
       default: ;
     endcase
     case (word)
@@ -195,6 +200,7 @@ module sgl_regs #(
       WORD_INVALIDATE: read_value = {busy, 31'd0};
       WORD_WQE_DONE:   read_value = wqe_done_count;
       WORD_WQE_ERRORS: read_value = wqe_error_count;
+      WORD_GRANT_AGE:  read_value = AGE_REGISTER ? {20'd0, grant_age} : 32'd0;
       default:         read_value = 32'd0;
     endcase
   end
@@ -253,6 +259,18 @@ module sgl_regs #(
       irq_status <= (irq_status & ~clear) | {inval_finished, wqe_error_event};
       irq_level  <= |((irq_status & ~clear | {inval_finished, wqe_error_event}) & irq_enable);
     end
+  end
+
+  // grant age copy period, or the constant 32 without the register
+  if (AGE_REGISTER) begin : g_grant_age
+    always_ff @(posedge clk) begin
+      if (rst)
+        grant_age <= 12'h020;
+      else if (perform && hold_write && hold_word == WORD_GRANT_AGE)
+        grant_age <= hold_data[11:0];
+    end
+  end else begin : g_grant_age_constant
+    assign grant_age = 12'h020;
   end
 
   // read data is kept through a core reset, because an acknowledge raised just before

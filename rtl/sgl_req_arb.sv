@@ -1,8 +1,10 @@
 module sgl_req_arb #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 4,
+  parameter int TAG_WIDTH = 8
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       hold,
 
   input  logic                       table_valid,
   output logic                       table_ready,
@@ -14,23 +16,23 @@ module sgl_req_arb #(
   output logic [NUM_LANES-1:0]       lreq_ready,
   input  logic [NUM_LANES-1:0][63:0] lreq_addr,
   input  logic [NUM_LANES-1:0][12:0] lreq_len,
-  input  logic [NUM_LANES-1:0][4:0]  lreq_seq,
+  input  logic [NUM_LANES-1:0][TAG_WIDTH-4:0] lreq_seq,
 
   output logic                       req_valid,
   input  logic                       req_ready,
   output logic [63:0]                req_addr,
   output logic [12:0]                req_len,
-  output logic [7:0]                 req_tag
+  output logic [TAG_WIDTH-1:0]       req_tag
 );
 
   localparam int LANE_BITS = $clog2(NUM_LANES);
 
   // skid register behind the pin register, so the sources see a registered ready
   logic        skid_valid;
-  logic [84:0] skid_request;
+  logic [76+TAG_WIDTH:0] skid_request;
   logic        accept;
 
-  assign accept = !skid_valid && !rst;
+  assign accept = !skid_valid && !rst && !hold;
 
   // the prefetcher first, then the lanes round robin
   logic [LANE_BITS-1:0] last_lane;
@@ -51,14 +53,14 @@ module sgl_req_arb #(
   end
 
   logic        chosen_valid;
-  logic [84:0] chosen_request;
+  logic [76+TAG_WIDTH:0] chosen_request;
 
   always_comb begin
     table_ready    = accept && table_valid;
     lreq_ready     = '0;
     chosen_valid   = accept && (table_valid || lane_found);
     if (table_valid) begin
-      chosen_request = {table_addr, table_len, 3'd4, table_seq};
+      chosen_request = {table_addr, table_len, 3'd4, (TAG_WIDTH-3)'(table_seq)};
     end else begin
       chosen_request = {lreq_addr[lane_pick], lreq_len[lane_pick], 3'(lane_pick), lreq_seq[lane_pick]};
       lreq_ready[lane_pick] = accept && lane_found;

@@ -1,4 +1,8 @@
-module sgl_segmenter (
+module sgl_segmenter #(
+  parameter int READ_WINDOW    = 32,
+  parameter int BEAT_ALLOWANCE = 256,
+  parameter bit AGE_REGISTER   = 0
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -23,7 +27,7 @@ module sgl_segmenter (
   input  logic        lreq_ready,
   output logic [63:0] lreq_addr,
   output logic [12:0] lreq_len,
-  output logic [4:0]  lreq_seq,
+  output logic [$clog2(READ_WINDOW)-1:0] lreq_seq,
 
   // request information
   output logic        info_push,
@@ -36,9 +40,23 @@ module sgl_segmenter (
   input  logic        packet_sent,
   output logic        packet_ready,
   output logic        packet_aged,
-  output logic [5:0]  reads_outstanding,
+  input  logic [11:0] grant_age,
+  output logic [$clog2(READ_WINDOW):0] reads_outstanding,
   output logic        idle
 );
+
+  localparam int SEQUENCE_BITS = $clog2(READ_WINDOW);
+  localparam int COUNT_BITS    = SEQUENCE_BITS + 1;
+  localparam int BEAT_BITS     = $clog2(BEAT_ALLOWANCE) + 1;
+
+  // a packet's age is the difference of two packet counts taken up to four copy periods apart;
+  // with the age register the period reaches 4,096 cycles, and the counts are wide enough for
+  // a packet every cycle over four such periods
+  localparam int HISTORY_BITS  = AGE_REGISTER ? 16 : SEQUENCE_BITS + 2;
+
+  // allowance counting the largest read, with and without a read issued last cycle
+  localparam logic [BEAT_BITS-1:0] ALLOWANCE_ISSUED = BEAT_BITS'(BEAT_ALLOWANCE - 128);
+  localparam logic [BEAT_BITS-1:0] ALLOWANCE_IDLE   = BEAT_BITS'(BEAT_ALLOWANCE - 64);
 
   // element state
   logic        active;
@@ -74,15 +92,15 @@ module sgl_segmenter (
 
   // issue window
   logic        request_full;
-  logic [4:0]  sequence_number;
-  logic [8:0]  beats_outstanding;
+  logic [SEQUENCE_BITS-1:0] sequence_number;
+  logic [BEAT_BITS-1:0] beats_outstanding;
   logic        issued;
   logic [12:0] issued_len;
   logic [6:0]  issued_beats;
   logic        allowance_ok;
-  logic [5:0]  complete_packets;
-  logic [5:0]  complete_packets_next;
-  logic [8:0]  beats_outstanding_next;
+  logic [COUNT_BITS-1:0] complete_packets;
+  logic [COUNT_BITS-1:0] complete_packets_next;
+  logic [BEAT_BITS-1:0] beats_outstanding_next;
   logic        allowance_ok_next;
 
   logic        element_available;
@@ -219,7 +237,7 @@ module sgl_segmenter (
 
   // request queue
   sgl_lane_out_fifo #(
-    .WIDTH (82)
+    .WIDTH (77 + SEQUENCE_BITS)
   ) u_requests (
     .clk        (clk),
     .rst        (rst),
@@ -233,21 +251,21 @@ module sgl_segmenter (
 
   always_ff @(posedge clk) begin
     if (rst)
-      sequence_number <= 5'd0;
+      sequence_number <= '0;
     else if (issue)
-      sequence_number <= sequence_number + 5'd1;
+      sequence_number <= sequence_number + 1'b1;
   end
 
   // read-data allowance, counted a cycle after issue
   assign issued_beats = issued_len[12:6] + {6'd0, issued_len[5:0] != 6'd0};
-  assign allowance_ok = issued ? beats_outstanding <= 9'd128 : beats_outstanding <= 9'd192;
-  assign beats_outstanding_next = beats_outstanding + (issued ? {2'd0, issued_beats} : 9'd0) - {8'd0, beat_arrived};
-  assign allowance_ok_next = issue ? beats_outstanding_next <= 9'd128 : beats_outstanding_next <= 9'd192;
+  assign allowance_ok = issued ? beats_outstanding <= ALLOWANCE_ISSUED : beats_outstanding <= ALLOWANCE_IDLE;
+  assign beats_outstanding_next = beats_outstanding + (issued ? BEAT_BITS'(issued_beats) : '0) - BEAT_BITS'(beat_arrived);
+  assign allowance_ok_next = issue ? beats_outstanding_next <= ALLOWANCE_ISSUED : beats_outstanding_next <= ALLOWANCE_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issued <= 1'b0;
-      beats_outstanding <= 9'd0;
+      beats_outstanding <= '0;
     end else begin
       issued <= issue;
       beats_outstanding <= beats_outstanding_next;
@@ -261,48 +279,77 @@ module sgl_segmenter (
 
   // packets with every read issued, and reads in flight
   // grant rule registered from next-state values to keep it off the credit path
-  assign complete_packets_next = complete_packets + {5'd0, info_push && info_data[16]} - {5'd0, packet_sent};
+  assign complete_packets_next = complete_packets + COUNT_BITS'(info_push && info_data[16]) - COUNT_BITS'(packet_sent);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      complete_packets <= 6'd0;
-      reads_outstanding <= 6'd0;
+      complete_packets <= '0;
+      reads_outstanding <= '0;
       packet_ready <= 1'b0;
     end else begin
       complete_packets <= complete_packets_next;
-      reads_outstanding <= reads_outstanding + {5'd0, issue} - {5'd0, read_done};
-      packet_ready <= complete_packets_next != 6'd0 || info_full_next || !allowance_ok_next;
+      reads_outstanding <= reads_outstanding + COUNT_BITS'(issue) - COUNT_BITS'(read_done);
+      packet_ready <= complete_packets_next != '0 || info_full_next || !allowance_ok_next;
     end
   end
 
-  // age of the oldest complete packet, from a snapshot of the completion count every 32 cycles
-  logic [6:0] packets_completed;
-  logic [6:0] packets_sent;
-  logic [4:0] tick;
-  logic [6:0] completed_history [4];
-  logic [6:0] history_next;
-  logic [6:0] aged_packets;
+  // age of the oldest complete packet, from a copy of the completion count every period
+  logic [HISTORY_BITS-1:0] packets_completed;
+  logic [HISTORY_BITS-1:0] packets_sent;
+  logic [AGE_REGISTER ? 11 : 4:0] tick;
+  logic copy;
+  logic [HISTORY_BITS-1:0] completed_history [4];
+  logic [HISTORY_BITS-1:0] history_next;
+  logic [HISTORY_BITS-1:0] aged_packets;
   logic       aged_one;
   logic       aged_two;
 
-  assign history_next = &tick ? completed_history[2] : completed_history[3];
+  // the register's period counts down and is loaded at each copy, so a new value takes
+  // effect at the next copy; the count starts at 31 to copy in step with the constant period,
+  // and the copy flag is registered to keep the zero test off the age compare
+  if (AGE_REGISTER) begin : g_age_register
+    logic [11:0] tick_next;
+    logic        copy_register;
+
+    assign tick_next = copy ? grant_age - 12'd1 : tick - 12'd1;
+    assign copy = copy_register;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tick <= 12'd31;
+        copy_register <= 1'b0;
+      end else begin
+        tick <= tick_next;
+        copy_register <= tick_next == 12'd0;
+      end
+    end
+  end else begin : g_age_constant
+    assign copy = &tick;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        tick <= '0;
+      else
+        tick <= tick + 5'd1;
+    end
+  end
+
+  assign history_next = copy ? completed_history[2] : completed_history[3];
   assign aged_packets = history_next - packets_sent;
-  assign aged_one = !aged_packets[6] && aged_packets != 7'd0;
-  assign aged_two = !aged_packets[6] && aged_packets > 7'd1;
+  assign aged_one = !aged_packets[HISTORY_BITS-1] && aged_packets != '0;
+  assign aged_two = !aged_packets[HISTORY_BITS-1] && aged_packets > HISTORY_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       packets_completed <= '0;
       packets_sent <= '0;
-      tick <= '0;
       for (int i = 0; i < 4; i++)
         completed_history[i] <= '0;
       packet_aged <= 1'b0;
     end else begin
-      packets_completed <= packets_completed + {6'd0, info_push && info_data[16]};
-      packets_sent <= packets_sent + {6'd0, packet_sent};
-      tick <= tick + 5'd1;
-      if (&tick) begin
+      packets_completed <= packets_completed + HISTORY_BITS'(info_push && info_data[16]);
+      packets_sent <= packets_sent + HISTORY_BITS'(packet_sent);
+      if (copy) begin
         completed_history[0] <= packets_completed;
         for (int i = 1; i < 4; i++)
           completed_history[i] <= completed_history[i-1];
@@ -310,7 +357,7 @@ module sgl_segmenter (
       // a full window ages only a packet that still has reads to issue, because a complete
       // one may still wait a host read latency for its data; the registered count keeps the
       // segmenter's boundary choice off this path, at the cost of a cycle's delay after a push
-      packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == 6'd0 && !info_push);
+      packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == '0 && !info_push);
     end
   end
 
