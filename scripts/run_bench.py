@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
-"""Runs every testbench run of design.json in the simulator at one lane count."""
+"""Runs every testbench run of a design description in the simulator at one lane count.
+
+The runs are the description's bench plusargs and the lines of tests/cases/NAME.runs, one run's
+plusargs a line, where NAME is the level (gorgonea_sgl for design.json, else the file's stem).
+"""
 
 import argparse
+import fnmatch
 import json
 import re
 import shlex
@@ -10,14 +15,21 @@ import sys
 from pathlib import Path
 
 
-def pending_runs(path):
+def pending_runs(path, levels):
     runs = {}
     if path.exists():
         for line in path.read_text().splitlines():
-            match = re.match(r"\s*(?:[\w*-]+:bench:run|bench_run)/(\S+)\s+(.*)", line)
-            if match:
-                runs[match[1]] = match[2]
+            match = re.match(r"\s*(?:([\w*-]+):bench:run|bench_run)/(\S+)\s+(.*)", line)
+            if match and (match[1] is None or any(fnmatch.fnmatchcase(level, match[1]) for level in levels)):
+                runs[match[2]] = match[3]
     return runs
+
+
+def extra_runs(path):
+    if not path.exists():
+        return []
+    lines = (line.split("#")[0].strip() for line in path.read_text().splitlines())
+    return [line for line in lines if line]
 
 
 def run_name(plusargs):
@@ -27,6 +39,7 @@ def run_name(plusargs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True, help="command that compiles and runs the bench")
+    parser.add_argument("--design", type=Path, default=Path("design.json"), help="design description")
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--period-ns", default="0.6779")
@@ -34,15 +47,18 @@ def main():
     parser.add_argument("--tests", nargs="+", help="only the runs whose +test= is one of these")
     args = parser.parse_args()
 
-    design = json.loads(Path("design.json").read_text())
-    pending = pending_runs(Path("signoff/pending"))
+    design = json.loads(args.design.read_text())
+    levels = ["gorgonea_sgl", "gorgonea_sgl_b"] if args.design.name == "design.json" else [args.design.stem]
+    pending = pending_runs(Path("signoff/pending"), levels)
+    defines = [f"+define+{define}" for define in design.get("defines") or []
+               if define.split("=")[0] != "SGL_NUM_LANES"]
     args.out.mkdir(parents=True, exist_ok=True)
     files = args.out / "files.f"
     models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
     files.write_text("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
 
     runs = []
-    for plusargs in design["bench"]["plusargs"]:
+    for plusargs in design["bench"]["plusargs"] + extra_runs(Path("tests/cases") / f"{levels[0]}.runs"):
         test = re.search(r"\+test=(\S+)", plusargs)
         if args.tests and not (test and test[1] in args.tests):
             continue
@@ -51,14 +67,14 @@ def main():
         else:
             runs.append(plusargs)
     if not runs:
-        sys.exit("no run of design.json matches --tests")
+        sys.exit(f"no run of {args.design} matches --tests")
 
     passed, failed, open_runs = 0, 0, 0
     for plusargs in runs:
         name = run_name(plusargs)
         log = args.out / (re.sub(r"[^\w=,.+-]", "_", name) + ".log")
         command = [*shlex.split(args.simulator), "-f", str(files), "--top", design["bench"]["top"],
-                   f"+define+SGL_NUM_LANES={args.lanes}", *plusargs.split(), f"+period_ns={args.period_ns}"]
+                   f"+define+SGL_NUM_LANES={args.lanes}", *defines, *plusargs.split(), f"+period_ns={args.period_ns}"]
         done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         log.write_text(done.stdout)
         lines = [line for line in done.stdout.splitlines() if line.strip()]

@@ -18,10 +18,10 @@ module gorgonea_sgl_tb;
   logic         req_ready;
   logic [63:0]  req_addr;
   logic [12:0]  req_len;
-  logic [7:0]   req_tag;
+  logic [TAG_WIDTH-1:0] req_tag;
   logic         cpl_valid;
   logic [511:0] cpl_data;
-  logic [7:0]   cpl_tag;
+  logic [TAG_WIDTH-1:0] cpl_tag;
   logic         cpl_last;
   logic         cpl_err;
   logic [4:0]   cpl_credit;
@@ -133,7 +133,7 @@ module gorgonea_sgl_tb;
 
   sgl_wqe_driver u_wqe (
     .clk        (clk),
-    .core_flush (cpl_flush === 1'b1),
+    .core_flush (pl_flush === 1'b1),
     .wqe_valid  (wqe_valid),
     .wqe_ready  (wqe_ready),
     .wqe_data   (wqe_data),
@@ -189,7 +189,7 @@ module gorgonea_sgl_tb;
 
   sgl_status_checker u_status (
     .clk        (clk),
-    .core_flush (cpl_flush === 1'b1),
+    .core_flush (pl_flush === 1'b1),
     .sts_valid  (sts_valid),
     .sts_ready  (sts_ready),
     .sts_wqe    (sts_wqe),
@@ -236,6 +236,9 @@ module gorgonea_sgl_tb;
   int unsigned apb_reset_low = 0;
   bit flush_seen = 0;
   int unsigned flush_fall_cycle = 0;
+  bit quiet_due = 0;
+  bit cpl_flush_seen = 0;
+  int unsigned quiet_cycles = 0;
   bit monitor_armed = 0;
 
   always @(posedge clk) begin
@@ -248,16 +251,22 @@ module gorgonea_sgl_tb;
     end
 
     if (monitor_armed) begin
-      if (!(cpl_flush === pl_flush && pl_flush === xlt_flush))
+      // pl_flush and xlt_flush follow the core reset, and cpl_flush also covers the quiet period
+      if (pl_flush !== xlt_flush || (pl_flush === 1'b1 && cpl_flush !== 1'b1) ||
+          (RESET_QUIET == 0 && cpl_flush !== pl_flush))
         fail($sformatf("flushes differ: cpl %b pl %b xlt %b", cpl_flush, pl_flush, xlt_flush));
-      if (cpl_flush === 1'b1 && !flush_seen)
+      if (pl_flush === 1'b1 && !flush_seen)
         model.core_reset();
-      if (cpl_flush === 1'b0 && flush_seen)
+      if (pl_flush === 1'b0 && flush_seen)
         flush_fall_cycle = cycle;
-      flush_seen = (cpl_flush === 1'b1);
+      flush_seen = (pl_flush === 1'b1);
+      if (cpl_flush === 1'b0 && cpl_flush_seen)
+        quiet_cycles = reset_high;
+      cpl_flush_seen = (cpl_flush === 1'b1);
 
       if (reset_low >= 8) begin
-        if (cpl_flush !== 1'b1)
+        quiet_due = RESET_QUIET != 0;
+        if (cpl_flush !== 1'b1 || pl_flush !== 1'b1)
           fail("core in reset but the flushes are low");
         if (cpl_credit !== 5'b0 || req_valid !== 1'b0 || pl_valid !== 1'b0 || sts_valid !== 1'b0 ||
             xlt_req_valid !== 1'b0 || wqe_ready !== 1'b0 || xlt_fill_ready !== 1'b0)
@@ -265,8 +274,16 @@ module gorgonea_sgl_tb;
                          cpl_credit, req_valid, pl_valid, sts_valid, xlt_req_valid, wqe_ready,
                          xlt_fill_ready));
       end
-      if (reset_high == 12 && cpl_flush !== 1'b0)
+      if (quiet_due && reset_high >= 1 && reset_high <= RESET_QUIET &&
+          (cpl_flush !== 1'b1 || cpl_credit !== 5'b0 || req_valid !== 1'b0))
+        fail($sformatf({"%0d cycles after the core reset ended, inside the quiet period: cpl_flush %b ",
+                        "cpl_credit %b req_valid %b"}, reset_high, cpl_flush, cpl_credit, req_valid));
+      if (reset_high > RESET_QUIET)
+        quiet_due = 0;
+      if (reset_high == 12 && pl_flush !== 1'b0)
         fail("flushes still high 12 cycles after the core reset ends");
+      if (reset_high == RESET_QUIET + 12 && cpl_flush !== 1'b0)
+        fail($sformatf("cpl_flush still high %0d cycles after the core reset ends", reset_high));
       if (reset_high > 12 && $isunknown({wqe_ready, req_valid, cpl_credit, cpl_flush, pl_valid, pl_flush,
                                          xlt_req_valid, xlt_fill_ready, xlt_flush, sts_valid}))
         fail("a control output is unknown after reset");
@@ -414,6 +431,53 @@ module gorgonea_sgl_tb;
                        model.request_wqe[lane].size()));
   endtask
 
+  // GRANT_AGE holds bits 11:0 where the design has it, and is unmapped where it has not
+  task automatic check_grant_age_register();
+    @(posedge apb_clk);
+    expect_grant_age(AGE_REGISTER ? 32'h20 : 32'h0, "GRANT_AGE after reset");
+    u_apb.expect_write(REG_GRANT_AGE, 32'hffff_f5a3, "grant age");
+    expect_grant_age(AGE_REGISTER ? 32'h5a3 : 32'h0, "grant age");
+    if (!AGE_REGISTER && u_apb.waits != 0)
+      fail("GRANT_AGE takes wait states where it is unmapped");
+    u_apb.expect_write(REG_GRANT_AGE, 32'h0, "grant age");
+    expect_grant_age(32'h0, "grant age");
+  endtask
+
+  task automatic expect_grant_age(bit [31:0] expected, string what);
+    u_apb.expect_read(REG_GRANT_AGE, expected, '1, what);
+  endtask
+
+  // The copy period of the grant age suits the host latency. It is set before traffic, and a core
+  // reset returns it to 32, so a run at a slower host sets it again after each.
+  task automatic program_age();
+    int unsigned period;
+    period = age_period(u_host.latency);
+    if (!AGE_REGISTER)
+      return;
+    @(posedge apb_clk);
+    u_apb.expect_write(REG_GRANT_AGE, period, "grant age");
+    expect_grant_age(period, "grant age");
+    u_packet.age_period = period;
+  endtask
+
+  task automatic set_host_latency(int unsigned latency);
+    u_host.latency = latency;
+    program_age();
+  endtask
+
+  // runs at a 1 us host need the derivative's window, age register and quiet period
+  function automatic string deep_shortfall(string test);
+    int unsigned latency;
+    latency = 1475;
+    if (test inside {"workload_1us", "miss_1us", "window_1us", "core_reset_1us"} &&
+        (READ_WINDOW * 4 < latency + 20 || LANE_ALLOWANCE < latency + 20 || !AGE_REGISTER))
+      return $sformatf("a window of %0d reads and %0d beats, age register %0d", READ_WINDOW, LANE_ALLOWANCE,
+                       AGE_REGISTER);
+    if (test == "core_reset_1us" && RESET_QUIET < latency)
+      return $sformatf("a quiet period of %0d cycles after a core reset", RESET_QUIET);
+    return "";
+  endfunction
+
   // lane regions and element tables
 
   localparam bit [63:0] REGION_BASE = 64'h0000_0010_0000_0000;
@@ -536,7 +600,7 @@ module gorgonea_sgl_tb;
     real gbps;
     window = 5000;
     if (!$test$plusargs("host_latency="))
-      u_host.latency = 100;
+      set_host_latency(100);
     note($sformatf("host read latency %0d cycles", u_host.latency));
     for (int lane = 0; lane < NUM_LANES; lane++)
       make_region(lane, 0, 65536);
@@ -966,7 +1030,7 @@ module gorgonea_sgl_tb;
   task automatic test_credits();
     for (int lane = 0; lane < NUM_LANES; lane++)
       make_region(lane, 0, 65536);
-    u_packet.buffer = 3;
+    u_packet.resize(3);
     u_packet.return_delay = 6;
     u_packet.drain_interval = 3;
     u_packet.starve_period = 150;
@@ -998,7 +1062,7 @@ module gorgonea_sgl_tb;
   task automatic test_latency();
     make_region(0, 0, 131072);
     // the full credit count that the engine can hold
-    u_packet.buffer = 255;
+    u_packet.resize(255);
     u_packet.return_delay = 1;
     model.latency_check = 1;
     // fresh pages, so that every page miss lands inside a message
@@ -1033,7 +1097,7 @@ module gorgonea_sgl_tb;
     lane = NUM_LANES - 1;
     make_region(lane, 0, 131072);
     if (!$test$plusargs("host_latency="))
-      u_host.latency = 20;
+      set_host_latency(20);
     u_packet.eligible_check = 1;
 
     // messages apart and back to back, with page misses inside them
@@ -1061,9 +1125,9 @@ module gorgonea_sgl_tb;
       make_region(lane, 0, 65536);
     warm_up(0, 65536);
 
-    // a slow host, so that every lane spends its read-data allowance
-    u_host.latency = 400;
-    for (int n = 0; n < 6 * NUM_LANES; n++) begin
+    // a slow host, so that every lane spends its read-data allowance, and traffic enough to fill it
+    set_host_latency(400);
+    for (int n = 0; n < 6 * NUM_LANES * LANE_ALLOWANCE / 256; n++) begin
       element_t elements[$];
       int lane;
       lane = n % NUM_LANES;
@@ -1184,6 +1248,9 @@ module gorgonea_sgl_tb;
     u_apb.read(REG_CTRL, data, error);
     if (!error || data != 0)
       fail($sformatf("CTRL read with the core in reset: pslverr %b data %08h", error, data));
+    u_apb.read(REG_GRANT_AGE, data, error);
+    if (AGE_REGISTER && (!error || data != 0))
+      fail($sformatf("GRANT_AGE read with the core in reset: pslverr %b data %08h", error, data));
     u_apb.write(REG_IRQ_ENABLE, 32'h1, error);
     if (!error)
       fail("IRQ_ENABLE write with the core in reset ends without apb_pslverr");
@@ -1337,6 +1404,7 @@ module gorgonea_sgl_tb;
     apb_clocks(20);
     u_apb.expect_read(REG_IRQ_ENABLE, 32'h1, '1, "write not performed twice");
     check_irq(1, "irq after apb reset");
+    expect_grant_age(AGE_REGISTER ? age_period(u_host.latency) : 0, "after apb reset");
     if (u_packet.beats == 0 || model.pending() == 0)
       note("traffic ended before the apb reset was over");
     drain(30000);
@@ -1372,6 +1440,8 @@ module gorgonea_sgl_tb;
     u_apb.expect_read(REG_ID, ID_VALUE, '1, "first access after both resets");
     wait_core_ready();
     expect_reset_values("after both resets");
+    expect_grant_age(AGE_REGISTER ? 32'h20 : 32'h0, "after both resets");
+    program_age();
     drain(30000);
     check_idle_ports("both resets");
 
@@ -1570,6 +1640,361 @@ module gorgonea_sgl_tb;
     check_counters("order");
   endtask
 
+  // runs at a host read latency of 1 us
+
+  localparam int unsigned HOST_1US = 1475;
+
+  // Traffic of the workload run (kind 0), the same on one queue pair (kind 1), or WQEs of four
+  // 256 B elements (kind 2), fed so that the driver never runs dry, and its payload rate over a
+  // steady window
+  task automatic rate_at_host(string figure, int kind);
+    int unsigned first;
+    int unsigned window;
+    real gbps;
+    bit [7:0] one_qp;
+    bit done;
+    window = 5000;
+    one_qp = lane_qp(0);
+    first = u_packet.beats;
+    done = 0;
+    fork
+      while (!done) begin
+        if (u_wqe.queue.size() < 8) begin
+          element_t elements[$];
+          int lane;
+          lane = kind == 1 ? 0 : random_range(0, NUM_LANES - 1);
+          for (int i = 0, count = kind == 2 ? 4 : random_range(1, 4); i < count; i++)
+            elements.push_back(element_in(lane, 0, 65536, kind == 2 ? 256 : 64 * random_range(4, 64), 64));
+          u_wqe.send(model.inline_wqe(kind == 1 ? one_qp : lane_qp(lane), 3'd4, elements));
+        end
+        @(posedge clk);
+      end
+      begin
+        wait (u_packet.beats > first);
+        clocks(500);
+        u_packet.window_bytes = 0;
+        u_packet.window_cycles = 0;
+        u_packet.window = 1;
+        clocks(window);
+        u_packet.window = 0;
+        done = 1;
+      end
+    join
+    gbps = u_packet.window_bytes * 8.0 / (u_packet.window_cycles * period_ns);
+    $display("FIGURE %s %0.2f", figure, gbps);
+    note($sformatf("%s: %0d payload bytes in %0d cycles, host latency %0d", figure, u_packet.window_bytes,
+                   u_packet.window_cycles, u_host.latency));
+    if (gbps < 755.0)
+      fail($sformatf("%s: payload rate %0.2f Gb/s, below the specified 755", figure, gbps));
+    drain(40000);
+    check_idle_ports(figure);
+    check_counters(figure);
+  endtask
+
+  task automatic test_workload_1us();
+    max_cycles = cycle + 150000;
+    set_host_latency(HOST_1US);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    warm_up(0, 65536);
+    rate_at_host("payload_gbps_1us", 0);
+    rate_at_host("payload_gbps_1us_one_qp", 1);
+    rate_at_host("payload_gbps_1us_short", 2);
+  endtask
+
+  // A page miss in the middle of lane 0's 4 KB packet while lane 1 keeps its window full on a
+  // slow payload bus, so that lane 1 always has an aged packet. The agent's fill takes one host
+  // latency, as a page walk in host memory would.
+  task automatic test_miss_1us();
+    bit [63:0] page;
+    sgl_wqe packet;
+    int unsigned misses;
+    int unsigned first;
+    int unsigned bound;
+    bit done;
+    max_cycles = cycle + 80000;
+    set_host_latency(HOST_1US);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 131072);
+    warm_up(0, 131072);
+
+    // key and first page of region 1 cached in lane 0, its second page not
+    make_region(0, 1, 16384);
+    page = region_va(0, 1) + 4096;
+    u_wqe.send(model.inline_wqe(lane_qp(0), 3'd4, '{'{va: page + 1024, len: 256, key: region_key(0, 1)}}));
+    drain();
+
+    u_packet.return_delay = 2;
+    u_packet.drain_interval = 2;
+    done = 0;
+    first = u_packet.beats;
+    fork
+      // lane 1's messages are fed as slots allow, so that no WQE waits in front of lane 0's
+      while (!done) begin
+        if (u_wqe.idle() && model.lane_wqes[1].size() < LANE_SLOTS - 2) begin
+          element_t elements[$];
+          for (int i = 0; i < 4; i++)
+            elements.push_back(element_in(1, 0, 131072, 64 * random_range(32, 64), 64));
+          u_wqe.send(model.inline_wqe(lane_qp(1), 3'd4, elements));
+        end
+        @(posedge clk);
+      end
+      begin
+        while (u_packet.beats == first || u_host.outstanding_beats[1] < LANE_ALLOWANCE - 128)
+          @(posedge clk);
+        clocks(500);
+        u_xlt.page_delay = HOST_1US;
+        misses = u_xlt.page_misses[0];
+        packet = model.inline_wqe(lane_qp(0), 3'd4, '{'{va: page + 2048, len: 4096, key: region_key(0, 1)}});
+        u_wqe.send(packet);
+        while (!packet.in_packet)
+          @(posedge clk);
+        if (model.open_message(1) == null || u_host.reads[1].items.size() == 0)
+          fail("lane 1 had no message waiting when lane 0's packet was granted");
+        while (packet.eom_cycle == 0)
+          @(posedge clk);
+        done = 1;
+      end
+    join
+    u_xlt.page_delay = 0;
+    drain(40000);
+    u_packet.drain_interval = 1;
+
+    if (u_xlt.page_misses[0] != misses + 1 || packet.segments.size() != 2)
+      fail($sformatf("lane 0 missed %0d pages on a packet of %0d reads, expected one miss between two reads",
+                     u_xlt.page_misses[0] - misses, packet.segments.size()));
+    else if (packet.segment_requested[1] < packet.segment_requested[0] + HOST_1US)
+      fail($sformatf("the read after the miss followed the first after only %0d cycles",
+                     packet.segment_requested[1] - packet.segment_requested[0]));
+    else
+      note($sformatf("reads at cycles %0d and %0d, packet on pl_ from cycle %0d to %0d", packet.segment_requested[0],
+                     packet.segment_requested[1], packet.sop_cycle, packet.eom_cycle));
+
+    // The miss delays the last beats by a fill time and a host latency, but while lane 1 is aged the packet
+    // waits to age (3P + 1 >= L + 20), when every beat is at the host: 8 cycles to pl_ and 8 for credits.
+    bound = 16;
+    $display("FIGURE miss_stall_cycles %0d", packet.longest_gap);
+    if (packet.longest_gap > bound)
+      fail($sformatf("%s held the bus for %0d cycles without a beat, the bound is %0d", packet.name(),
+                     packet.longest_gap, bound));
+    check_idle_ports("miss");
+    check_counters("miss");
+  endtask
+
+  task automatic test_window_1us();
+    sgl_wqe packet;
+    max_cycles = cycle + 100000;
+    set_host_latency(HOST_1US);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 131072);
+    warm_up(0, 131072);
+
+    // Full by its count: one 4 KB packet of 1,024 reads of 4 B. Table reads return after 100
+    // cycles, because a walker keeps only 16 elements ahead and would feed the lane 16 a latency.
+    // The host sees the reads whose beats wait in the lane's landing FIFO as returned.
+    u_host.table_latency = 100;
+    begin
+      element_t elements[$];
+      for (int i = 0; i < 1024; i++)
+        elements.push_back(element_in(0, 0, 131072, 4, 4));
+      packet = chained_wqe(lane_qp(0), 3'd4, elements, 1);
+    end
+    u_wqe.send(packet);
+    drain(40000);
+    u_host.table_latency = 0;
+    note($sformatf("%s: %0d reads, at most %0d outstanding, longest wait between beats %0d cycles", packet.name(),
+                   packet.segments.size(), u_host.peak_reads[0], packet.longest_gap));
+    if (packet.segments.size() != 1024 || u_host.peak_reads[0] < READ_WINDOW - 2 * LANE_CREDITS)
+      fail($sformatf("%s: %0d reads with at most %0d outstanding, its window of %0d was not filled", packet.name(),
+                     packet.segments.size(), u_host.peak_reads[0], READ_WINDOW));
+
+    // full by its allowance: 4 KB reads on every lane
+    for (int d = 0; d < 5; d++) begin
+      u_host.peak_beats[d] = 0;
+      u_host.peak_reads[d] = 0;
+    end
+    for (int n = 0; n < 2 * LANE_ALLOWANCE / 256; n++)
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        element_t elements[$];
+        for (int i = 0; i < 4; i++)
+          elements.push_back(element_in(lane, 0, 131072, 4096, 4096));
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+      end
+    drain(60000);
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      note($sformatf("lane %0d on 4 KB reads: at most %0d beats and %0d reads outstanding", lane,
+                     u_host.peak_beats[lane], u_host.peak_reads[lane]));
+      if (u_host.peak_beats[lane] < LANE_ALLOWANCE - 64)
+        fail($sformatf("lane %0d kept at most %0d beats outstanding on 4 KB reads, its allowance is %0d", lane,
+                       u_host.peak_beats[lane], LANE_ALLOWANCE));
+    end
+    check_idle_ports("window");
+    check_counters("window");
+  endtask
+
+  // a core reset of minimum length with hundreds of reads outstanding, a second inside the quiet
+  // period, and traffic across both
+  task automatic test_core_reset_1us();
+    int unsigned lane_reads;
+    bit [31:0] data;
+    bit error;
+    max_cycles = cycle + 80000;
+    set_host_latency(HOST_1US);
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    warm_up(0, 65536);
+
+    // 256 B reads, one element every 4 cycles a lane
+    for (int n = 0; n < 96 * NUM_LANES; n++) begin
+      element_t elements[$];
+      for (int i = 0; i < 4; i++)
+        elements.push_back(element_in(n % NUM_LANES, 0, 65536, 256, 64));
+      u_wqe.send(model.inline_wqe(lane_qp(n % NUM_LANES), 3'd4, elements));
+    end
+    begin
+      int unsigned start;
+      int unsigned first;
+      start = cycle;
+      first = u_packet.beats;
+      do begin
+        @(posedge clk);
+        lane_reads = 0;
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          lane_reads += u_host.outstanding[lane];
+      end while (!(u_packet.beats > first + 100 && lane_reads >= 400) && cycle - start < 3 * HOST_1US);
+      if (lane_reads < 400 || u_packet.beats <= first + 100)
+        fail($sformatf("only %0d lane reads outstanding and %0d payload beats sent before the core reset",
+                       lane_reads, u_packet.beats - first));
+      note($sformatf("core reset with %0d lane reads outstanding and %0d payload beats sent", lane_reads,
+                     u_packet.beats - first));
+    end
+
+    fork
+      core_reset_pulse(64);
+      begin
+        wait (pl_flush === 1'b1);
+        mixed_traffic(12, 2000);
+      end
+    join
+
+    // first cycle after the reset, then the quiet period
+    @(posedge apb_clk);
+    u_apb.read(REG_CTRL, data, error);
+    if (error ? data != 0 : data != 1)
+      fail($sformatf("CTRL read just after the core reset: pslverr %b data %08h", error, data));
+    wait_core_ready();
+    expect_grant_age(32'h20, "after a core reset");
+    program_age();
+    if (cpl_flush !== 1'b1)
+      fail("the quiet period ended before APB reached the core registers");
+    wait (pl_flush === 1'b0);
+    clocks(20);
+    if (u_wqe.first_take_cycle < flush_fall_cycle || u_wqe.first_take_cycle - flush_fall_cycle > 8)
+      fail($sformatf("first wqe beat after the core reset taken in cycle %0d, pl_flush fell in cycle %0d",
+                     u_wqe.first_take_cycle, flush_fall_cycle));
+
+    // a second reset in the quiet period starts it again
+    clocks(800);
+    core_reset_pulse(64);
+    wait_core_ready();
+    program_age();
+    wait (cpl_flush === 1'b0);
+    @(posedge clk);
+    $display("FIGURE reset_quiet_cycles %0d", quiet_cycles);
+    note($sformatf("%0d reads were in host memory when cpl_flush rose, %0d came back while it was high",
+                   u_host.stale_at_flush, u_host.stale_dropped));
+    if (u_host.stale_at_flush < 300)
+      fail($sformatf("only %0d reads were in host memory at the core reset", u_host.stale_at_flush));
+    drain(60000);
+    check_idle_ports("core reset at 1 us");
+    check_counters("core reset at 1 us");
+  endtask
+
+  // The request-info FIFO empty, with one or two entries, and full. Short host latencies bring a
+  // completion back while its entry may still be on its way into the FIFO.
+  task automatic test_info_fifo();
+    int unsigned full_reads[NUM_LANES];
+    int unsigned last_taken;
+    int unsigned last_take;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    warm_up(0, 65536);
+
+    // one read at a time into an empty FIFO
+    for (int n = 0; n < 24 * NUM_LANES; n++) begin
+      u_host.latency = random_range(1, 8);
+      u_wqe.send(model.inline_wqe(lane_qp(n % NUM_LANES), 3'(random_range(0, 4)),
+                                  '{element_in(n % NUM_LANES, 0, 4096, random_range(1, 256), 1)}));
+      drain();
+    end
+
+    // two reads at a time, then a stream of one-beat reads a few cycles apart
+    for (int n = 0; n < 24 * NUM_LANES; n++) begin
+      element_t elements[$];
+      u_host.latency = random_range(1, 8);
+      for (int i = 0; i < 2; i++)
+        elements.push_back(element_in(n % NUM_LANES, 0, 4096, random_range(1, 128), 1));
+      u_wqe.send(model.inline_wqe(lane_qp(n % NUM_LANES), 3'(random_range(0, 4)), elements));
+      drain();
+    end
+    u_host.ready_pct = 80;
+    for (int latency = 2; latency <= 10; latency += 2) begin
+      u_host.latency = latency;
+      for (int n = 0; n < 4 * NUM_LANES; n++) begin
+        element_t elements[$];
+        for (int i = 0; i < 4; i++)
+          elements.push_back(element_in(n % NUM_LANES, 0, 65536, 64, 64));
+        u_wqe.send(model.inline_wqe(lane_qp(n % NUM_LANES), 3'd4, elements));
+      end
+      drain();
+    end
+    u_host.ready_pct = 100;
+
+    // Full: payload credits held while each lane fills its window with one-beat reads. The reads
+    // also cover the credits that the engine still holds and the beats that a lane's own stages
+    // take in, and leave a few to issue, so that no WQE waits for a slot in front of the next lane.
+    u_host.latency = 20;
+    u_packet.hold_credits = 1;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      int unsigned start;
+      last_taken = model.requests_taken[lane];
+      last_take = cycle;
+      for (int n = 0; n < (READ_WINDOW + u_packet.available + 24) / 4; n++) begin
+        element_t elements[$];
+        for (int i = 0; i < 4; i++)
+          elements.push_back(element_in(lane, 0, 65536, 64, 64));
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+      end
+      start = cycle;
+      while (!(model.requests_taken[lane] == last_taken && cycle - last_take >= 100) &&
+             cycle - start < 8 * READ_WINDOW + 2000) begin
+        if (model.requests_taken[lane] != last_taken) begin
+          last_taken = model.requests_taken[lane];
+          last_take = cycle;
+        end
+        @(posedge clk);
+      end
+      full_reads[lane] = u_host.outstanding[lane];
+      if (model.request_wqe[lane].size() == 0)
+        fail($sformatf("lane %0d issued every read before its window was full", lane));
+    end
+    u_packet.hold_credits = 0;
+    drain(30000);
+    u_host.latency = 100;
+
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      note($sformatf({"lane %0d: %0d reads into an empty FIFO, %0d and %0d beats with 1 and 2 reads ",
+                      "outstanding, %0d reads at the host when its window stopped it"}, lane,
+                     u_host.reads_from_empty[lane], u_host.beats_at_depth[lane][0], u_host.beats_at_depth[lane][1],
+                     full_reads[lane]));
+      if (u_host.reads_from_empty[lane] < 20 || u_host.beats_at_depth[lane][0] < 20 ||
+          u_host.beats_at_depth[lane][1] < 20 || full_reads[lane] < READ_WINDOW - 2 * LANE_CREDITS)
+        fail($sformatf("lane %0d did not reach every FIFO state", lane));
+    end
+    check_idle_ports("info fifo");
+    check_counters("info fifo");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1579,6 +2004,15 @@ module gorgonea_sgl_tb;
     u_host.trace = $test$plusargs("trace");
     u_packet.trace = u_host.trace;
     $display("test %s, seed %0d, %0d lanes, core clock %0.4f ns", test, seed, NUM_LANES, period_ns);
+    $display("tags of %0d bits, a lane window of %0d reads and %0d beats, age register %0d, reset quiet %0d cycles",
+             TAG_WIDTH, READ_WINDOW, LANE_ALLOWANCE, AGE_REGISTER, RESET_QUIET);
+    if ((1 << SEQUENCE_BITS) < READ_WINDOW)
+      fail($sformatf("a tag of %0d bits cannot number a window of %0d reads", TAG_WIDTH, READ_WINDOW));
+    if (deep_shortfall(test) != "") begin
+      $display("BENCH FAIL: test %s needs the deep read window derivative, and this build has %s", test,
+               deep_shortfall(test));
+      $finish;
+    end
 
     initial_reset();
     expect_reset_values("after power-up reset");
@@ -1588,6 +2022,13 @@ module gorgonea_sgl_tb;
     u_apb.expect_read(12'h7fc, 32'h0, '1, "unmapped address");
     if (u_apb.waits != 0)
       fail("an unmapped address takes wait states");
+
+    // On release 1.0 the check of the unmapped address waits for the end of the run, so that the
+    // traffic starts in the cycle in which it always has.
+    if (AGE_REGISTER) begin
+      check_grant_age_register();
+      program_age();
+    end
 
     // writes to read-only registers change nothing, whatever pslverr says
     begin
@@ -1611,8 +2052,15 @@ module gorgonea_sgl_tb;
       "apb_reset": test_apb_reset();
       "resets": test_resets();
       "order_invalidate": test_order_invalidate();
+      "workload_1us": test_workload_1us();
+      "miss_1us": test_miss_1us();
+      "window_1us": test_window_1us();
+      "core_reset_1us": test_core_reset_1us();
+      "info_fifo": test_info_fifo();
       default: fail($sformatf("no test named %s", test));
     endcase
+    if (!AGE_REGISTER)
+      check_grant_age_register();
 
     $display("%0d wqes accepted, %0d packets, %0d payload bytes, %0d statuses in %0d cycles",
              model.accepted, u_packet.packets, u_packet.bytes_total, model.statuses, cycle);

@@ -9,10 +9,10 @@ module sgl_host_dma
   output logic         req_ready,
   input  logic [63:0]  req_addr,
   input  logic [12:0]  req_len,
-  input  logic [7:0]   req_tag,
+  input  logic [TAG_WIDTH-1:0] req_tag,
   output logic         cpl_valid,
   output logic [511:0] cpl_data,
-  output logic [7:0]   cpl_tag,
+  output logic [TAG_WIDTH-1:0] cpl_tag,
   output logic         cpl_last,
   output logic         cpl_err,
   input  logic [4:0]   cpl_credit,
@@ -20,6 +20,8 @@ module sgl_host_dma
 );
 
   int unsigned latency = 100;
+  // table reads take latency unless this is set
+  int unsigned table_latency = 0;
   int unsigned ready_pct = 100;
   int unsigned gap_pct = 0;
   bit armed = 0;
@@ -30,13 +32,30 @@ module sgl_host_dma
   int unsigned outstanding[5];
   int unsigned outstanding_beats[5];
   int unsigned peak_beats[5] = '{0, 0, 0, 0, 0};
-  bit [4:0] next_sequence[5];
+  int unsigned peak_reads[5] = '{0, 0, 0, 0, 0};
+  int unsigned next_sequence[5];
   int last_destination = 0;
   // last cycles in which req_ was stalled or carried a table read
   int unsigned last_stall = 0;
   int unsigned last_table_read = 0;
   bit held = 0;
-  bit [84:0] held_request = '0;
+  bit [76+TAG_WIDTH:0] held_request = '0;
+
+  // Where the engine keeps the completion flush up for a quiet period after a core reset, the
+  // reads taken before the flush rose stay in host memory and are dropped as they come back while
+  // the flush is high. One that would come back after the flush falls is a fault of the quiet
+  // period, because the host-DMA block cannot tell it from a new read of the same tag.
+  read_t stale[$];
+  bit flushing = 0;
+  int unsigned flush_rise = 0;
+  int unsigned stale_at_flush = 0;
+  int unsigned stale_dropped = 0;
+  int unsigned stale_latest = 0;
+
+  // completion beats sent while a destination had 1 or 2 reads at the host, and reads taken while
+  // it had none
+  int unsigned beats_at_depth[5][2];
+  int unsigned reads_from_empty[5] = '{0, 0, 0, 0, 0};
 
   // completion port use, counted while window is set
   bit window = 0;
@@ -75,10 +94,21 @@ module sgl_host_dma
     return destination == PREFETCHER ? PREFETCH_ALLOWANCE : LANE_ALLOWANCE;
   endfunction
 
+  function automatic int unsigned window_of(int destination);
+    return destination == PREFETCHER ? PREFETCH_WINDOW : READ_WINDOW;
+  endfunction
+
   function automatic void drop_all();
     for (int d = 0; d < 5; d++) begin
       sgl_read_queue queue;
       queue = reads[d];
+      if (RESET_QUIET != 0)
+        foreach (queue.items[i])
+          if (queue.items[i].due > cycle) begin
+            stale.push_back(queue.items[i]);
+            if (queue.items[i].due > stale_latest)
+              stale_latest = queue.items[i].due;
+          end
       queue.items.delete();
       credits[d] = 0;
       outstanding[d] = 0;
@@ -93,29 +123,34 @@ module sgl_host_dma
     sgl_read_queue queue;
     int destination;
     int unsigned length;
-    destination = req_tag[7:5];
+    destination = req_tag[TAG_WIDTH-1 -: 3];
     length = req_len;
     if (trace)
-      $display("trace %0d req tag %02h addr %h len %0d", cycle, req_tag, req_addr, req_len);
+      $display("trace %0d req tag %03h addr %h len %0d", cycle, req_tag, req_addr, req_len);
     if (destination > PREFETCHER || (destination != PREFETCHER && destination >= NUM_LANES)) begin
-      fail($sformatf("req_tag %02h names no destination", req_tag));
+      fail($sformatf("req_tag %03h names no destination", req_tag));
       return;
     end
     if (length == 0 || length > 4096)
-      fail($sformatf("req_len %0d out of range, tag %02h", length, req_tag));
+      fail($sformatf("req_len %0d out of range, tag %03h", length, req_tag));
     if (req_addr[11:0] + length > 4096)
       fail($sformatf("request %h+%0d crosses a 4 KB page", req_addr, length));
-    if (req_tag[4:0] != next_sequence[destination])
-      fail($sformatf("destination %0d sequence %0d, expected %0d", destination, req_tag[4:0],
+    if (req_tag[SEQUENCE_BITS-1:0] != next_sequence[destination])
+      fail($sformatf("destination %0d sequence %0d, expected %0d", destination, req_tag[SEQUENCE_BITS-1:0],
                      next_sequence[destination]));
-    next_sequence[destination] = req_tag[4:0] + 5'd1;
-    if (outstanding[destination] >= 32)
-      fail($sformatf("destination %0d has a 33rd request outstanding", destination));
+    next_sequence[destination] = (next_sequence[destination] + 1) % window_of(destination);
+    if (outstanding[destination] >= window_of(destination))
+      fail($sformatf("destination %0d has request %0d outstanding, its window is %0d", destination,
+                     outstanding[destination] + 1, window_of(destination)));
+    if (outstanding[destination] == 0)
+      reads_from_empty[destination]++;
     if (outstanding_beats[destination] + beats_of(length) > allowance(destination))
       fail($sformatf("destination %0d exceeds its allowance: %0d beats outstanding, %0d more",
                      destination, outstanding_beats[destination], beats_of(length)));
     read = '{addr: req_addr, len: length, tag: req_tag, due: cycle + latency, err: 0, beat: 0, owner: null,
              segment: 0};
+    if (destination == PREFETCHER && table_latency != 0)
+      read.due = cycle + table_latency;
     if (destination == PREFETCHER) begin
       string problem;
       last_table_read = cycle;
@@ -160,6 +195,8 @@ module sgl_host_dma
     outstanding_beats[destination] += beats_of(length);
     if (outstanding_beats[destination] > peak_beats[destination])
       peak_beats[destination] = outstanding_beats[destination];
+    if (outstanding[destination] > peak_reads[destination])
+      peak_reads[destination] = outstanding[destination];
     queue = reads[destination];
     queue.items.push_back(read);
   endtask
@@ -208,8 +245,10 @@ module sgl_host_dma
         data[k * 8 +: 8] = host_byte(read.addr + index);
     end
     if (trace)
-      $display("trace %0d cpl tag %02h beat %0d err %0d len %0d queued %0d data %h", cycle + 1, read.tag,
+      $display("trace %0d cpl tag %03h beat %0d err %0d len %0d queued %0d data %h", cycle + 1, read.tag,
                read.beat, read.err, read.len, queue.items.size(), data[63:0]);
+    if (outstanding[destination] <= 2)
+      beats_at_depth[destination][outstanding[destination] - 1]++;
     cpl_valid <= 1;
     cpl_data <= data;
     cpl_tag <= read.tag;
@@ -237,7 +276,20 @@ module sgl_host_dma
       req_ready <= 0;
       cpl_valid <= 0;
     end else if (cpl_flush) begin
+      if (!flushing) begin
+        flushing = 1;
+        flush_rise = cycle;
+        stale_latest = 0;
+        stale_dropped = 0;
+      end
       drop_all();
+      if (cycle == flush_rise)
+        stale_at_flush = stale.size();
+      for (int i = stale.size() - 1; i >= 0; i--)
+        if (stale[i].due <= cycle) begin
+          stale.delete(i);
+          stale_dropped++;
+        end
       last_stall = cycle;
       req_ready <= chance(ready_pct);
       cpl_valid <= 0;
@@ -246,6 +298,15 @@ module sgl_host_dma
     end else begin
       bit any_ready;
       int chosen;
+
+      if (flushing) begin
+        flushing = 0;
+        if (stale.size() != 0)
+          fail($sformatf({"cpl_flush fell %0d cycles after it rose, while %0d reads taken before it rose are ",
+                          "still in host memory, the last due %0d cycles later"}, cycle - flush_rise, stale.size(),
+                         stale_latest - cycle));
+        stale.delete();
+      end
 
       // credits
       for (int d = 0; d < 5; d++)

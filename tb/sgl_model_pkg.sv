@@ -10,7 +10,7 @@ package sgl_model_pkg;
   typedef struct {
     bit [63:0] addr;
     int unsigned len;
-    bit [7:0] tag;
+    bit [TAG_WIDTH-1:0] tag;
     int unsigned due;
     bit err;
     int unsigned beat;
@@ -70,6 +70,9 @@ package sgl_model_pkg;
     bit packet_read_error;
     int unsigned sop_cycle;
     int unsigned eom_cycle;
+    // the longest wait between two beats of one of its packets on pl_
+    int unsigned last_beat_cycle;
+    int unsigned longest_gap;
 
     function bit [2:0] code();
       if (fault != CODE_OK)

@@ -18,6 +18,8 @@ module sgl_packet_builder
 );
 
   int unsigned buffer = 32;
+  // the engine's grant age copy period, as the run programmed it
+  int unsigned age_period = RELEASED_AGE_PERIOD;
   int unsigned return_delay = 2;
   int unsigned drain_interval = 1;
   int unsigned starve_period = 0;
@@ -27,6 +29,9 @@ module sgl_packet_builder
 
   int unsigned to_grant = 0;
   int unsigned available = 0;
+  // credits that a smaller buffer keeps back from the beats that drain
+  int unsigned withheld = 0;
+  bit resize_due = 0;
   int unsigned last_release = 0;
   int unsigned releases[$];
   bit in_flush = 1;
@@ -66,9 +71,35 @@ module sgl_packet_builder
   initial
     pl_credit = 0;
 
-  // a packet whose last read is at least 128 cycles old is preferred, and one whose last read is
-  // under 97 cycles old and whose window is not full is not, with reads timed at req_, which a lane
-  // reaches a few cycles after issue when the port is prompt
+  // The new size applies at the next edge. Credits not yet granted are added or kept back, and
+  // those that the engine holds beyond the new size are kept back as its beats drain, because
+  // only a flush takes credits back from the engine.
+  function automatic void resize(int unsigned size);
+    buffer = size;
+    resize_due = 1;
+  endfunction
+
+  function automatic void apply_size();
+    int unsigned circulating;
+    int unsigned excess;
+    circulating = to_grant + available + releases.size() + (pl_credit === 1'b1);
+    withheld = 0;
+    if (circulating <= buffer) begin
+      to_grant += buffer - circulating;
+      return;
+    end
+    excess = circulating - buffer;
+    if (excess <= to_grant)
+      to_grant -= excess;
+    else begin
+      withheld = excess - to_grant;
+      to_grant = 0;
+    end
+  endfunction
+
+  // a packet whose last read is at least 4P cycles old is preferred, and one whose last read is
+  // under 3P + 1 cycles old and whose window is not full is not, with reads timed at req_, which a
+  // lane reaches a few cycles after issue when the port is prompt
   function automatic void check_grant(int lane, sgl_wqe wqe);
     int unsigned granted;
     int unsigned last_request;
@@ -87,7 +118,7 @@ module sgl_packet_builder
         continue;
       if (!model.packet_timing(next, next.sent, granted - 8, last_request, prompt, ready, ends))
         continue;
-      if (ready && granted >= last_request + 136 && !(ends && model.lane_status[other].size() != 0) &&
+      if (ready && granted >= last_request + 4 * age_period + 8 && !(ends && model.lane_status[other].size() != 0) &&
           waiting == "")
         waiting = $sformatf("lane %0d's %s waited at byte %0d, last read %0d cycles old", other,
                             next.name(), next.sent, granted - last_request);
@@ -96,7 +127,7 @@ module sgl_packet_builder
       contested++;
     if (!model.packet_timing(wqe, wqe.sent, granted, last_request, prompt, ready, ends))
       return;
-    if (!prompt || granted >= last_request + 64)
+    if (!prompt || granted >= last_request + 2 * age_period)
       return;
     fresh_grants++;
     if (waiting != "") begin
@@ -123,7 +154,7 @@ module sgl_packet_builder
       grant = grants_due.pop_front();
       reads = grant.reads + model.requests_taken[grant.lane] - grant.requests_taken;
       beats = grant.beats + model.request_beats_taken[grant.lane] - grant.request_beats_taken;
-      if (reads <= 16 && beats <= 100)
+      if (reads <= READ_WINDOW / 2 && beats <= LANE_ALLOWANCE * 100 / 256)
         fail(grant.problem);
     end
   endfunction
@@ -227,8 +258,13 @@ module sgl_packet_builder
       wqe.packet_read_error = 0;
       wqe.sop_cycle = cycle;
       packets++;
-    end else if (pl_sop)
-      fail($sformatf("%s: pl_sop inside a packet at message byte %0d", wqe.name(), wqe.sent));
+    end else begin
+      if (pl_sop)
+        fail($sformatf("%s: pl_sop inside a packet at message byte %0d", wqe.name(), wqe.sent));
+      if (cycle - wqe.last_beat_cycle > wqe.longest_gap)
+        wqe.longest_gap = cycle - wqe.last_beat_cycle;
+    end
+    wqe.last_beat_cycle = cycle;
     if (count > 64) begin
       fail($sformatf("%s: pl_bytes %0d", wqe.name(), count));
       count = 64;
@@ -350,6 +386,8 @@ module sgl_packet_builder
       in_flush = 1;
       to_grant = 0;
       available = 0;
+      withheld = 0;
+      resize_due = 0;
       open_lane = -1;
       releases.delete();
       grants_due.delete();
@@ -358,6 +396,11 @@ module sgl_packet_builder
       if (in_flush) begin
         in_flush = 0;
         to_grant = buffer;
+        resize_due = 0;
+      end
+      if (resize_due) begin
+        resize_due = 0;
+        apply_size();
       end
 
       if (window) begin
@@ -387,7 +430,10 @@ module sgl_packet_builder
 
       while (releases.size() != 0 && releases[0] <= cycle) begin
         void'(releases.pop_front());
-        to_grant++;
+        if (withheld != 0)
+          withheld--;
+        else
+          to_grant++;
       end
       if (to_grant != 0 && !hold_credits && !(starve_period != 0 && (cycle / starve_period) % 2 == 1)) begin
         pl_credit <= 1;

@@ -8,10 +8,40 @@ package sgl_tb_pkg;
   localparam int NUM_LANES = 2;
 `endif
 
+  // sizes of the deep read window derivative, release 1.0's where the design leaves them out
+`ifdef SGL_TAG_WIDTH
+  localparam int TAG_WIDTH = `SGL_TAG_WIDTH;
+`else
+  localparam int TAG_WIDTH = 8;
+`endif
+`ifdef SGL_READ_WINDOW
+  localparam int READ_WINDOW = `SGL_READ_WINDOW;
+`else
+  localparam int READ_WINDOW = 32;
+`endif
+`ifdef SGL_BEAT_ALLOWANCE
+  localparam int LANE_ALLOWANCE = `SGL_BEAT_ALLOWANCE;
+`else
+  localparam int LANE_ALLOWANCE = 256;
+`endif
+`ifdef SGL_AGE_REGISTER
+  localparam bit AGE_REGISTER = `SGL_AGE_REGISTER;
+`else
+  localparam bit AGE_REGISTER = 0;
+`endif
+`ifdef SGL_RESET_QUIET
+  localparam int RESET_QUIET = `SGL_RESET_QUIET;
+`else
+  localparam int RESET_QUIET = 0;
+`endif
+
   localparam int LANE_SLOTS = 64 / NUM_LANES;
   localparam int PREFETCHER = 4;
-  localparam int LANE_ALLOWANCE = 256;
+  localparam int PREFETCH_WINDOW = 32;
   localparam int PREFETCH_ALLOWANCE = 32;
+  localparam int SEQUENCE_BITS = TAG_WIDTH - 3;
+  // the released grant age: four copies of the completed-packet count, one every 32 cycles
+  localparam int RELEASED_AGE_PERIOD = 32;
   localparam int LANE_CREDITS = 4;
   localparam int PREFETCH_CREDITS = 2;
   localparam int MAX_ERRORS = 20;
@@ -23,6 +53,7 @@ package sgl_tb_pkg;
   localparam bit [11:0] REG_IRQ_STATUS = 12'h014;
   localparam bit [11:0] REG_IRQ_ENABLE = 12'h018;
   localparam bit [11:0] REG_INVALIDATE = 12'h020;
+  localparam bit [11:0] REG_GRANT_AGE = 12'h024;
   localparam bit [11:0] REG_WQE_DONE = 12'h030;
   localparam bit [11:0] REG_WQE_ERRORS = 12'h034;
   localparam bit [31:0] ID_VALUE = 32'h5347_4c01;
@@ -81,6 +112,23 @@ package sgl_tb_pkg;
 
   function automatic int unsigned beats_of(int unsigned length);
     return (length + 63) / 64;
+  endfunction
+
+  // The earliest aged point, 3P + 1 cycles after a packet's last read, must be at least the host
+  // latency plus 20 cycles, and the period never goes below the released 32. A host slower than
+  // 100 cycles takes the next power of two, as the plan does for 1 us (512).
+  function automatic int unsigned age_period(int unsigned latency);
+    int unsigned period;
+    int unsigned rounded;
+    period = (latency + 19 + 2) / 3;
+    if (period < RELEASED_AGE_PERIOD)
+      period = RELEASED_AGE_PERIOD;
+    if (latency <= 100)
+      return period;
+    rounded = RELEASED_AGE_PERIOD;
+    while (rounded < period)
+      rounded *= 2;
+    return rounded;
   endfunction
 
   typedef struct {
