@@ -115,3 +115,79 @@ run that covers it. Run names are those of the testbench and of the protocol mod
        a packet whose last read is 97 to 128 cycles old or whose window is full, and the
        prefetcher has four table walkers at either lane count.
      - tables (``cpl_use_pct``); latency; workload rate
+
+Deep read window derivative
+---------------------------
+
+The grant rule changed after the plan review (commit a9cff53). Since then a packet that is not
+aged waits while another lane's packet is aged, a full window ages only a packet with reads
+still to issue, and with more than two lanes loaded lanes and lanes that have waited go first.
+No review of that change is recorded. The derivative's review read the plan with its derivative
+section and the released specification and port contract, including that rule, and worked cases
+through them. It found D1 in the released rule and four more cases, and the plan was fixed as the
+table gives (gorgonea-SGL specification, section Deep read window derivative). All runs named
+here are runs of the derivative's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A fixed age of 1,536 cycles ages no packet until 1,153 cycles after its last read, so at a
+       100-cycle host the parked grant stays on a lane whose last read was just issued, the
+       failure that held release 1.0's tables run to 95.0 to 98.4% at bench seeds 5, 8 and 12.
+       Kept at 128 cycles, a packet whose last reads follow a page miss in mid-packet is granted
+       at 1 us while its last beats are up to 1,350 cycles away.
+     - high
+     - The copy period ``P`` is the core register ``GRANT_AGE`` (reset 32), set so that
+       ``3P + 1`` is at least the host latency plus 20 cycles (512 at 1,475 cycles). Release
+       1.0 keeps the constant.
+     - tables at its 100-cycle host (``cpl_use_pct`` at least 99); workload_1us, the three
+       workload figures at 1,475 cycles with ``GRANT_AGE`` at 512; miss_1us, a translation miss
+       in the middle of a 4 KB packet at 1,475 cycles, at most 16 cycles between its beats
+   * - D2
+     - The info entry comes out of the segmenter's loop (``page_remain`` to ``packet_remain``,
+       revision A's worst path at SS). Ending it on a macro's write-data pin, with 55 ps of
+       derated setup, outside the lane logic adds 10 to 30 ps, and the loop may not be
+       pipelined.
+     - medium
+     - Entry, row address and write enable are registered beside the banks and written a
+       cycle later, and the head takes the entry from that register while the FIFO holds one
+       or two entries.
+     - setup at SS into the request-info banks, placed and signed off; info_fifo, with the
+       FIFO empty, at one and two entries and full
+   * - D3
+     - Lane 0 has 500 reads outstanding when ``rst_n`` is held for its minimum 64 cycles. The
+       lane numbers its reads from 0 again at once, while old reads under the same tags return
+       until about 1,410 cycles after the flush fell, which the host-DMA block cannot drop by
+       tag.
+     - medium
+     - After the core reset ends, ``cpl_flush`` stays high, ``cpl_credit`` 0 and ``req_valid``
+       low for 2,048 cycles. The host-DMA block drops every completion while the flush is high,
+       and its host latency is at most 2,048 cycles. The minimum reset lengths are unchanged.
+     - core_reset_1us, a core reset with hundreds of reads outstanding at a 1,475-cycle host,
+       at its minimum length and in mid-traffic, with an access in the first cycle after it
+       ends
+   * - D4
+     - Two MY and R0 pairs of 8.36 by 33.6 um info banks take 45.4 to 51.4 um by 33.6 um a
+       lane, not 40 um, and are taller than the released middle band (32.9 um) and the strip
+       above the corner memories (16 um).
+     - low
+     - 46 to 52 by 34 um a lane in a band plan of the derivative's own, checked for cell room.
+     - the derivative's band plan and floorplan check, and a global-route trial of the south
+       band before its RTL freeze
+   * - D5
+     - The message model takes 7.1 million states at a window of 3 reads and 2 beats, so a
+       window of 512 cannot run in five minutes, and its age is a free event. The short run's
+       packets need 64 reads, an eighth of the new window, so no run reaches the grant on a
+       full window (R1).
+     - low
+     - The model stays at its size, and the specification gives why the window's size and the
+       age leave its result unchanged and what that assumes.
+     - window_1us, which fills the window at 1,475 cycles by its count (a 4 KB packet of 4 B
+       elements, 1,024 reads) and by its allowance (4 KB reads)

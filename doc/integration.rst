@@ -8,6 +8,12 @@ hangs on the APB on its east edge. The port contract is the interface document
 (gorgonea-SGL interface), and the rules below are those that the neighbours and the chip must
 keep for the engine to meet its rates and stay free of deadlock.
 
+The deep read window derivative, ``gorgonea_sgl_deep``, is the same RTL with a read window for
+a host read latency of 1 us (specification, section Deep read window derivative). It has the
+ports, clocks and budgets of release 1.0 with 12-bit tags, and 38 SRAM macros. Where its duties
+for the neighbours differ, the sections below give them beside release 1.0's. Its outline, pins,
+supplies and views come from its own layout and are not yet part of these notes.
+
 Figures are revision A's unless a table gives both. They come from the whole sign-off runs
 of both revisions on commit c5463cf (``runs/signoff_release.rst``) and from the views of
 the final layouts of that commit (``make views``).
@@ -143,8 +149,11 @@ reset         minimum assertion         reason
 Inside the block the wire from each reset pin to its synchronizer's first stage is bounded
 to one core period. While the core is in reset the engine drives ``cpl_flush``, ``pl_flush``
 and ``xlt_flush`` high, holds ``cpl_credit`` at 0 and holds every valid and ready output low.
-A reset of the minimum length keeps the flushes high for at least 61 cycles. An APB reset
-alone leaves the datapath running with its last configuration.
+A reset of the minimum length keeps the flushes high for at least 61 cycles. In the
+derivative ``cpl_flush`` stays high for a quiet period of 2,048 more cycles, at least 2,109
+in all, with ``cpl_credit`` at 0 and ``req_valid`` low, while ``pl_flush`` and ``xlt_flush``
+fall as in release 1.0. The minimum lengths are the same in both. An APB reset alone leaves the
+datapath running with its last configuration.
 
 Neighbours
 ----------
@@ -156,13 +165,13 @@ The block takes read requests on ``req_`` and must never make ``req_ready`` depe
 space in a destination's completion queue. Because the engine keeps each destination within
 its read-data allowance, the block must be able to buffer, apart for each destination:
 
-=================== ================== =====================
-destination         allowance, beats   buffer at two lanes
-=================== ================== =====================
-each lane (0, 1)    256                2 x 16 KB
-prefetcher (4)      32                 2 KB
-total                                  34 KB (544 beats)
-=================== ================== =====================
+=================== ================== ===================== ======================
+destination         allowance, beats   buffer at two lanes   derivative's buffer
+=================== ================== ===================== ======================
+each lane (0, 1)    256 (2,048)        2 x 16 KB             2 x 128 KB
+prefetcher (4)      32                 2 KB                  2 KB
+total                                  34 KB (544 beats)     258 KB (4,128 beats)
+=================== ================== ===================== ======================
 
 At two lanes destinations 2 and 3 are never used, and ``cpl_credit[3:2]`` stays 0.
 
@@ -184,9 +193,17 @@ lane blocks later WQEs of every lane.
 
 While ``cpl_flush`` is high the block must drop every request of the engine that it has
 taken, every completion beat it holds for it and the rest of any WQE that it had begun to
-send, and set all five credit counts to zero. It must have done so by the cycle after the
+send before the flush rose, and set all five credit counts to zero. It must have done so by the cycle after the
 flush falls, when the engine starts to grant credits afresh. A WQE whose first beats were
 taken before the flush is sent again in full, or not at all.
+
+In the derivative the flush also covers the quiet period after a core reset, in which the
+engine takes WQEs but issues no read. The block must drop every completion for the engine while
+``cpl_flush`` is high, including those of reads from before the reset that come back from host
+memory during the quiet period. Once the flush has fallen it must return no completion of a read
+that it took before the flush rose. Its host read latency must therefore stay at most 2,048
+cycles, the length of the quiet period. A WQE that it begins to send while the flush is high in
+the quiet period is taken and must be sent in full.
 
 Packet builder
 ~~~~~~~~~~~~~~
@@ -246,7 +263,14 @@ host read latency                   payload rate           source
 The first two rows were measured by the testbench in the whole sign-off run on c5463cf. At
 1 us the two lanes' allowances (32 KB) bound the rate at about 260 Gb/s, and at 256 B reads
 the tag bounds it at about 130 Gb/s. Covering 1 us at line rate needs a wider tag and a larger
-allowance, which the interface does not have.
+allowance, which release 1.0 does not have.
+
+The derivative keeps up to 512 reads and 2,048 beats in flight a lane, so one lane covers a
+host read latency of about 1,950 cycles at 256 B and at 4 KB reads. Its targets at 1,475 cycles
+are 755 Gb/s for the workload traffic over many queue pairs, over one queue pair and with 1 KB
+WQEs of 256 B elements. Software must set ``GRANT_AGE`` for the system's host read latency
+(interface, section APB slave), and must write it again after every core reset. Table-fed
+traffic at 1 us is bound by the table walkers and has no target.
 
 Supplies
 --------

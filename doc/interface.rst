@@ -8,6 +8,24 @@ edge. This document gives every port, the transfer rules of each interface and t
 wherever two requests meet on one address or resource. It is written so that a testbench
 can be built from it alone.
 
+It holds for two configurations, release 1.0 (revisions A and B) and the deep read window
+derivative ``gorgonea_sgl_deep``. They differ only in the values of this table, and where the text
+gives a value of release 1.0 that the derivative changes, the derivative's value follows it.
+
+=================================================== ================ ================
+item                                                release 1.0      derivative
+=================================================== ================ ================
+width of ``req_tag`` and ``cpl_tag``                8                12
+destination bits, sequence bits of a tag            7:5, 4:0         11:9, 8:0
+requests outstanding per lane, numbered modulo      32               512
+requests outstanding for the prefetcher, modulo     32               32
+read-data allowance per lane                        256 beats        2,048 beats
+read-data allowance of the prefetcher               32 beats         32 beats
+grant age period ``P``                              32 cycles        ``GRANT_AGE``
+register ``GRANT_AGE`` at 0x024                     not mapped       core, RW
+completion quiet period after a core reset          none             2,048 cycles
+=================================================== ================ ================
+
 All ports except ``apb_*`` belong to the core clock ``clk`` (1.475 GHz, period 0.6779 ns).
 Every output is driven from a register next to its pin and every input is captured in a
 register next to its pin.
@@ -48,9 +66,11 @@ A core reset alone:
 * clears every core register: WQE slots, prefetch state, lanes, caches' valid bits, counters
   and configuration registers;
 * drives ``cpl_flush``, ``pl_flush`` and ``xlt_flush`` high from the first ``clk`` edge at
-  which the synchronized reset is seen until the first edge after it is released;
+  which the synchronized reset is seen until the first edge after it is released, and in the
+  derivative keeps ``cpl_flush`` high for 2,048 more ``clk`` cycles (the quiet period);
 * holds ``cpl_credit`` at 0, ``req_valid``, ``pl_valid``, ``sts_valid`` and
-  ``xlt_req_valid`` low, and ``wqe_ready`` and ``xlt_fill_ready`` low;
+  ``xlt_req_valid`` low, and ``wqe_ready`` and ``xlt_fill_ready`` low, and in the derivative
+  keeps ``cpl_credit`` at 0 and ``req_valid`` low to the end of the quiet period;
 * makes every APB access to a core register end with ``apb_pslverr`` = 1 and
   ``apb_prdata`` = 0, including one that was waiting for the core when the reset came.
 
@@ -61,6 +81,13 @@ not have reached the core register (the order is free), and it is never performe
 While ``apb_rst_n`` is asserted the APB outputs are 0 and the bridge takes no access.
 Both resets together clear everything. After either reset ends, every port accepts a
 transfer in the first cycle in which its ready or credit rule allows it.
+
+In the derivative's quiet period every port other than ``req_`` and ``cpl_`` works as after a
+released core reset. WQEs are taken, misses may go to the translation agent, ``pl_flush`` and
+``xlt_flush`` have fallen and APB accesses complete. No read leaves and no completion credit is
+given, so no payload beat and no status leaves either. A core reset during the quiet period
+starts it again when that reset ends. The minimum assertions above hold for both
+configurations.
 
 WQE intake (``wqe_``, south)
 ----------------------------
@@ -145,20 +172,23 @@ port            width direction meaning
 ``req_ready``   1     in        the host-DMA block takes it at this edge
 ``req_addr``    64    out       host address of the first byte
 ``req_len``     13    out       length in bytes, 1 to 4,096
-``req_tag``     8     out       destination in bits 7:5, sequence number in 4:0
+``req_tag``     8, 12 out       destination in bits 7:5 (11:9), sequence number
+                                in 4:0 (8:0)
 =============== ===== ========= ==============================================
 
 Valid/ready as for the WQE port, with the engine as the sender: once ``req_valid`` is high it
 stays high with the same request until ``req_ready``. Destinations 0 to 3 are the lanes and
 4 is the prefetcher (table reads); 5 to 7 are never used. Each destination numbers its
-requests 0, 1, 2, ... modulo 32, so at most 32 of its requests are outstanding. A request
-never crosses a 4 KB host page.
+requests 0, 1, 2, ... modulo 32, so at most 32 of its requests are outstanding. In the
+derivative each lane numbers its requests modulo 512, so at most 512 are outstanding, and the
+prefetcher keeps modulo 32 with bits 8:5 of its tags 0. A request never crosses a 4 KB host
+page.
 
 Read-data allowance. Each destination keeps the data that it has requested and not yet
 received within an allowance that the host-DMA block can always buffer: 256 beats for each
-lane and 32 beats for the prefetcher. A request of ``len`` bytes counts ``ceil(len / 64)``
-beats. So the host-DMA block must never hold ``req_ready`` low because a destination's
-completion queue is full. When a lane's allowance is spent, the lane treats its request
+lane (2,048 in the derivative) and 32 beats for the prefetcher. A request of ``len`` bytes
+counts ``ceil(len / 64)`` beats. So the host-DMA block must never hold ``req_ready`` low
+because a destination's completion queue is full. When a lane's allowance is spent, the lane treats its request
 window as full.
 
 Order. Requests of one destination leave in sequence order. Between destinations the order
@@ -172,7 +202,7 @@ port            width direction meaning
 =============== ===== ========= ===================================================
 ``cpl_valid``   1     in        a completion beat is on the port
 ``cpl_data``    512   in        the beat; byte k is bits 8k+7:8k
-``cpl_tag``     8     in        the request's tag
+``cpl_tag``     8, 12 in        the request's tag
 ``cpl_last``    1     in        last beat of the request
 ``cpl_err``     1     in        the read failed; set on every beat of the request
 ``cpl_credit``  5     out       bit d: one credit for destination d in this cycle
@@ -199,9 +229,15 @@ destination apart and never hold one destination's beats behind another's.
 
 Flush. While ``cpl_flush`` is high the host-DMA block drops every request of this engine
 that it has taken, every completion beat it holds for it and the rest of a WQE that it had
-begun to send on ``wqe_``, and sets all five credit counts to zero. All of this is done
-by the cycle after the flush falls. After ``cpl_flush``
-falls the engine grants its credits afresh.
+begun to send on ``wqe_`` before the flush rose, and sets all five credit counts to zero. All
+of this is done by the cycle after the flush falls. After ``cpl_flush`` falls the engine grants
+its credits afresh.
+
+In the derivative the host-DMA block also drops every completion for the engine that comes
+from host memory while the flush is high, and after the flush has fallen it returns no
+completion of a read that it took before the flush rose. This holds where its host read
+latency is at most 2,048 cycles, the length of the quiet period. A WQE that it begins to send
+during the quiet period is sent in full and taken.
 
 Payload bus (``pl_``, south)
 ----------------------------
@@ -241,16 +277,19 @@ in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
 
 Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the
 arbiter grants a lane whose next packet has the first completion beat in the lane and either
-has every read request issued or has a full request window (32 reads outstanding, a full
-request-info FIFO or a spent allowance). A packet is preferred once its last read request was
-issued at least 128 cycles earlier, or while it has read requests still to issue and a full
-request window. It may count as preferred from 97 cycles after its last read request. A packet
-that is not preferred is granted only while no other lane's next packet is preferred, even
-one whose first completion beat has not yet arrived. Among preferred packets the arbiter takes
-the next lane round robin. With more than two lanes it takes first, round robin, the lanes
-with 16 or more read requests outstanding and the lanes whose packet has waited 65 to 96
-cycles at a boundary. A lane returns completion credits only while its next packet has every
-read request issued or a full request window.
+has every read request issued or has a full request window (32 reads outstanding, or 512 in
+the derivative, a full request-info FIFO or a spent allowance). A packet is preferred once its last
+read request was issued at least ``4P`` cycles earlier, or while it has read requests still to
+issue and a full request window. It may count as preferred from ``3P + 1`` cycles after its
+last read request. ``P`` is 32 in release 1.0 (128 and 97 cycles) and the value of
+``GRANT_AGE`` in the derivative. A packet preferred by its age stays preferred until it is
+sent. A packet that is not preferred is granted only while no other lane's next packet is
+preferred, even one whose first completion beat has not yet arrived. Among preferred packets
+the arbiter takes the next lane round robin. With more than two lanes it takes first, round
+robin, the lanes with half their window or more outstanding (16 read requests, 256 in the
+derivative) and the lanes whose packet has waited 65 to 96 cycles at a boundary. A lane
+returns completion credits only while its next packet has every read request issued or a
+full request window.
 
 Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
 at most 8 cycles after the completion beat that completes it was on ``cpl_``. A payload beat
@@ -332,9 +371,21 @@ address  name           domain access   reset   contents
 0x018    ``IRQ_ENABLE`` core   RW       0x0     one enable per ``IRQ_STATUS`` bit
 0x020    ``INVALIDATE`` core   RW       0x0     write bit 0: drop every cached key; bit 1: drop
                                                 every cached page; read bit 31: busy
+0x024    ``GRANT_AGE``  core   RW       0x20    derivative only: bits 11:0, the grant age
+                                                period ``P`` in ``clk`` cycles (0 counts as
+                                                4,096); bits 31:12 read 0
 0x030    ``WQE_DONE``   core   RO       0x0     WQEs completed, modulo 2\ :sup:`32`
 0x034    ``WQE_ERRORS`` core   RO       0x0     WQEs completed with an error, modulo 2\ :sup:`32`
 ======== ============== ====== ======== ======= =================================================
+
+``GRANT_AGE`` exists only in the derivative. In release 1.0 the address 0x024 is not in the
+table, so it reads 0, ignores writes and takes no wait state. A write takes effect at the next
+copy of the age at the latest (see the grant rule). Software sets ``P`` so that ``3P + 1`` is at
+least the host read latency in ``clk`` cycles plus 20, which gives 512 at 1,475 cycles. The
+reset value is release 1.0's period and serves a host read latency of about 100 cycles,
+although the rule would ask for 40 there (specification, section Grant age). A core reset sets
+the register back to 0x20, so software writes it again after each core reset, which
+the quiet period leaves time for.
 
 ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both set. It follows
 the core register through a synchronizer, so it rises and falls a few ``apb_clk`` cycles late.
@@ -379,8 +430,11 @@ completions of two destinations            beat by beat interleaving is allowed;
                                            destination's beats stay in request order
 two lanes ready for the payload bus        at packet boundaries, lanes whose packet is
                                            preferred first, round robin, then the others;
-                                           with more than two lanes, those with 16 or more
-                                           reads outstanding or a long wait first
+                                           with more than two lanes, those with half their
+                                           window outstanding or a long wait first
+a write to ``GRANT_AGE`` while packets     the new period applies from the next copy at the
+wait for the bus                           latest; a packet already preferred by its age
+                                           stays so
 two lanes missing on one key or page       each lane has its own caches and fill
 a fill and a lookup on one cache entry     the lookup is replayed after the fill
 an APB write to a register the core reads  takes effect at one core edge; its order against
@@ -401,6 +455,7 @@ From west to east: ``wqe_valid``, ``wqe_ready``, ``wqe_last``, ``wqe_data[0]`` t
 byte k from 0 to 63, ``cpl_data[8k]`` to ``cpl_data[8k+7]`` followed by ``pl_data[8k]`` to
 ``pl_data[8k+7]``; then ``cpl_valid``, ``cpl_tag``, ``cpl_last``, ``cpl_err``, ``cpl_credit``,
 ``cpl_flush``, ``pl_valid``, ``pl_bytes``, ``pl_sop``, ``pl_eop``, ``pl_eom``, ``pl_err``,
-``pl_wqe``, ``pl_credit`` and ``pl_flush``. The ``xlt_`` ports are on the west edge, the
+``pl_wqe``, ``pl_credit`` and ``pl_flush``. In the derivative ``req_tag`` and ``cpl_tag`` keep
+their places with 12 bits each. The ``xlt_`` ports are on the west edge, the
 ``apb_`` ports on the east edge, and ``sts_``, ``clk``, ``rst_n`` and the test ports on the
 north edge.

@@ -4,7 +4,8 @@ PAGE = 4096
 BEAT = 64
 READS_OUTSTANDING = 32
 PREFETCH_DESTINATION = 4
-TABLE_READ = 256
+PREFETCH_READS = 32
+TABLE_READ = 64
 
 OK = 0
 KEY_FAULT = 1
@@ -17,6 +18,21 @@ class Fault(Exception):
     def __init__(self, code):
         super().__init__(code)
         self.code = code
+
+
+@dataclass(frozen=True)
+class Window:
+    reads: int
+    tag_width: int
+
+    @property
+    def sequence_bits(self):
+        return self.tag_width - 3
+
+
+RELEASE = Window(reads=READS_OUTSTANDING, tag_width=8)
+DEEP = Window(reads=512, tag_width=12)
+CONFIGURATIONS = {"release": RELEASE, "deep": DEEP}
 
 
 @dataclass
@@ -120,21 +136,24 @@ def encode_table(entries):
 # timing, credits and arbitration are left out, so only the order within a
 # lane is defined
 class Engine:
-    def __init__(self, memory, keys, pages, num_lanes=4):
+    def __init__(self, memory, keys, pages, num_lanes=4, window=RELEASE):
         self.memory = memory
         self.keys = keys
         self.pages = pages
         self.num_lanes = num_lanes
+        self.window = window
         self.reads = {lane: [] for lane in range(num_lanes)}
         self.table_reads = []
         self.packets = {lane: [] for lane in range(num_lanes)}
         self.statuses = {lane: [] for lane in range(num_lanes)}
         self.sequence = [0] * (PREFETCH_DESTINATION + 1)
 
+    # the prefetcher keeps its 32 reads in either window
     def tag(self, destination):
+        modulo = PREFETCH_READS if destination == PREFETCH_DESTINATION else self.window.reads
         seq = self.sequence[destination]
-        self.sequence[destination] = (seq + 1) % READS_OUTSTANDING
-        return destination << 5 | seq
+        self.sequence[destination] = (seq + 1) % modulo
+        return destination << self.window.sequence_bits | seq
 
     # element walk
 
@@ -277,4 +296,5 @@ def run_case(case):
         else:
             elements = [(int(va, 0), length, key) for va, length, key in wqe["elements"]]
             wqes.append(encode_wqe(wqe["id"], wqe["qp"], wqe["mtu"], elements=elements))
-    return Engine(memory, keys, pages, case.get("num_lanes", 4)).run(wqes)
+    window = CONFIGURATIONS[case.get("configuration", "release")]
+    return Engine(memory, keys, pages, case.get("num_lanes", 4), window).run(wqes)

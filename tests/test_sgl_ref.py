@@ -80,3 +80,39 @@ def test_requests_stay_inside_pages():
             for read in reads:
                 assert 1 <= read.length <= sgl_ref.PAGE
                 assert read.address // sgl_ref.PAGE == (read.address + read.length - 1) // sgl_ref.PAGE
+
+
+# one lane's long element at MTU 256 B and a table of 132 one-byte elements
+def window_engine(window):
+    key = 7
+    base = 0x100000
+    length = 600 * 256
+    keys = {key: (base, length)}
+    pages = {base // sgl_ref.PAGE + n: 0x200 + n for n in range(length // sgl_ref.PAGE + 1)}
+    entries = [(base + 16 * n, 1, key) for n in range(132)]
+    memory = sgl_ref.HostMemory()
+    memory.write(0x8000, sgl_ref.encode_table(entries))
+    wqes = [sgl_ref.encode_wqe(1, 1, 0, elements=[(base, length, key)]),
+            sgl_ref.encode_wqe(2, 3, 0, table=(0x8000, len(entries)))]
+    return sgl_ref.Engine(memory, keys, pages, 2, window).run(wqes)
+
+
+@pytest.mark.parametrize("window", [sgl_ref.RELEASE, sgl_ref.DEEP], ids=["release", "deep"])
+def test_window_tags(window):
+    engine = window_engine(window)
+    shift = window.sequence_bits
+    lane_tags = [r.tag for r in engine.reads[1]]
+    assert len(lane_tags) == 600 + 132
+    assert lane_tags == [1 << shift | n % window.reads for n in range(len(lane_tags))]
+    assert all(tag < 1 << window.tag_width for tag in lane_tags)
+    table_tags = [r.tag for r in engine.table_reads]
+    assert len(table_tags) == 33
+    assert table_tags == [4 << shift | n % 32 for n in range(33)]
+
+
+def test_table_reads_stop_at_lines():
+    engine = window_engine(sgl_ref.DEEP)
+    for read in engine.table_reads:
+        assert read.length == 64
+        assert read.address % 64 == 0
+    assert engine.statuses[1][-1].code == sgl_ref.OK
