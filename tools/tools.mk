@@ -11,10 +11,11 @@ export CTS_OPTIONS := -max_skew 25
 # simulation: file list, top, seed
 SIM = poppy sim
 
-# equivalence: a reference of the RTL, then the job in tools/eqcheck.yaml
+# equivalence: a reference of the RTL with the design description's defines,
+# then the job in tools/eqcheck.yaml
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQ_MACRO_LIBS = $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
-EQUIV_REFERENCE = gatesyn ref --top gorgonea_sgl $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) --remove-port scan_out --threads $(THREADS)
+EQUIV_REFERENCE = gatesyn ref --top gorgonea_sgl $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(EQ_LIBS) $(EQ_MACRO_LIBS)) --remove-port scan_out --threads $(THREADS)
 EQUIV = eqcheck --config
 EQUIV_JOB = sed "s|LIBS|[$(shell echo $(EQ_LIBS) $(EQ_MACRO_LIBS) | sed 's/ /, /g')]|" tools/eqcheck.yaml
 
