@@ -133,19 +133,23 @@ module sgl_req_info #(
     logic                   write_bypass;
     logic                   push_bypass;
     logic                   insert;
+    logic                   insert_second;
     logic [WIDTH-1:0]       insert_data;
     logic [BANKS-1:0][63:0] read_data;
 
     assign backlog_empty = bank_pointer == fetch_pointer;
     assign backlog_single = bank_pointer == fetch_next;
 
-    // the entry in the write register is written at the end of this cycle, so a read of it
-    // now would return the old row; it enters the front from the register instead
+    // The write register holds the newest entry, so a single entry behind the front enters
+    // from it, beside a returning read while the front has room for both, because a read would
+    // bring it a cycle late. An entry written at the end of this cycle is not read, since the
+    // read would return the old row.
     assign readable = !backlog_empty && !(backlog_single && write_valid);
-    assign read_issue = readable && {1'b0, front_count} + {2'd0, read_pending} <= 3'd2;
-    assign write_bypass = !read_pending && backlog_single && write_valid && front_room;
+    assign write_bypass = backlog_single && (read_pending ? front_count <= 2'd1 : front_room);
+    assign read_issue = readable && !write_bypass && {1'b0, front_count} + {2'd0, read_pending} <= 3'd2;
     assign push_bypass = !read_pending && backlog_empty && push && front_room;
     assign insert = read_pending || write_bypass || push_bypass;
+    assign insert_second = read_pending && write_bypass;
 
     always_comb begin
       if (read_pending)
@@ -168,7 +172,7 @@ module sgl_req_info #(
           fetch_next <= fetch_next + 1'b1;
         end
         read_pending <= read_issue;
-        front_count <= front_count + {1'b0, insert} - {1'b0, pop};
+        front_count <= front_count + {1'b0, insert} + {1'b0, insert_second} - {1'b0, pop};
       end
     end
 
@@ -177,7 +181,7 @@ module sgl_req_info #(
         read_bank <= fetch_pointer[AW-1:7];
     end
 
-    // a pop moves the front down, and an entry goes in behind the last one that stays
+    // a pop moves the front down, and entries go in behind the last one that stays
     logic [1:0] insert_position;
 
     assign insert_position = front_count - {1'b0, pop};
@@ -188,10 +192,14 @@ module sgl_req_info #(
     always_ff @(posedge clk) begin
       if (insert && insert_position == 2'd1)
         front[1] <= insert_data;
+      else if (insert_second && insert_position == 2'd0)
+        front[1] <= write_data;
       else if (pop)
         front[1] <= front[2];
       if (insert && insert_position == 2'd2)
         front[2] <= insert_data;
+      else if (insert_second && insert_position == 2'd1)
+        front[2] <= write_data;
     end
 
     // banks of 128 rows, entry index bits 8:7 choose the bank
