@@ -37,14 +37,14 @@ MUTANTS = {
     # g_lane[0].u_lane.u_segmenter: allowance_ok_next stuck at 0 in '!allowance_ok_next' of packet_aged
     29: [
         ("rtl/sgl_segmenter.sv",
-         "module sgl_segmenter (",
-         "module sgl_segmenter #(\n  parameter bit MUTANT = 0\n) ("),
+         "  parameter bit AGE_REGISTER   = 0\n) (",
+         "  parameter bit AGE_REGISTER   = 0,\n  parameter bit MUTANT         = 0\n) ("),
         ("rtl/sgl_segmenter.sv",
          "!allowance_ok_next) && complete_packets",
          "!(MUTANT ? 1'b0 : allowance_ok_next)) && complete_packets"),
         ("rtl/sgl_lane.sv",
-         "sgl_segmenter u_segmenter (",
-         "sgl_segmenter #(.MUTANT(LANE == 0)) u_segmenter ("),
+         "    .AGE_REGISTER   (AGE_REGISTER)\n  ) u_segmenter (",
+         "    .AGE_REGISTER   (AGE_REGISTER),\n    .MUTANT         (LANE == 0)\n  ) u_segmenter ("),
     ],
 }
 

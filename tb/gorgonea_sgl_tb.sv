@@ -431,15 +431,22 @@ module gorgonea_sgl_tb;
                        model.request_wqe[lane].size()));
   endtask
 
-  // GRANT_AGE holds bits 11:0 where the design has it, and is unmapped where it has not
+  // GRANT_AGE holds bits 11:0 where the design has it, and is unmapped where it has not. The
+  // writes come after the traffic, because the period of 1,443 cycles, or 4,096 for 0, would hold
+  // back the next copy and leave the grant age of the traffic unchecked for that long.
   task automatic check_grant_age_register();
     @(posedge apb_clk);
-    expect_grant_age(AGE_REGISTER ? 32'h20 : 32'h0, "GRANT_AGE after reset");
+    if (!AGE_REGISTER)
+      expect_grant_age(32'h0, "GRANT_AGE after reset");
     u_apb.expect_write(REG_GRANT_AGE, 32'hffff_f5a3, "grant age");
+    if (AGE_REGISTER)
+      u_packet.set_age_period(32'h5a3);
     expect_grant_age(AGE_REGISTER ? 32'h5a3 : 32'h0, "grant age");
     if (!AGE_REGISTER && u_apb.waits != 0)
       fail("GRANT_AGE takes wait states where it is unmapped");
     u_apb.expect_write(REG_GRANT_AGE, 32'h0, "grant age");
+    if (AGE_REGISTER)
+      u_packet.set_age_period(4096);
     expect_grant_age(32'h0, "grant age");
   endtask
 
@@ -456,8 +463,8 @@ module gorgonea_sgl_tb;
       return;
     @(posedge apb_clk);
     u_apb.expect_write(REG_GRANT_AGE, period, "grant age");
+    u_packet.set_age_period(period);
     expect_grant_age(period, "grant age");
-    u_packet.age_period = period;
   endtask
 
   task automatic set_host_latency(int unsigned latency);
@@ -1654,15 +1661,19 @@ module gorgonea_sgl_tb;
     bit [7:0] one_qp;
     bit done;
     window = 5000;
-    one_qp = lane_qp(0);
+    one_qp = lane_qp(NUM_LANES - 1);
     first = u_packet.beats;
     done = 0;
+
+    // One queue pair runs on the last lane with each first beat timed from its packet's
+    // eligibility, so that another lane that counts as aged while idle holds it back and shows.
+    u_packet.eligible_check = kind == 1;
     fork
       while (!done) begin
         if (u_wqe.queue.size() < 8) begin
           element_t elements[$];
           int lane;
-          lane = kind == 1 ? 0 : random_range(0, NUM_LANES - 1);
+          lane = kind == 1 ? NUM_LANES - 1 : random_range(0, NUM_LANES - 1);
           for (int i = 0, count = kind == 2 ? 4 : random_range(1, 4); i < count; i++)
             elements.push_back(element_in(lane, 0, 65536, kind == 2 ? 256 : 64 * random_range(4, 64), 64));
           u_wqe.send(model.inline_wqe(kind == 1 ? one_qp : lane_qp(lane), 3'd4, elements));
@@ -1680,6 +1691,7 @@ module gorgonea_sgl_tb;
         done = 1;
       end
     join
+    u_packet.eligible_check = 0;
     gbps = u_packet.window_bytes * 8.0 / (u_packet.window_cycles * period_ns);
     $display("FIGURE %s %0.2f", figure, gbps);
     note($sformatf("%s: %0d payload bytes in %0d cycles, host latency %0d", figure, u_packet.window_bytes,
@@ -2023,10 +2035,9 @@ module gorgonea_sgl_tb;
     if (u_apb.waits != 0)
       fail("an unmapped address takes wait states");
 
-    // On release 1.0 the check of the unmapped address waits for the end of the run, so that the
-    // traffic starts in the cycle in which it always has.
     if (AGE_REGISTER) begin
-      check_grant_age_register();
+      @(posedge apb_clk);
+      expect_grant_age(32'h20, "GRANT_AGE after reset");
       program_age();
     end
 
@@ -2059,8 +2070,7 @@ module gorgonea_sgl_tb;
       "info_fifo": test_info_fifo();
       default: fail($sformatf("no test named %s", test));
     endcase
-    if (!AGE_REGISTER)
-      check_grant_age_register();
+    check_grant_age_register();
 
     $display("%0d wqes accepted, %0d packets, %0d payload bytes, %0d statuses in %0d cycles",
              model.accepted, u_packet.packets, u_packet.bytes_total, model.statuses, cycle);

@@ -20,6 +20,12 @@ module sgl_packet_builder
   int unsigned buffer = 32;
   // the engine's grant age copy period, as the run programmed it
   int unsigned age_period = RELEASED_AGE_PERIOD;
+  // A new period applies from the engine's next copy, which the period counting at the write can
+  // hold back by its own length. Until age_settled the copies may be spaced by any period from
+  // age_shortest to age_longest.
+  int unsigned age_settled = 0;
+  int unsigned age_shortest = RELEASED_AGE_PERIOD;
+  int unsigned age_longest = RELEASED_AGE_PERIOD;
   int unsigned return_delay = 2;
   int unsigned drain_interval = 1;
   int unsigned starve_period = 0;
@@ -97,15 +103,44 @@ module sgl_packet_builder
     end
   endfunction
 
-  // a packet whose last read is at least 4P cycles old is preferred, and one whose last read is
+  // a write of GRANT_AGE, seen when its APB transfer ends, which is after the core has taken it
+  function automatic void set_age_period(int unsigned period);
+    if (cycle >= age_settled) begin
+      age_shortest = age_period;
+      age_longest = age_period;
+    end else begin
+      if (age_period < age_shortest)
+        age_shortest = age_period;
+      if (age_period > age_longest)
+        age_longest = age_period;
+    end
+    if (period < age_shortest)
+      age_shortest = period;
+    age_settled = cycle + age_longest + 8;
+    age_period = period;
+  endfunction
+
+  // a core reset returns the register to the released period and restarts the copies
+  function automatic void reset_age_period();
+    age_period = RELEASED_AGE_PERIOD;
+    age_shortest = RELEASED_AGE_PERIOD;
+    age_longest = RELEASED_AGE_PERIOD;
+    age_settled = cycle;
+  endfunction
+
+  // A packet whose last read is at least 4P cycles old is preferred, and one whose last read is
   // under 3P + 1 cycles old and whose window is not full is not, with reads timed at req_, which a
-  // lane reaches a few cycles after issue when the port is prompt
+  // lane reaches a few cycles after issue when the port is prompt. Across a change of P the packet
+  // is preferred by 4P after the later of its last read and age_settled, and is not preferred
+  // before three of the shortest periods that may apply.
   function automatic void check_grant(int lane, sgl_wqe wqe);
     int unsigned granted;
     int unsigned last_request;
     bit prompt;
     bit ready;
     bit ends;
+    int unsigned aged_from;
+    int unsigned fresh_period;
     string waiting;
     granted = cycle - 1;
     waiting = "";
@@ -118,7 +153,8 @@ module sgl_packet_builder
         continue;
       if (!model.packet_timing(next, next.sent, granted - 8, last_request, prompt, ready, ends))
         continue;
-      if (ready && granted >= last_request + 4 * age_period + 8 && !(ends && model.lane_status[other].size() != 0) &&
+      aged_from = last_request > age_settled ? last_request : age_settled;
+      if (ready && granted >= aged_from + 4 * age_period + 8 && !(ends && model.lane_status[other].size() != 0) &&
           waiting == "")
         waiting = $sformatf("lane %0d's %s waited at byte %0d, last read %0d cycles old", other,
                             next.name(), next.sent, granted - last_request);
@@ -127,7 +163,8 @@ module sgl_packet_builder
       contested++;
     if (!model.packet_timing(wqe, wqe.sent, granted, last_request, prompt, ready, ends))
       return;
-    if (!prompt || granted >= last_request + 2 * age_period)
+    fresh_period = last_request >= age_settled ? age_period : age_shortest;
+    if (!prompt || granted >= last_request + 2 * fresh_period)
       return;
     fresh_grants++;
     if (waiting != "") begin
@@ -384,6 +421,7 @@ module sgl_packet_builder
       pl_credit <= 0;
     end else if (pl_flush) begin
       in_flush = 1;
+      reset_age_period();
       to_grant = 0;
       available = 0;
       withheld = 0;

@@ -1,6 +1,12 @@
 `timescale 1ns / 1ps
 
+`ifndef SGL_TAG_WIDTH
+`define SGL_TAG_WIDTH 8
+`endif
+
 module x_after_reset_tb;
+
+  localparam int TAG_WIDTH = `SGL_TAG_WIDTH;
 
   logic         clk = 0;
   logic         apb_clk = 0;
@@ -11,7 +17,7 @@ module x_after_reset_tb;
   logic         req_valid;
   logic [63:0]  req_addr;
   logic [12:0]  req_len;
-  logic [7:0]   req_tag;
+  logic [TAG_WIDTH-1:0] req_tag;
   logic [4:0]   cpl_credit;
   logic         cpl_flush;
   logic         pl_valid;
@@ -66,7 +72,7 @@ module x_after_reset_tb;
     .req_tag        (req_tag),
     .cpl_valid      (1'b0),
     .cpl_data       (512'h0),
-    .cpl_tag        (8'h0),
+    .cpl_tag        ('0),
     .cpl_last       (1'b0),
     .cpl_err        (1'b0),
     .cpl_credit     (cpl_credit),
