@@ -380,10 +380,11 @@ address  name           domain access   reset   contents
 
 ``GRANT_AGE`` exists only in the derivative. In release 1.0 the address 0x024 is not in the
 table, so it reads 0, ignores writes and takes no wait state. A write takes effect at the next
-copy of the age at the latest (see the grant rule). Software sets ``P`` so that ``3P + 1`` is at
+copy of the age at the latest, which comes at most one period of the value in force before the
+write after it (see the grant rule). Software sets ``P`` so that ``3P + 1`` is at
 least the host read latency in ``clk`` cycles plus 20, which gives 512 at 1,475 cycles. The
-reset value is release 1.0's period and serves a host read latency of about 100 cycles,
-although the rule would ask for 40 there (specification, section Grant age). A core reset sets
+reset value is release 1.0's period and covers a host read latency of up to 77 cycles; a
+100-cycle host takes 40 (specification, section Grant age). A core reset sets
 the register back to 0x20, so software writes it again after each core reset, which
 the quiet period leaves time for.
 
