@@ -170,11 +170,50 @@ proc resize_late_leaves {block leaves} {
   }
 }
 
+# SRAM clock pins of the derivative
+# Each macro's clock buffer was sized at the clock tree stage on estimated
+# wires. On the extracted wires a macro whose clock pins end more than the
+# margin from the port registers' mean takes the size of its buffer that
+# brings them nearest to that mean. Only sizes are tried, so the extracted
+# wires stay valid for the choice.
+proc macro_clock_pins {buffer} {
+  set pins {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  }
+  return $pins
+}
+proc resize_macro_clocks {block buffers} {
+  global macro_clock_buffers
+  foreach buffer $buffers {
+    set pins [macro_clock_pins $buffer]
+    set original [[$buffer getMaster] getName]
+    set start [arrival_spread $pins]
+    set best [list $start $original]
+    foreach master $macro_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set spread [arrival_spread $pins]
+      if {$spread < [lindex $best 0]} { set best [list $spread $master] }
+    }
+    lassign $best spread master
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    puts [format "eco: %s from %.1f to %.1f ps from the mean, %s to %s" [$buffer getName] $start $spread $original $master]
+  }
+}
+set late_macros {}
+if {[info exists macro_clock_margin]} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    if {[arrival_spread [macro_clock_pins $inst]] > $macro_clock_margin} { lappend late_macros $inst }
+  }
+  puts [format "eco: %d SRAM clock buffers drive pins more than %.1f ps from the port registers' mean" [llength $late_macros] $macro_clock_margin]
+}
+
 # The ECO runs where setup or hold keeps less than its margin, which
 # covers the difference between this extraction and sign-off's. It follows
 # the fast-corner hold stage, so that setup that the padding cost is mended
 # with both corners in view.
-if {![llength $late_leaves] && $setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+if {![llength $late_leaves] && ![llength $late_macros] && $setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   puts "eco: nothing to mend"
   write_db $build_dir/eco.odb
   write_def $build_dir/eco.def
@@ -186,6 +225,7 @@ if {![llength $late_leaves] && $setup_before >= $eco_setup_margin && $hold_befor
   # repair on the extracted wires
   global_route -start_incremental
   resize_late_leaves $block $late_leaves
+  resize_macro_clocks $block $late_macros
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   buffer_logic_ports

@@ -37,7 +37,8 @@ set height_b $die_height_b
 set height [expr {$revision eq "B" ? $height_b : $height_a}]
 set rows_a [expr {int(round($height_a / $row_height))}]
 set sites [expr {int(round($width / $site_width))}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, %.1f%% of B's free area %.1f um2" $cell_area $macro_area [expr {100.0 * $cell_area / $free_area}] $free_area]
+set free_name [expr {$revision eq "DEEP" ? "the" : "B's"}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, %.1f%% of %s free area %.1f um2" $cell_area $macro_area [expr {100.0 * $cell_area / $free_area}] $free_name $free_area]
 puts [format "outline: A %.3f x %.3f um, B %.3f x %.3f um, revision %s" $width $height_a $width $height_b $revision]
 
 # The core stands a little inside the die, so that no rail reaches the edge
@@ -79,13 +80,19 @@ proc place {name x y orient {pin_offset 0.25}} {
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
 }
-set banks [macros_of fakeregfile_128x64]
+# The derivative's request-info banks share the prefetch banks' master and
+# are told apart by name.
+set banks [lsearch -all -inline -not [macros_of fakeregfile_128x64] *u_req_info*]
+set requests [lsearch -all -inline [macros_of fakeregfile_128x64] *u_req_info*]
 set contexts [macros_of fakeregfile_32x46]
 set regions [macros_of fakeram7_64x28]
 set pages [macros_of fakeram_256x64]
 set lanes [llength $pages]
 if {[llength $banks] != 16 || [llength $contexts] != 4 || $lanes ni {2 4} || [llength $regions] != 4 * $lanes} {
   error "floorplan: expected 16 banks, 4 contexts and 2 or 4 lanes of 4 region caches, found [llength $banks], [llength $contexts], $lanes and [llength $regions]"
+}
+if {[llength $requests] ni [list 0 [expr {4 * $lanes}]]} {
+  error "floorplan: expected 4 request-info banks a lane, found [llength $requests] for $lanes lanes"
 }
 proc size_of {master} {
   set master [[ord::get_db] findMaster $master]
@@ -130,14 +137,16 @@ for {set pair 0} {$pair < 8} {incr pair} {
 # The M5 track along the inner edge of each pin column is blocked. A via there
 # gets its M4 patch toward the macro, onto the supply bars that end 24 nm from
 # the pins, so the pins are reached from the next track out.
-set m5 [[ord::get_db_tech] findLayer M5]
-set pin_width [expr {round(0.024 * $dbu)}]
-foreach name $banks {
+proc block_pin_track {name} {
+  set block [ord::get_db_block]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set pin_width [expr {round(0.024 * [$block getDbUnitsPerMicron])}]
   set inst [$block findInst $name]
   set box [$inst getBBox]
   set track [expr {[$inst getOrient] eq "MY" ? [$box xMax] - $pin_width : [$box xMin] + $pin_width}]
   odb::dbObstruction_create $block $m5 [expr {$track - $pin_width / 2}] [$box yMin] [expr {$track + $pin_width / 2}] [$box yMax]
 }
+foreach name $banks { block_pin_track $name }
 
 # context macros
 # Two pairs in the middle band, between the lanes' crossbar slabs and the bank
@@ -147,8 +156,17 @@ set datapath_top [expr {$lanes * $slab_height + $pin_band}]
 set context_y [expr {floor(($bank_bottom - $context_clearance - $context_height) / $row_height) * $row_height}]
 if {$context_y < $datapath_top} { error "floorplan: context macros reach into the datapath below $datapath_top um" }
 set context_pair [expr {2 * $context_width + $context_channel}]
+# In the derivative each context pair stands under the gap between two bank
+# pairs, so that neither context macro lies under a bank channel's mouth.
+proc pair_gap_centre {pair} {
+  global banks block dbu
+  set left [[[$block findInst [lindex $banks [expr {2 * $pair + 1}]]] getBBox] xMax]
+  set right [[[$block findInst [lindex $banks [expr {2 * $pair + 2}]]] getBBox] xMin]
+  expr {($left + $right) / 2.0 / $dbu}
+}
 foreach pair {0 1} offset [list [expr {-$context_offset}] $context_offset] {
   set x [expr {$centre + $offset * $width - $context_pair / 2.0}]
+  if {[info exists context_bank_gaps]} { set x [expr {[pair_gap_centre [lindex $context_bank_gaps $pair]] - $context_pair / 2.0}] }
   place [lindex $contexts [expr {2 * $pair}]] $x $context_y MY
   place [lindex $contexts [expr {2 * $pair + 1}]] [expr {$x + $context_width + $context_channel}] $context_y R0
   lappend context_channels [list [expr {$x + $context_width}] [expr {$x + $context_width + $context_channel}]]
@@ -188,6 +206,50 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 
+# request-info banks
+# Two MY and R0 pairs a lane, side by side with their backs together, stand
+# on the top of the datapath band above the lane's own memories, so that the
+# lane's request and completion buses reach them beside the crossbar slabs.
+# The pairs keep out of the strip along the edge that holds the side ports'
+# registers, and each channel opens south toward the lane logic.
+set info_channels {}
+proc lane_of {name} {
+  if {![regexp {g_lane\\?\[([0-9]+)} $name -> lane]} { error "floorplan: $name is in no lane" }
+  return $lane
+}
+if {[llength $requests]} {
+  if {$lanes_per_side != 1} { error "floorplan: request-info banks are planned for one lane a side" }
+  set info_y [expr {ceil($datapath_top / $macro_grid - 1e-6) * $macro_grid}]
+  set info_top [expr {$info_y + $bank_height}]
+  set row_bottom [expr {double([[[$block findInst [lindex $banks 0]] getBBox] yMin]) / $dbu}]
+  if {$info_top > $row_bottom - $info_clearance} {
+    error [format "floorplan: request-info banks reach %.2f um, less than %.2f um below the bank row at %.2f um" $info_top $info_clearance $row_bottom]
+  }
+  set info_width [expr {4 * $bank_width + 2 * $info_channel + $info_pair_gap}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_banks [lsort -dictionary [lmap name $requests { expr {[lane_of $name] == $lane ? $name : [continue]} }]]
+    if {[llength $lane_banks] != 4} { error "floorplan: lane $lane has [llength $lane_banks] request-info banks" }
+    if {$lane < $lanes_per_side} {
+      set x [expr {$core_margin + $side_band}]
+    } else {
+      set x [expr {$core_right - $side_band - $info_width}]
+    }
+    for {set pair 0} {$pair < 2} {incr pair} {
+      set left [lindex $lane_banks [expr {2 * $pair}]]
+      place $left $x $info_y MY
+      set left_edge [expr {double([[[$block findInst $left] getBBox] xMax]) / $dbu}]
+      set channel [expr {ceil(($x + $bank_width + $info_channel - $left_edge) / $m5_pitch - 1e-6) * $m5_pitch}]
+      set right [lindex $lane_banks [expr {2 * $pair + 1}]]
+      place $right [expr {$left_edge + $channel}] $info_y R0 -0.25
+      lappend info_channels [list $left_edge [expr {$left_edge + $channel}]]
+      set x [expr {double([[[$block findInst $right] getBBox] xMax]) / $dbu + $info_pair_gap}]
+    }
+    foreach name $lane_banks { block_pin_track $name }
+  }
+  puts [format "floorplan: request-info banks from %.2f to %.2f um, %.2f um below the bank row, pairs %.2f um wide a lane" \
+    $info_y $info_top [expr {$row_bottom - $info_top}] $info_width]
+}
+
 # channel mouths
 # Soft blockages keep the placer from filling the openings of each channel, so
 # the macro pins' wires can leave it.
@@ -211,6 +273,31 @@ foreach channel $context_channels {
   lassign $channel x1 x2
   soft_blockage $x1 [expr {$context_y - $mouth}] $x2 [expr {$context_y + $mouth}]
   soft_blockage $x1 [expr {$context_y + $context_height - $mouth}] $x2 [expr {$context_y + $context_height + $mouth}]
+}
+foreach channel $info_channels {
+  lassign $channel x1 x2
+  soft_blockage $x1 [expr {$info_y - $mouth}] $x2 [expr {$info_y + $mouth}]
+  soft_blockage $x1 [expr {$info_top - $mouth}] $x2 [expr {$info_top + $mouth}]
+}
+
+# bands of the derivative
+# Row area in each horizontal band once the taps stand, for the check of
+# cell room on the placed layout.
+proc band_rows {low high} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$middle >= $low && $middle < $high} { set area [expr {$area + double([$box dx]) * [$box dy] / $dbu / $dbu}] }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$middle >= $low && $middle < $high} { set area [expr {$area - double([$box dx]) * [$box dy] / $dbu / $dbu}] }
+  }
+  return $area
 }
 
 set record [open $build_dir/outline.txt w]
@@ -285,6 +372,18 @@ place_row $north_right north [expr {$centre + 1.0}] [expr {$centre + 1.0 + [llen
 # taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+if {[llength $requests]} {
+  set row_top [expr {$row_bottom + $bank_height}]
+  set record [open $build_dir/bands.txt w]
+  puts $record "band bottom top row_area"
+  foreach {band low high} [list south 0 $datapath_top middle $datapath_top $row_bottom banks $row_bottom $row_top north $row_top $height] {
+    set free [band_rows $low $high]
+    puts $record [format "%s %.3f %.3f %.1f" $band $low $high $free]
+    puts [format "floorplan: %s band %.2f to %.2f um, %.1f um2 of rows free of taps" $band $low $high $free]
+  }
+  close $record
+}
 
 puts [format "floorplan: %d rows of %d sites, macros %.1f um2" $rows_a $sites $macro_area]
 write_db $build_dir/floorplan.odb

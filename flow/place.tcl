@@ -18,7 +18,7 @@ set bank_bottom [$core yMax]
 set gap_left [$core xMin]
 set gap_right [$core xMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [string match *u_req_info* [$inst getName]]} continue
   set box [$inst getBBox]
   set bank_top [expr {max($bank_top, [$box yMax])}]
   set bank_bottom [expr {min($bank_bottom, [$box yMin])}]

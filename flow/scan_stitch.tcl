@@ -59,7 +59,36 @@ foreach inst $flops {
     lappend first_stages [$inst getName]
   }
 }
-puts "scan_stitch: [llength $flops] flops, [llength $first_stages] synchronizer first stages"
+
+# A flop that takes data from the other clock through gates is held off the
+# chain ends too. The walk follows each gate's A input, as the floorplan
+# check does, and finds the derivative's register crossings that the walk
+# above stops at.
+proc gate_origin {net} {
+  global scan_master_prefix
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match $scan_master_prefix* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+foreach inst $flops {
+  set name [$inst getName]
+  if {$name in $first_stages} continue
+  set origin [gate_origin [[$inst findITerm D] getNet]]
+  if {$origin in {rst_n apb_rst_n} || ([dict exists $domain_of $origin] && [dict get $domain_of $origin] ne [dict get $domain_of $name])} {
+    lappend first_stages $name
+  }
+}
+puts "scan_stitch: [llength $flops] flops, [llength $first_stages] synchronizer first stages and crossing registers"
 
 # chains by location and clock gate
 # Core flops are cut into vertical stripes of equal count, one per chain. Each
@@ -113,7 +142,7 @@ set dbu [$block getDbUnitsPerMicron]
 # scan wires of the bands crowded the channel mouths there.
 set scan_band_top [expr {$dbu * 1e9}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && ![string match *u_req_info* [$inst getName]]} {
     set scan_band_top [expr {min($scan_band_top, [[$inst getBBox] yMin] - $scan_band_clearance * $dbu)}]
   }
 }

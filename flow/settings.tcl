@@ -68,6 +68,37 @@ set pin_layer_north M5
 set min_routing_layer M2
 set max_routing_layer M7
 
+# deep read window derivative
+# Its outline has no strip, so its free area is the die less the macros and
+# the bank row stands under its own north edge.
+if {$revision eq "DEEP"} {
+  set die_width 214.650
+  set die_height_a 143.100
+  set die_height_b 143.100
+  # Each context pair stands under the gap after a bank pair and low in the
+  # middle band. Under a bank channel's mouth it turned the channel's wires
+  # into the rows above it, where the global route overflowed.
+  set context_bank_gaps {2 4}
+  set context_clearance 21.6
+  # The narrower outline leaves the bank channels 6.64 um wide, so their rows
+  # between the halos are 4.48 um long. Rows that short are kept, or the
+  # banks' read registers and hold buffers would have to stand outside.
+  set row_min_width 4.3
+}
+# Each lane's four request-info banks stand in two MY and R0 pairs on top of
+# the datapath band above the lane's memories. Channels of 7.29 um keep rows
+# of 5.13 um between the halos, as the released bank channels do. The strip
+# along the side edge keeps one row's width for the side ports' registers, so
+# that the pairs end short of the third bank channel's mouth from that edge.
+set info_channel 7.29
+set info_pair_gap 2.16
+set side_band 6.48
+set info_clearance 4.32
+# Placed cells may fill each of the derivative's bands up to this share of
+# the rows left free of taps there. Revision B's south band was placed at
+# 0.80 and routed.
+set band_density 0.80
+
 # power grid
 set rail_width 0.018
 # width, pitch and offset in um, one strap of each net per pitch. The block
@@ -133,6 +164,11 @@ set route_setup_limit 80
 # the mouths of the bank channels, and the router cleared routes of 47 tracks
 # (revision A) and of 106 (revision B, 7% less area) there to no violation.
 set route_overflow_limit 150
+# The derivative's detailed routing starts only from a global route without
+# overflow.
+if {$revision eq "DEEP"} {
+  set route_overflow_limit 0
+}
 
 # scan
 set scan_chains 32
@@ -156,6 +192,12 @@ set eco_setup_margin 5
 set shift_hold_margin -0.1
 # delay cell on a reset input that keeps less than the ECO's margin in shift mode
 set reset_hold_buffer BUFx2_ASAP7_75t_R
+# The derivative's SRAM clock buffers are resized on the extracted wires
+# where their pins end more than this from the port registers' mean (ps).
+# The clock tree check allows 33.9 ps at the functional period.
+if {$revision eq "DEEP"} {
+  set macro_clock_margin 28.0
+}
 
 # finish
 # each threshold implant needs its own fillers

@@ -47,3 +47,11 @@ b_grant_rule_first,078c264,global route (setup),-128.9,,0.7,33,,,
 b_grant_rule,b2ab9e7 (flow uncommitted),ECO and finish (GDS),7.8,0.0,6.0,28,0,14900.3,74.0
 release_a,c5463cf,sign-off (SIGNOFF PASS),12.5,0.0,7.0,10,0,14953.9,69.4
 release_b,c5463cf,sign-off (SIGNOFF PASS),2.5,0.0,5.6,28,0,14900.3,74.5
+deep_first_floorplan,0e0e687 (flow and RTL uncommitted),global route trial,10.7,0.0,,50,,13128,74
+deep_channel_rows,0e0e687 (flow and RTL uncommitted),global route (overflow),-12.6,,0.3,110,,13166,74
+deep_contexts_under_gaps,0e0e687 (flow and RTL uncommitted),global route (overflow),-38.1,,0.5,106,,13079,74
+deep_contexts_low_16_2,0e0e687 (flow and RTL uncommitted),global route (overflow),-13.1,,0.0,17,,13103,74
+deep_contexts_low_21_6,0e0e687 (flow and RTL uncommitted),global route (overflow),-18.0,,0.3,14,,13088,74
+deep_side_strip_6_48,0e0e687 (flow and RTL uncommitted),global route (overflow),19.8,0.0,1.7,5,,13192,74
+release_a_rebuild_deep_flow,0e0e687 (flow uncommitted),ECO and finish (GDS),7.7,0.0,7.1,10,0,14953.9,69.0
+release_b_rebuild_deep_flow,0e0e687 (flow uncommitted),ECO and finish (GDS),7.7,0.0,6.0,28,0,14900.3,74.0

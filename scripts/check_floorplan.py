@@ -12,11 +12,26 @@ SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 ASPECT = 1.5
 STRIP_SHARE = 0.07
 TOLERANCE = 0.01
+REQUEST_INFO = "request_info"
+# the design review's footprint of a lane's four request-info banks, um
+INFO_WIDTH = (45.4, 52.0)
+INFO_HEIGHT = 34.0
 
 
-def read_settings(path):
+def read_settings(path, revision="A"):
+    # top-level settings, and those of the revision's own branches
     settings = {}
+    branch = None
     for line in open(path):
+        opening = re.match(r'if \{\$revision eq "(\w+)"\} \{$', line.strip())
+        if opening:
+            branch = opening.group(1)
+            continue
+        if branch is not None and line.strip() == "}":
+            branch = None
+            continue
+        if branch is not None and branch != revision:
+            continue
         match = re.match(r"set (\w+) (.+)$", line.strip())
         if not match:
             continue
@@ -159,6 +174,89 @@ def south_order(pins):
     return order
 
 
+def check_request_info(check, settings, outline, layout, boxes, channels, width, height):
+    """Request-info banks of the derivative, lane by lane. Returns their channels with both mouths."""
+    lane_of = {}
+    for name, box in boxes.items():
+        match = re.search(r"g_lane\\?\[(\d+)\\?\]", name)
+        if match:
+            lane_of[name] = int(match.group(1))
+    pages = {lane_of[name]: box for name, box in boxes.items() if box[0] == "fakeram_256x64"}
+    found, widths = channels(REQUEST_INFO)
+    least, most = float(settings["min_bank_channel"]), float(settings["bank_channel"])
+    check.expect(len(found) == 2 * len(pages) and all(least - TOLERANCE <= w <= most + TOLERANCE for w in widths),
+                 f"{len(found)} MY and R0 request-info pairs face channels of {sorted({round(w, 2) for w in widths})} um, "
+                 f"{least} to {most} planned")
+
+    # the side pin bands: the strip along each side edge over the span of its pins
+    band = float(settings["side_band"])
+    spans = {}
+    for name, pin in layout.pins.items():
+        if pin["place"] is None or pin["net"] in ("VDD", "VSS"):
+            continue
+        x, y = pin["place"]
+        edge = "west" if x < 1.0 else "east" if x > width - 1.0 else None
+        if edge and 1.0 < y < height - 1.0:
+            low, high = spans.get(edge, (y, y))
+            spans[edge] = (min(low, y), max(high, y))
+    strips = []
+    if "west" in spans:
+        strips.append((0.0, spans["west"][0], band, spans["west"][1]))
+    if "east" in spans:
+        strips.append((width - band, spans["east"][0], width, spans["east"][1]))
+
+    mouths = []
+    datapath_top = outline["datapath_top"]
+    for lane, page in sorted(pages.items()):
+        banks = [box for name, box in boxes.items() if box[0] == REQUEST_INFO and lane_of.get(name) == lane]
+        memories = [box for name, box in boxes.items() if box[0] in ("fakeram_256x64", "fakeram7_64x28") and lane_of.get(name) == lane]
+        if not check.expect(len(banks) == 4, f"lane {lane}: {len(banks)} request-info banks, 4 planned"):
+            continue
+        x1, y1 = min(box[2] for box in banks), min(box[3] for box in banks)
+        x2, y2 = max(box[4] for box in banks), max(box[5] for box in banks)
+        check.expect(INFO_WIDTH[0] <= x2 - x1 <= INFO_WIDTH[1] and y2 - y1 <= INFO_HEIGHT,
+                     f"lane {lane}: request-info banks take {x2 - x1:.2f} by {y2 - y1:.2f} um, "
+                     f"{INFO_WIDTH[0]} to {INFO_WIDTH[1]} by {INFO_HEIGHT} planned")
+        west = page[2] < width / 2
+        near = (x2 <= width / 2) if west else (x1 >= width / 2)
+        column = (min(box[2] for box in memories), max(box[4] for box in memories))
+        check.expect(near and x1 < column[1] and x2 > column[0] and y1 >= max(box[5] for box in memories) - TOLERANCE,
+                     f"lane {lane}: request-info banks above the lane's own memories on the {'west' if west else 'east'} side")
+        check.expect(y1 >= datapath_top - TOLERANCE,
+                     f"lane {lane}: request-info banks from {y1:.2f} um, above the crossbar slabs below {datapath_top:.2f} um")
+        clash = [strip for strip in strips if x1 < strip[2] and x2 > strip[0] and y1 < strip[3] and y2 > strip[1]]
+        check.expect(not clash, f"lane {lane}: request-info banks clear of the side pin bands, {band} um deep")
+        lane_channels = [channel for channel in found if x1 <= channel[0] and channel[1] <= x2]
+        # the south mouth of each channel opens toward the lane logic
+        blocked = [channel for channel in lane_channels
+                   if any(box[2] < channel[1] and box[4] > channel[0] and y1 - 10.0 < box[5] <= y1 + TOLERANCE
+                          for box in boxes.values())]
+        check.expect(len(lane_channels) == 2 and not blocked,
+                     f"lane {lane}: {len(lane_channels)} request-info channels, pins toward them, south mouths open")
+        mouths += [(channel[0], channel[1], y1, y2) for channel in lane_channels]
+    return mouths
+
+
+def check_bands(check, settings, layout, sizes, path):
+    """Cell room of the derivative's bands: placed cells over the rows that the floorplan left free."""
+    if not check.expect(os.path.exists(path), f"band record {path}"):
+        return
+    ceiling = float(settings["band_density"])
+    bands = [line.split() for line in open(path)][1:]
+    for name, low, high, free in bands:
+        low, high, free = float(low), float(high), float(free)
+        area = 0.0
+        for master, place in layout.components.values():
+            if master in MACROS or place is None or master not in sizes or master.startswith(("TAPCELL", "FILLER")):
+                continue
+            cell_width, cell_height = sizes[master]
+            if low <= place[1] + cell_height / 2 < high:
+                area += cell_width * cell_height
+        check.expect(area <= ceiling * free,
+                     f"{name} band {low:.1f} to {high:.1f} um: cells {area:.0f} um2 in {free:.0f} um2 of free rows, "
+                     f"{100 * area / free:.1f}%, ceiling {100 * ceiling:.0f}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold a placed layout to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -166,9 +264,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--outline", help="outline record of the floorplan stage (default: beside the DEF)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    parser.add_argument("--revision", choices=("A", "B", "DEEP"), default="A")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings, args.revision)
+    deep = args.revision == "DEEP"
     sizes = read_lef_sizes(args.lef_dir)
     layout = Def(args.def_path)
     check = Check()
@@ -178,14 +278,17 @@ def main():
     # outline
     _, _, width, height = layout.die
     aspect = ASPECT
-    strip = STRIP_SHARE
+    # the derivative has an outline of its own, without a strip
+    strip = 0.0 if deep else STRIP_SHARE
+    own = "the derivative" if deep else "revision A"
     height_a = outline["height_a"]
     height_b = outline["height_b"]
     check.expect(abs(width - outline["width"]) < TOLERANCE and abs(height - height_a) < TOLERANCE,
-                 f"die {width:.3f} x {height:.3f} um is revision A's outline")
-    check.expect(abs(width / height_a - aspect) < 0.005, f"revision A is {width / height_a:.4f} to 1, target {aspect}")
+                 f"die {width:.3f} x {height:.3f} um is {own}'s outline")
+    check.expect(abs(width / height_a - aspect) < 0.005, f"{own} is {width / height_a:.4f} to 1, target {aspect}")
     check.expect(abs((height_a - height_b) / height_a - strip) < 0.005,
-                 f"revision B loses {100 * (height_a - height_b) / height_a:.2f}% of the height, target {100 * strip:.0f}%")
+                 f"{'the north band' if deep else 'revision B'} loses {100 * (height_a - height_b) / height_a:.2f}% "
+                 f"of the height, target {100 * strip:.0f}%")
 
     # utilization
     macros = {name: entry for name, entry in layout.components.items() if entry[0] in MACROS}
@@ -194,28 +297,32 @@ def main():
     target = float(settings["utilization"])
     frozen = outline["scan_cell_area"] / free_b
     lanes = sum(1 for entry in macros.values() if entry[0] == "fakeram_256x64")
-    planned = 20 + 5 * lanes
+    planned = 20 + (9 if deep else 5) * lanes
+    free_name = "the free area" if deep else "B's free area"
+    north_name = "the north edge" if deep else "B's north edge"
     check.expect(lanes in (2, 4) and len(macros) == planned, f"{len(macros)} macros for {lanes} lanes, {planned} planned")
     check.expect(abs(frozen - target) < 0.005,
-                 f"scan-inserted cell area {outline['scan_cell_area']:.0f} um2 is {100 * frozen:.1f}% of B's free area "
+                 f"scan-inserted cell area {outline['scan_cell_area']:.0f} um2 is {100 * frozen:.1f}% of {free_name} "
                  f"{free_b:.0f} um2, target {100 * target:.0f}%")
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in layout.components.values()
                     if master not in MACROS and master in sizes)
     placed = cell_area / (width * height - macro_area)
     ceiling = float(settings["max_placed_utilization"])
-    check.expect(placed <= ceiling, f"placed cells and taps fill {100 * placed:.1f}% of A's free area, ceiling {100 * ceiling:.0f}%")
+    check.expect(placed <= ceiling, f"placed cells and taps fill {100 * placed:.1f}% of {own}'s free area, ceiling {100 * ceiling:.0f}%")
 
     # macros below B's north edge, orientations and channels
+    # The derivative's request-info banks share the prefetch banks' master and are told apart by name.
     boxes = {}
     for name, (master, place) in macros.items():
         x, y, orient = place
         macro_width, macro_height = sizes[master]
         if ORIENT[orient] in ("R90", "R270", "MY90", "MX90"):
             macro_width, macro_height = macro_height, macro_width
-        boxes[name] = (master, ORIENT[orient], x, y, x + macro_width, y + macro_height)
+        group = REQUEST_INFO if "u_req_info" in name else master
+        boxes[name] = (group, ORIENT[orient], x, y, x + macro_width, y + macro_height)
     top = max(box[5] for box in boxes.values())
     check.expect(top <= height_b - float(settings["north_band"]) + TOLERANCE,
-                 f"highest macro edge {top:.2f} um leaves the band below B's north edge {height_b:.2f} um")
+                 f"highest macro edge {top:.2f} um leaves the band below {north_name} {height_b:.2f} um")
     orients = {box[1] for box in boxes.values()}
     check.expect(orients <= {"R0", "MY"}, f"macro orientations {sorted(orients)} keep pins on a west or east edge")
 
@@ -248,6 +355,9 @@ def main():
         east = [box for box in boxes.values() if box[0] == master and box[2] >= width / 2]
         check.expect(all(box[1] == "MY" for box in west) and all(box[1] == "R0" for box in east) and len(west) == len(east),
                      f"{master}: west half MY, east half R0, pins toward the lane logic")
+    info_channels = []
+    if deep:
+        info_channels = check_request_info(check, settings, outline, layout, boxes, channels, width, height)
 
     # keep-outs
     halo = float(settings["macro_halo"])
@@ -268,6 +378,12 @@ def main():
     mouths = sum(1 for x1, x2, _ in bank_channels if any(box[0] <= x1 + site and box[2] >= x2 - site for box in soft))
     check.expect(mouths == len(bank_channels) and len(soft) >= 2 * len(bank_channels),
                  f"{len(soft)} soft blockages, {mouths} bank channel mouths covered")
+    if deep:
+        covered = sum(1 for x1, x2, y1, y2 in info_channels for y in (y1, y2)
+                      if any(box[0] <= x1 + site and box[2] >= x2 - site and box[1] <= y <= box[3] for box in soft))
+        check.expect(covered == 2 * len(info_channels),
+                     f"{covered} of {2 * len(info_channels)} request-info channel mouths under a soft blockage")
+        check_bands(check, settings, layout, sizes, os.path.join(os.path.dirname(outline_path), "bands.txt"))
 
     # pins
     pins = layout.pins

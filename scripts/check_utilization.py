@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--outline", required=True, help="outline record of the floorplan stage")
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--revision", choices=("A", "B"), default="A")
+    parser.add_argument("--revision", choices=("A", "B", "DEEP"), default="A")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -84,7 +84,8 @@ def main():
     die, cell_area, macro_area = read_def(args.def_file, read_lef_sizes(args.lef_dir))
 
     failures = 0
-    height = outline["height_a"] if args.revision == "A" else outline["height_b"]
+    # the derivative's outline has no strip, so its two heights are one
+    height = outline["height_a"] if args.revision in ("A", "DEEP") else outline["height_b"]
     if abs(die[0] - outline["width"]) > 0.01 or abs(die[1] - height) > 0.01:
         print(f"FAIL: die {die[0]:.3f} x {die[1]:.3f} um is not revision {args.revision}'s outline {outline['width']:.3f} x {height:.3f} um")
         failures += 1
@@ -92,23 +93,27 @@ def main():
     frozen = 100.0 * outline["scan_cell_area"] / free_b
     final = 100.0 * cell_area / free_b
     free_a = outline["width"] * outline["height_a"] - macro_area
-    print(f"revision {args.revision}: B free area {free_b:.1f} um2, macros {macro_area:.1f} um2, "
-          f"final cells {100.0 * cell_area / free_a:.1f}% of A's free area")
+    free_name = "the free area" if args.revision == "DEEP" else "B's free area"
+    if args.revision == "DEEP":
+        print(f"revision DEEP: free area {free_b:.1f} um2, macros {macro_area:.1f} um2")
+    else:
+        print(f"revision {args.revision}: B free area {free_b:.1f} um2, macros {macro_area:.1f} um2, "
+              f"final cells {100.0 * cell_area / free_a:.1f}% of A's free area")
 
     # The outline was fixed at RTL freeze. The scan-inserted netlist is the synthesized one
     # with its scan flops, as revision A counts it at its floorplan.
     if abs(frozen - target) > 0.5:
-        print(f"FAIL: scan-inserted cells {outline['scan_cell_area']:.1f} um2 are {frozen:.1f}% of B's free area, target {target:.0f}%")
+        print(f"FAIL: scan-inserted cells {outline['scan_cell_area']:.1f} um2 are {frozen:.1f}% of {free_name}, target {target:.0f}%")
         failures += 1
     else:
-        print(f"pass: scan-inserted cells {outline['scan_cell_area']:.1f} um2 are {frozen:.1f}% of B's free area, target {target:.0f}%")
+        print(f"pass: scan-inserted cells {outline['scan_cell_area']:.1f} um2 are {frozen:.1f}% of {free_name}, target {target:.0f}%")
 
     # Revision B must hold the final cells as well.
     if final > ceiling:
-        print(f"FAIL: final cells {cell_area:.1f} um2 are {final:.1f}% of B's free area, ceiling {ceiling:.0f}%")
+        print(f"FAIL: final cells {cell_area:.1f} um2 are {final:.1f}% of {free_name}, ceiling {ceiling:.0f}%")
         failures += 1
     else:
-        print(f"pass: final cells {cell_area:.1f} um2 are {final:.1f}% of B's free area, ceiling {ceiling:.0f}%")
+        print(f"pass: final cells {cell_area:.1f} um2 are {final:.1f}% of {free_name}, ceiling {ceiling:.0f}%")
     return 1 if failures else 0
 
 

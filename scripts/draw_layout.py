@@ -13,6 +13,7 @@ GROUPS = [
     ("context macros", re.compile(r"u_context"), 0x8a3fc0),
     ("region caches", re.compile(r"g_region"), 0xd08a20),
     ("page caches", re.compile(r"u_xlate"), 0xc03030),
+    ("request-info banks", re.compile(r"u_req_info"), 0x20a0a0),
 ]
 EDGE_COLOURS = {"south": 0x108010, "north": 0xd02090, "east": 0x1090c0, "west": 0xa07010}
 DENSITY_SHADES = [0xeef3ea, 0xd8e6cf, 0xbcd4ad, 0x9cbf88, 0x7aa764]
