@@ -13,6 +13,8 @@ STAGES := floorplan:netlist_a pdn:floorplan place:pdn detail_place:place \
 export FLOW_NETLIST := $(BUILD)/flow/scan_stitch.v
 SIGNOFF_CONFIG := signoff/gorgonea_sgl_b.toml
 PICTURE := doc/layout_b.png
+PICTURE_OPTIONS := --north-b 136.35
+DESIGN := design.json
 else
 FLOW := $(BUILD)/flow
 STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitch:place detail_place:scan_stitch \
@@ -20,18 +22,32 @@ STAGES := floorplan:synth pdn:floorplan scan_swap:pdn place:scan_swap scan_stitc
 unexport FLOW_NETLIST
 SIGNOFF_CONFIG := signoff/gorgonea_sgl.toml
 PICTURE := doc/layout.png
+PICTURE_OPTIONS := --north-b 136.35
+DESIGN := design.json
 endif
+
+# The deep read window derivative is revision A's flow on the same RTL with
+# the parameter values of its own design description, in an outline of its own.
+ifeq ($(REVISION),DEEP)
+FLOW := $(BUILD)/flow_deep
+SIGNOFF_CONFIG := signoff/gorgonea_sgl_deep.toml
+PICTURE := doc/layout_deep.png
+PICTURE_OPTIONS :=
+DESIGN := designs/gorgonea_sgl_deep.json
+endif
+
+# revision B keeps A's outline record
+OUTLINE := $(if $(filter B,$(REVISION)),$(BUILD)/flow,$(FLOW))/outline.txt
 
 export FLOW_BUILD := $(FLOW)
 
 include tools/tools.mk
 -include model/model.mk
 
-# the design description, design.json or a derivative's, gives the RTL files and defines
-DESIGN ?= design.json
+# the design description gives the RTL files and defines
 DESIGN_FILES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 export SYNTH_DEFINES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("defines", [])))'))
-BENCH_TOP = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])'),gorgonea_sgl_tb)
+BENCH_TOP = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])'),gorgonea_sgl_tb)
 SETTINGS := flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
@@ -114,7 +130,7 @@ route-trial: detail_place
 # by group, cell density, pin bands and revision B's north edge
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 picture: $(LAST_STAGE)
-	$(PYTHON_EXE) scripts/draw_layout.py --def $(FLOW)/final.def --out $(PICTURE) --north-b 136.35 \
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(FLOW)/final.def --out $(PICTURE) $(PICTURE_OPTIONS) \
 	  --lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64,$(PLATFORM_LEF)/$(macro).lef)
 
@@ -122,19 +138,36 @@ picture: $(LAST_STAGE)
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
 	@printf '%s\n' $(sort $(wildcard tb/models/*.sv)) $(DESIGN_FILES) tests/xcheck/x_after_reset_tb.sv > $(BUILD)/xcheck/files.f
-	$(SIM) --seed $(SEED) -f $(BUILD)/xcheck/files.f --top x_after_reset_tb > $(BUILD)/xcheck/run.log 2>&1 || { tail -n 5 $(BUILD)/xcheck/run.log; exit 1; }
+	$(SIM) --seed $(SEED) -f $(BUILD)/xcheck/files.f $(addprefix +define+,$(SYNTH_DEFINES)) --top x_after_reset_tb > $(BUILD)/xcheck/run.log 2>&1 || { tail -n 5 $(BUILD)/xcheck/run.log; exit 1; }
 	@tail -n 1 $(BUILD)/xcheck/run.log
 
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
 sim:
-	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --lanes $(LANES) --seeds $(SEED) --out $(BUILD)/sim/lanes$(LANES)
+	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --seeds $(SEED) \
+	  --out $(BUILD)/sim/$(REVISION)_lanes$(LANES)
 
-# workload and tables runs at more bench seeds, with misses listed in signoff/pending
+# workload and tables runs at more bench seeds, with misses listed in signoff/pending,
+# and the derivative's runs at a 1 us host
+SEED_TESTS = workload tables $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
 BENCH_SEEDS ?= 5 8 12
 bench-seeds:
-	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --lanes $(LANES) --tests workload tables \
-	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/seeds_lanes$(LANES)
+	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
+	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
+
+# request-info FIFO in SRAM against a reference queue, at three seeds
+.PHONY: req-info-test
+REQ_INFO_SOURCE ?= rtl/sgl_req_info.sv
+req-info-test:
+	@mkdir -p $(BUILD)/req_info
+	@printf '%s\n' tb/models/fakeregfile_128x64.sv rtl/sgl_icg.sv rtl/sgl_mem_elem.sv $(REQ_INFO_SOURCE) \
+	  tests/req_info/req_info_tb.sv > $(BUILD)/req_info/files.f
+	@status=0; for seed in 1 2 3; do \
+	  log=$(BUILD)/req_info/seed$$seed.log; \
+	  if $(SIM) --seed $$seed -f $(BUILD)/req_info/files.f --top req_info_tb > $$log 2>&1 && grep -q '^REQ_INFO PASS' $$log; then \
+	    echo "seed $$seed: pass, $$(grep -m1 ' cycles, ' $$log)"; \
+	  else echo "seed $$seed: FAIL, $$(grep -m1 -e '^error' -e 'FAIL' $$log), log in $$log"; status=1; fi; \
+	done; exit $$status
 
 # sequential equivalence of each surviving mutant's RTL, synthesized, to the RTL as written
 MUTANTS ?= 4 19
@@ -193,7 +226,7 @@ mutant-formal-bad: formal-sources
 	$(call run_formal,$(FORMAL_BAD),FAIL)
 
 # equivalence of the placed, stitched netlist to the RTL
-EQUIV_DIR = $(realpath $(BUILD))/flow/equivalence
+EQUIV_DIR = $(realpath $(BUILD))/$(notdir $(FLOW))/equivalence
 equivalence: report
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(FLOW)/placed_eq.v $(EQUIV_DIR)/in/placed.v
@@ -207,7 +240,7 @@ early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def
 
 check-floorplan: detail_place
-	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt --revision $(REVISION)
 
 # own checks on the final layout, each failing on its own
 OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan
@@ -219,7 +252,7 @@ check-slvt: finish
 	python3 scripts/check_slvt.py --def $(FLOW)/final.def
 
 check-utilization: finish
-	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(BUILD)/flow/outline.txt --settings $(SETTINGS) --revision $(REVISION)
+	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(OUTLINE) --settings $(SETTINGS) --revision $(REVISION)
 
 # every mode at the slow and the fast corner, on the ECO's extracted parasitics
 check-clock-tree: finish
@@ -232,36 +265,63 @@ check-clock-tree: finish
 check-scan: finish
 	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(FLOW)/scan_shift --simulator "$(SIM) --seed $(SEED)"
 
-# both revisions, each with its own configuration and own checks
+# every level with its own configuration and own checks, then B against A
 .PHONY: signoff-revision
 signoff-revision: flow
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
+# B's pins and its proof against A are part of the verdict, and fail it
 signoff:
-	@status=0; for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
-	  $(MAKE) --no-print-directory bench-seeds || status=1; exit $$status
+	@status=0; for revision in A B DEEP; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	  $(MAKE) --no-print-directory compare-pins || status=1; \
+	  $(MAKE) --no-print-directory equivalence-b || status=1; \
+	  for revision in A DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
+	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, the pin comparison and B's proof pass"; \
+	  else echo "make signoff: FAIL"; fi; exit $$status
 
+# Sign-off's source checks and the simulations run beside the layouts, about
+# half an hour each on this machine. Each layout keeps the thread count that
+# it was closed at.
+.PHONY: ci-function ci-layout ci-layout-deep
 ci:
 	python3 -m pytest -q tests
-	$(MAKE) mutant-formal
-	signoff run signoff/gorgonea_sgl.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) sim LANES=4
-	$(MAKE) xcheck
-	$(MAKE) flow
-	$(MAKE) early check-floorplan equivalence
-	$(MAKE) REVISION=B flow
-	$(MAKE) compare-pins equivalence-b
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
-# hand-off views of both revisions: GDS, LEF, Liberty at SS, TT and FF,
+ci-function:
+	$(MAKE) --no-print-directory mutant-formal req-info-test
+	signoff run signoff/gorgonea_sgl.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_a
+	signoff run signoff/gorgonea_sgl_deep.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep
+	$(MAKE) --no-print-directory sim LANES=4
+	$(MAKE) --no-print-directory REVISION=DEEP sim
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory REVISION=DEEP xcheck
+
+ci-layout:
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory early check-floorplan equivalence
+	$(MAKE) --no-print-directory REVISION=B flow
+	$(MAKE) --no-print-directory compare-pins equivalence-b
+	$(MAKE) --no-print-directory ci-layout-deep
+
+# The derivative's flow runs as far as it goes until it first routes: its
+# route stage needs a global route without overflow, which it has not had.
+ci-layout-deep:
+	$(MAKE) --no-print-directory REVISION=DEEP route-trial
+	$(MAKE) --no-print-directory REVISION=DEEP early check-floorplan
+
+# hand-off views of every level: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, SPEF, the SDC of each mode, pin order and scan chains
 FLOW_A := $(BUILD)/flow
 FLOW_B := $(BUILD)/flow_b
+FLOW_DEEP := $(BUILD)/flow_deep
 VIEWS := $(BUILD)/views
 VIEW_STEPS := abstract func shift SS TT FF
 
-.PHONY: views views-A views-B compare-pins equivalence-b
+.PHONY: views views-A views-B views-DEEP compare-pins equivalence-b
 
 # $(1) revision, $(2) its layout folder
+# The LEF and Liberty written are read back, and their pins held to the
+# final DEF and netlist.
 define views_of
 views-$(1):
 	@for file in final.odb final.def final.v final.gds scan_chains.txt; do \
@@ -273,16 +333,20 @@ views-$(1):
 	  FLOW_BUILD=$(2) REVISION=$(1) VIEW=$$$$view VIEWS_DIR=$(VIEWS)/$(1) $$(PNR) flow/views.tcl \
 	    > $(VIEWS)/$(1)/work/$$$$view.log 2>&1 || { tail -n 20 $(VIEWS)/$(1)/work/$$$$view.log; exit 1; }; \
 	done
+	python3 scripts/check_views.py --def $(2)/final.def --lef $(VIEWS)/$(1)/gorgonea_sgl.lef \
+	  --netlist $(VIEWS)/$(1)/gorgonea_sgl.v --lib $(foreach corner,SS TT FF,$(VIEWS)/$(1)/gorgonea_sgl_$(corner).lib)
 	@ls $(VIEWS)/$(1)
 endef
 $(eval $(call views_of,A,$(FLOW_A)))
 $(eval $(call views_of,B,$(FLOW_B)))
+$(eval $(call views_of,DEEP,$(FLOW_DEEP)))
 
-# each revision's layout is brought up to date first
+# each level's layout is brought up to date first
 views:
 	$(MAKE) --no-print-directory REVISION=A finish
 	$(MAKE) --no-print-directory REVISION=B finish
-	$(MAKE) --no-print-directory views-A views-B
+	$(MAKE) --no-print-directory REVISION=DEEP finish
+	$(MAKE) --no-print-directory views-A views-B views-DEEP
 
 # south, east and west pins of B exactly as in A, north pins in A's order on B's edge
 compare-pins:
