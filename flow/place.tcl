@@ -37,6 +37,10 @@ $band setMaxDensity $north_band_density
 set gap [odb::dbBlockage_create $block $gap_left $bank_bottom $gap_right $bank_top]
 $gap setMaxDensity $centre_gap_density
 
+if {[info exists write_data_registers]} {
+  set_placement_padding -instances [get_cells $write_data_registers] -left $register_padding -right $register_padding
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 odb::dbBlockage_destroy $band
