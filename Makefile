@@ -279,9 +279,9 @@ signoff:
 	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, the pin comparison and B's proof pass"; \
 	  else echo "make signoff: FAIL"; fi; exit $$status
 
-# Sign-off's source checks and the simulations run beside the layouts, about
-# half an hour each on this machine. Each layout keeps the thread count that
-# it was closed at.
+# Sign-off's source checks, the simulations and the derivative's layout run
+# beside revisions A and B, about half an hour each on this machine. Each
+# layout keeps the thread count that it was closed at.
 .PHONY: ci-function ci-layout ci-layout-deep
 ci:
 	python3 -m pytest -q tests
@@ -295,19 +295,17 @@ ci-function:
 	$(MAKE) --no-print-directory REVISION=DEEP sim
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory REVISION=DEEP xcheck
+	$(MAKE) --no-print-directory ci-layout-deep
 
 ci-layout:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory early check-floorplan equivalence
 	$(MAKE) --no-print-directory REVISION=B flow
 	$(MAKE) --no-print-directory compare-pins equivalence-b
-	$(MAKE) --no-print-directory ci-layout-deep
 
-# The derivative's flow runs as far as it goes until it first routes: its
-# route stage needs a global route without overflow, which it has not had.
 ci-layout-deep:
-	$(MAKE) --no-print-directory REVISION=DEEP route-trial
-	$(MAKE) --no-print-directory REVISION=DEEP early check-floorplan
+	$(MAKE) --no-print-directory REVISION=DEEP flow
+	$(MAKE) --no-print-directory REVISION=DEEP early check-floorplan equivalence
 
 # hand-off views of every level: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, SPEF, the SDC of each mode, pin order and scan chains

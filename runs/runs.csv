@@ -55,3 +55,13 @@ deep_contexts_low_21_6,0e0e687 (flow and RTL uncommitted),global route (overflow
 deep_side_strip_6_48,0e0e687 (flow and RTL uncommitted),global route (overflow),19.8,0.0,1.7,5,,13192,74
 release_a_rebuild_deep_flow,0e0e687 (flow uncommitted),ECO and finish (GDS),7.7,0.0,7.1,10,0,14953.9,69.0
 release_b_rebuild_deep_flow,0e0e687 (flow uncommitted),ECO and finish (GDS),7.7,0.0,6.0,28,0,14900.3,74.0
+deep_frozen_netlist,6d14dfb,global route (overflow),0.9,,3.4,11,,,
+deep_write_data_padding_m5,6d14dfb (flow uncommitted),global route (overflow),0.6,,0.0,5,,13120,74
+deep_bank_channels_30,6d14dfb (flow uncommitted),global route (overflow),6.4,,4.9,8,,,
+deep_m5_without_padding,6d14dfb (flow uncommitted),global route (overflow),4.0,,0.5,21,,,
+deep_write_data_held_low,6d14dfb (flow uncommitted),global route (overflow),-46.4,,4.0,131,,,
+deep_padding_m2_35,6d14dfb (flow uncommitted),global route (overflow),1.8,,4.8,7,,,
+deep_padding_m2_m4,6d14dfb (flow uncommitted),global route (overflow),2.2,,0.0,6,,,
+deep_detailed_route,5430721 (flow uncommitted),ECO and finish (GDS),6.3,0.0,5.6,5,0,14078.6,65.6
+deep_m5_straps_5p4,5430721 (flow uncommitted),global route (overflow),,,,19,,,
+deep_rows_cut_under_lanes,5430721 (flow uncommitted),global route (overflow),,,,122,,,

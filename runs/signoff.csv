@@ -37,3 +37,24 @@ gorgonea_sgl_b,setup_slack_ns,0.002516
 gorgonea_sgl_b,synth_cells,66763
 gorgonea_sgl_b,timed_endpoints,96407
 gorgonea_sgl_b,wire_length_um,860125
+gorgonea_sgl_deep,bench_cpl_use_pct,99.65
+gorgonea_sgl_deep,bench_cycles,11812
+gorgonea_sgl_deep,bench_miss_stall_cycles,2
+gorgonea_sgl_deep,bench_payload_gbps,755.27
+gorgonea_sgl_deep,bench_payload_gbps_1us,755.27
+gorgonea_sgl_deep,bench_payload_gbps_1us_one_qp,755.27
+gorgonea_sgl_deep,bench_payload_gbps_1us_short,755.27
+gorgonea_sgl_deep,bench_reset_quiet_cycles,2053
+gorgonea_sgl_deep,cell_area_um2,14078.6
+gorgonea_sgl_deep,core_area_um2,30331.2
+gorgonea_sgl_deep,die_area_um2,30716.4
+gorgonea_sgl_deep,excepted_endpoints,368
+gorgonea_sgl_deep,exceptions,12
+gorgonea_sgl_deep,hold_slack_ns,0.004637
+gorgonea_sgl_deep,max_delays_ns,0.6779
+gorgonea_sgl_deep,period_ns,0.6779
+gorgonea_sgl_deep,power_mw,377.659
+gorgonea_sgl_deep,setup_slack_ns,0.010615
+gorgonea_sgl_deep,synth_cells,64397
+gorgonea_sgl_deep,timed_endpoints,88726
+gorgonea_sgl_deep,wire_length_um,860446
