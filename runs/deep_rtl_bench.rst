@@ -136,5 +136,7 @@ release 1.0's (c5463cf)::
     e7b8a71eedb41426a5b0575fba1bc086  build/flow/final.def
     1175e9526fdbadbad002af7d05a303f3  build/flow_b/final.def
 
-Both gates pass, and release 1.0's sign-off results stand for them. No whole
-sign-off run of A or B was made on this commit.
+Both gates pass, and release 1.0's sign-off results stand for them. After the
+derivative's last flow change (3b02d70), ``make views`` rebuilt A and B in the
+working build at eight threads once more, and gave the same four md5 sums. No
+whole sign-off run of A or B was made on main.

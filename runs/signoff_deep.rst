@@ -51,5 +51,32 @@ The setup path at SS runs from a scan input through its func-mode budget of the 
 as on revision B. Port-register skew at SS in func mode is 16.8 ps against 33.9 ps, and the
 clock slew at most 28.7 ps against 60 ps.
 
+Request-info banks
+------------------
+
+The review's case D2 asks for setup at SS into the request-info banks on the signed-off
+layout. On the run's SS parasitics (``build/signoff/gorgonea_sgl_deep/parasitics/SS.spef``)
+with the final DEF and ``constraints/func.sdc`` in the layout tool, ``report_checks -to`` the
+1,152 input pins of the eight banks gave::
+
+  g_lane[1].u_lane.u_req_info.g_sram.g_bank[0].u_bank.u_macro/ren_in   slack  83.74 ps (setup)
+  g_lane[1].u_lane.u_req_info.g_sram.g_bank[0].u_bank.u_macro/raddr_in[3] slack 59.74 ps (hold)
+
+The worst setup path starts at the FIFO's fetch pointer, and the write register's paths to
+the write pins have more slack, so the segmenter's loop ends on flops as planned.
+
+Views read back
+---------------
+
+``make views`` in the working build at e8de3af wrote every level's views and read each LEF
+and Liberty back (``scripts/check_views.py``)::
+
+  views gorgonea_sgl: 1779 LEF signal pins, 1779 netlist ports, 3 Liberty files, 1779 DEF signal pins, outline 219.942 x 146.61 um: pass
+  views gorgonea_sgl: 1779 LEF signal pins, 1779 netlist ports, 3 Liberty files, 1779 DEF signal pins, outline 219.942 x 136.35 um: pass
+  views gorgonea_sgl: 1787 LEF signal pins, 1787 netlist ports, 3 Liberty files, 1787 DEF signal pins, outline 214.65 x 143.1 um: pass
+
+for A, B and the derivative, whose eight more pins are the new bits of ``req_tag`` and
+``cpl_tag``.
+
 Not run: ``--release`` (release 1.1 has not been made), and the derivative's views were written
 from the working build, not from an empty checkout.
