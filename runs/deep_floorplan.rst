@@ -6,10 +6,9 @@ runs revision A's stages on the same RTL with the defines of its own design
 description. Its 38 macros are release 1.0's 30, placed by the released rules,
 and four ``fakeregfile_128x64`` request-info banks a lane, which the floorplan
 finds by the name ``u_req_info`` and tells apart from the prefetch banks. The
-RTL, the derivative's design description and the synthesis script are the RTL
-worktree's uncommitted files. The first placements used the netlist
-``c912f346`` (64,422 cells). The RTL files changed under the worktree during
-the trials, so every run from seed 2 with the contexts 21.6 um below the bank
+RTL, the derivative's design description and the synthesis script were not
+yet committed. The first placements used the netlist ``c912f346`` (64,422
+cells). The RTL changed during the trials, so every run from seed 2 with the contexts 21.6 um below the bank
 row on used ``6000f28f`` (64,458 cells, 20,555 registers, 12,236.8 um2 with
 scan flops), and the seed-1 figures before it are not on the same netlist. The flow scripts are main (0e0e687)
 with the changes of this record, uncommitted.
@@ -144,7 +143,7 @@ release database with the margin lowered to 5 ps (24 buffers, the worst from
 Release 1.0
 -----------
 
-Revisions A and B were rebuilt from this worktree at ``THREADS=8``, each
+Revisions A and B were rebuilt from these scripts at ``THREADS=8``, each
 alone. Their synthesized netlist, stitched netlist and final DEFs equal the
 release's::
 
