@@ -312,9 +312,19 @@ M5 straps every 5.4 um (from 10.8)  global route overflow 19 tracks (limit 10):
                                     the route stage stopped
 rows cut below the lower lanes'     global route overflow 122 tracks: the
 memories                            placement moved as a whole
+cells kept out of those rows at     gate passes (setup +5.9 ps, hold +6.2 ps),
+detailed placement (blockages       but VDD still drops 3.15%, now at a port
+between the taps)                   buffer at (42.309, 0.81) um
+M5 straps in the other order (VDD   global route overflow 65 tracks: the route
+at 44.04 um, offset 5.70)           stage stopped
 =================================== ============================================
 
-Neither was kept, and the miss stands in ``signoff/pending`` with its figure.
-A fix that keeps the placement, such as straps added only in those rows or
-the lower lanes' memories set flush with the core edge and the layout closed
-again, is open.
+None was kept, and the miss stands in ``signoff/pending`` with its figure. The
+global route of this floorplan moves by tens of tracks when the M5 straps
+move at all, so a fix needs room at the foot of the lane memories in the
+floorplan itself (the south pins starting further from the lane memories, or
+those memories flush with the core edge), closed again from placement. The
+third run shows that the drop is not only under the memories: the port
+buffers of the first south pins, which start at x = 42.9 um beside the west
+lane's region caches, sit in the bottom rows at the same distance from a VDD
+strap. The M5 straps there alternate VSS at 44.04 um and VDD at 49.44 um.

@@ -65,3 +65,5 @@ deep_padding_m2_m4,6d14dfb (flow uncommitted),global route (overflow),2.2,,0.0,6
 deep_detailed_route,5430721 (flow uncommitted),ECO and finish (GDS),6.3,0.0,5.6,5,0,14078.6,65.6
 deep_m5_straps_5p4,5430721 (flow uncommitted),global route (overflow),,,,19,,,
 deep_rows_cut_under_lanes,5430721 (flow uncommitted),global route (overflow),,,,122,,,
+deep_foot_rows_empty,814f603 (flow uncommitted),ECO and finish (GDS),5.9,0.0,6.2,5,0,,
+deep_m5_order_swapped,814f603 (flow uncommitted),global route (overflow),,,,65,,,
