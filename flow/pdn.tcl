@@ -45,5 +45,43 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# short straps where rows end at a macro far from the net's next strap
+# Copies the lower end of a core strap, with its via stacks, to another x:
+# a strap of the same width from the strap's own lower end up to y_top, with
+# a via at every rail and strap of the net that it crosses below y_top.
+proc add_supply_stub {net_name x_ref x_new y_top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set ref [expr {round($x_ref * $dbu)}]
+  set dx [expr {round($x_new * $dbu) - $ref}]
+  set top [expr {round($y_top * $dbu)}]
+  set strap {}
+  set copies 0
+  foreach box [$swire getWires] {
+    if {([$box xMin] + [$box xMax]) / 2 != $ref} continue
+    set yc [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box isVia]} {
+      if {$yc > $top} continue
+      odb::dbSBox_create $swire [$box getBlockVia] [expr {$ref + $dx}] $yc [$box getWireShapeType]
+      incr copies
+    } elseif {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+      lappend strap $box
+    } elseif {$yc <= $top} {
+      odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax] [$box getWireShapeType]
+      incr copies
+    }
+  }
+  if {![llength $strap]} { error "supply stub: no upright strap of $net_name at x = $x_ref" }
+  # the strap's lowest piece
+  set box [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $strap] 0]
+  if {[$box yMin] >= $top} { error "supply stub: the strap of $net_name at x = $x_ref starts above $y_top um" }
+  odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] $top [$box getWireShapeType]
+  if {$copies == 0} { error "supply stub: no via below $y_top um on the strap of $net_name at x = $x_ref" }
+  puts "supply stub: $net_name on [[$box getTechLayer] getName] at x = $x_new um from y = [expr {[$box yMin] / double($dbu)}] to $y_top um, $copies vias and patches"
+}
+foreach stub $supply_stubs { add_supply_stub {*}$stub }
+
 write_db $build_dir/pdn.odb
 write_def $build_dir/pdn.def
