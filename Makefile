@@ -270,9 +270,19 @@ check-scan: finish
 signoff-revision: flow
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# B's pins and its proof against A are part of the verdict, and fail it
+# B's pins and its proof against A are part of the verdict, and fail it.
+# B starts from A's stitched netlist, so A and then B run beside the
+# derivative, each level's flow at its own pinned thread count; the output of
+# each branch is printed whole when it ends.
+.PHONY: signoff-ab signoff-deep
+signoff-ab:
+	@status=0; for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+
+signoff-deep:
+	@$(MAKE) --no-print-directory REVISION=DEEP signoff-revision
+
 signoff:
-	@status=0; for revision in A B DEEP; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	@status=0; $(MAKE) --no-print-directory --output-sync=recurse -k -j 2 signoff-ab signoff-deep || status=1; \
 	  $(MAKE) --no-print-directory compare-pins || status=1; \
 	  $(MAKE) --no-print-directory equivalence-b || status=1; \
 	  for revision in A DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
