@@ -328,3 +328,47 @@ third run shows that the drop is not only under the memories: the port
 buffers of the first south pins, which start at x = 42.9 um beside the west
 lane's region caches, sit in the bottom rows at the same distance from a VDD
 strap. The M5 straps there alternate VSS at 44.04 um and VDD at 49.44 um.
+
+The fix kept: a short VDD strap at the row ends
+-----------------------------------------------
+
+The floorplan's row list (``build/flow_deep/floorplan.def``) shows that no row stands under
+the lower lane memories: from the core's foot at 0.54 um to the memories' foot at 2.16 um,
+row segments run only from 18.36 to 25.16 um (the lane channel), from 42.01 to 172.69 um and
+from 189.49 to 196.29 um. The account above of six rows below the memories, and of cutting
+them, is therefore wrong about the rows. The voltage map of the failing run
+(``ir/VDD.voltage.csv``) and its current map give the cause: the rails of the bottom rows
+begin at 42.01 um, east of the west lane's region caches, and their first via stack to a VDD
+strap is the M5 strap at 49.44 um, 7.4 um away, with no VDD strap west of them. Elsewhere a
+rail meets a VDD strap every 10.8 um from both sides. The worst cells were the port buffers
+of the first south pins at 42.3 um (22.1 mV), and binned by 10 by 5 um the next bins were
+18.1 mV, near the context pairs.
+
+The pdn stage (``flow/pdn.tcl``) now copies the lower end of that strap, with its via stacks
+to the rails (V2 to V4) and its via to the first M6 VDD strap at 4.59 um, to x = 42.40 um:
+an M5 strap 0.216 um wide from 0.798 to 4.734 um, 33 vias and patches, listed for the
+derivative alone in ``flow/settings.tcl`` (``supply_stubs``). It stands 0.40 um west of the
+first south pin (M5 at 42.924 um) and clear of the region caches' grid. Revisions A and B
+take no stub, and both their final DEFs built with it stay byte for byte release 1.0's
+(``e7b8a71e...``, ``1175e952...``).
+
+From the floorplan of the kept layout, at ``THREADS=8`` (``make REVISION=DEEP flow``, 4
+minutes), the placement moved slightly (HPWL 662,440 um against 662,680), and:
+
+====================================== ==================== ====================
+figure                                 before (3b02d70)     with the stub
+====================================== ==================== ====================
+global-route overflow                  5 tracks             8 tracks, all
+                                                            horizontal
+router violations                      0                    0
+setup WNS, func SS / hold WNS, func FF 6.34 / 5.63 ps       7.90 / 6.15 ps
+final cells, cell area                 85,802, 14,078.6 um2 84,597, 13,971.2 um2
+static IR drop, VDD / VSS (sign-off)   3.16% / 2.38%        2.59% / 2.38%
+====================================== ==================== ====================
+
+The flow's figures are its gate's, the IR drop sign-off's whole run
+(``runs/signoff_deep.rst``). VDD's worst point is now at the pins of context macro 3
+(146.8, 69.0 um), 18.1 mV. Of the 8 overflow tracks one lies under the bank row at x =
+97.5 um and seven at the pin edges of banks near x = 97 and 172 um; detailed routing cleared
+them. The final DEF (md5 ``c9b2ddef3396aea89a0159f3e69be0b7``) was built twice, in the
+working build and in a separate build folder, with the same result.

@@ -45,16 +45,16 @@ gorgonea_sgl_deep,bench_payload_gbps_1us,755.27
 gorgonea_sgl_deep,bench_payload_gbps_1us_one_qp,755.27
 gorgonea_sgl_deep,bench_payload_gbps_1us_short,755.27
 gorgonea_sgl_deep,bench_reset_quiet_cycles,2053
-gorgonea_sgl_deep,cell_area_um2,14078.6
+gorgonea_sgl_deep,cell_area_um2,13971.2
 gorgonea_sgl_deep,core_area_um2,30331.2
 gorgonea_sgl_deep,die_area_um2,30716.4
 gorgonea_sgl_deep,excepted_endpoints,368
 gorgonea_sgl_deep,exceptions,12
-gorgonea_sgl_deep,hold_slack_ns,0.004637
+gorgonea_sgl_deep,hold_slack_ns,0.00568
 gorgonea_sgl_deep,max_delays_ns,0.6779
 gorgonea_sgl_deep,period_ns,0.6779
-gorgonea_sgl_deep,power_mw,377.659
-gorgonea_sgl_deep,setup_slack_ns,0.010615
+gorgonea_sgl_deep,power_mw,376.901
+gorgonea_sgl_deep,setup_slack_ns,0.013152
 gorgonea_sgl_deep,synth_cells,64397
 gorgonea_sgl_deep,timed_endpoints,88726
-gorgonea_sgl_deep,wire_length_um,860446
+gorgonea_sgl_deep,wire_length_um,855248

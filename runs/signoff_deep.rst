@@ -1,69 +1,74 @@
 Sign-off of the deep read window derivative
 ===========================================
 
-One whole sign-off run judged the derivative's routed layout::
+One whole sign-off run judged the derivative's routed layout with the short VDD strap of
+``runs/deep_floorplan.rst`` (section The fix kept)::
 
   signoff run signoff/gorgonea_sgl_deep.toml -j 8 --record
 
-It ran on the working build of the derivative (``make REVISION=DEEP THREADS=8 flow``), built
-from the frozen RTL (5430721) with the flow committed in 3b02d70, whose settings differ from
-the build's only in the floorplan check's band bar and comments. The layout was built again
-from those committed scripts afterwards, and its final DEF is byte for byte the one judged
-(md5 ``ac13c62f2490caba1b07dc70bc17de11``). The run took 42 minutes at eight cores and wrote
-the derivative's 21 figures to ``runs/signoff.csv``.
+It ran in a separate checkout of c3ed561 with the flow changes of 1c986f0 applied and its own
+build folder (``make REVISION=DEEP THREADS=8 flow``). The layout was built again in the
+working build from the committed scripts of 1c986f0, and its final DEF is byte for byte the
+one judged (md5 ``c9b2ddef3396aea89a0159f3e69be0b7``). The run took 33 minutes at eight
+cores and wrote the derivative's 21 figures to ``runs/signoff.csv``. The previous layout's
+run (3b02d70, final DEF ``ac13c62f...``) failed the static IR drop on VDD at 3.16%; its
+figures are in the table at the end.
 
 Verdict
 -------
 
 ::
 
-  SIGNOFF FAIL gorgonea_sgl_deep (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  figures: bench_payload_gbps=755.27 bench_cycles=11812 bench_cpl_use_pct=99.65 bench_payload_gbps_1us=755.27 bench_payload_gbps_1us_one_qp=755.27 bench_payload_gbps_1us_short=755.27 bench_miss_stall_cycles=2 bench_reset_quiet_cycles=2053 synth_cells=64397 die_area_um2=30716 core_area_um2=30331 cell_area_um2=14079 wire_length_um=8.6045e+05 power_mw=377.66 period_ns=0.6779 setup_slack_ns=0.010615 hold_slack_ns=0.004637 timed_endpoints=88726 exceptions=12 excepted_endpoints=368 max_delays_ns=0.6779
+  SIGNOFF FAIL gorgonea_sgl_deep (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  figures: bench_payload_gbps=755.27 bench_cycles=11812 bench_cpl_use_pct=99.65 bench_payload_gbps_1us=755.27 bench_payload_gbps_1us_one_qp=755.27 bench_payload_gbps_1us_short=755.27 bench_miss_stall_cycles=2 bench_reset_quiet_cycles=2053 synth_cells=64397 die_area_um2=30716 core_area_um2=30331 cell_area_um2=13971 wire_length_um=8.5525e+05 power_mw=376.9 period_ns=0.6779 setup_slack_ns=0.013152 hold_slack_ns=0.00568 timed_endpoints=88726 exceptions=12 excepted_endpoints=368 max_delays_ns=0.6779
 
-The one failing item::
+Both drops now pass, and the one failing item is the pending row of the old miss, which the
+run's checkout still held::
 
-  FAIL  ir           1 of 2 items passed, 1160 s
-        fail drop/VDD: 3.1583 % (at most 3), 22.1 mV at hold26498 (42.255, 0.81)
+  ir drop/VDD  pass  2.5894 % (at most 3), 18.1 mV at g_group[3].u_context.u_macro (146.812, 69.024)
+  ir drop/VSS  pass  2.379 % (at most 3), 16.7 mV at g_lane[0].u_lane.u_key_check.g_region[0].u_mem.u_ram (33.569, 4.896)
+  ir pending/drop/VDD  fail  nothing fails under the pending row gorgonea_sgl_deep:ir:drop/VDD: remove the row
 
-VSS drops 2.38%. The cause and the two fixes tried are in ``runs/deep_floorplan.rst`` (section
-Static IR drop); the miss stands in ``signoff/pending``. Every other check passed, among them
-the locked goals (the three 1 us figures at 755.27 Gb/s each), bench (16 items), gate
-simulation (24), coverage (lines 99.35%, branches 98.35%), mutants (27 of 30 and 19 of 20 in
-control logic), equivalence, crossings, DRC and LVS.
+The row left ``signoff/pending`` in 1c986f0. The lock was not applicable because that
+checkout had no locked files beside it; the release run compares it. Every other check
+passed, among them the locked goals (the three 1 us figures at 755.27 Gb/s each), bench (16
+items), gate simulation (24), coverage, mutants (27 of 30, survivors 4, 15, 19 and 101),
+equivalence, crossings, routing (0 violations, 0 shorts, 0 opens), DRC (258 rules) and LVS.
+A whole run that ends SIGNOFF PASS is the release run's.
 
 Timing
 ------
 
-Setup and hold WNS in ns, on the run's extracted parasitics with 5% OCV:
+Setup and hold WNS in ns, on the run's extracted parasitics:
 
 ====== ====== ========== ========== ===================================================
-mode   corner setup      hold       worst setup endpoint
+mode   corner setup      hold       worst endpoint
 ====== ====== ========== ========== ===================================================
-func   SS     +0.0106    +0.0154    ``scan_in[8]`` to a prefetch pointer's scan input
-func   TT     +0.1164    +0.0088
-func   FF     +0.1662    +0.0046    hold: intake context data into context macro 3
-shift  SS     +0.1441    +0.0154
-shift  TT     +0.3224    +0.0088
-shift  FF     +0.4190    +0.0046
+func   SS     +0.0132    +0.0172    setup: a lane 0 segmenter's element remainder
+func   TT     +0.1346    +0.0108
+func   FF     +0.1730    +0.0057    hold: lane 0 landing FIFO entry 3 into its next stage
+shift  SS     +0.1627    +0.0172
+shift  TT     +0.3281    +0.0108
+shift  FF     +0.4174    +0.0057
 ====== ====== ========== ========== ===================================================
 
-The setup path at SS runs from a scan input through its func-mode budget of the locked limits,
-as on revision B. Port-register skew at SS in func mode is 16.8 ps against 33.9 ps, and the
-clock slew at most 28.7 ps against 60 ps.
+Against the previous layout's run: setup at func SS +13.2 ps (was +10.6), hold at FF
++5.7 ps (was +4.6), power 376.9 mW (was 377.7), cell area 13,971.2 um2 (was 14,078.6).
 
 Request-info banks
 ------------------
 
 The review's case D2 asks for setup at SS into the request-info banks on the signed-off
-layout. On the run's SS parasitics (``build/signoff/gorgonea_sgl_deep/parasitics/SS.spef``)
-with the final DEF and ``constraints/func.sdc`` in the layout tool, ``report_checks -to`` the
-1,152 input pins of the eight banks gave::
+layout. On the run's SS parasitics (``build/signoff/gorgonea_sgl_deep/parasitics/SS.spef`` of
+the run above) with the final DEF's database, ``constraints/func.sdc`` and propagated clocks
+in the layout tool, ``report_checks -to`` the 1,168 input pins of the eight banks gave::
 
-  g_lane[1].u_lane.u_req_info.g_sram.g_bank[0].u_bank.u_macro/ren_in   slack  83.74 ps (setup)
-  g_lane[1].u_lane.u_req_info.g_sram.g_bank[0].u_bank.u_macro/raddr_in[3] slack 59.74 ps (hold)
+  g_lane[0].u_lane.u_req_info.g_sram.g_bank[2].u_bank.u_macro/ren_in        slack 63.92 ps (setup)
+  g_lane[0].u_lane.u_req_info.g_sram.g_bank[1].u_bank.u_macro/wdata_in[37]  slack 51.13 ps (hold)
 
 The worst setup path starts at the FIFO's fetch pointer, and the write register's paths to
-the write pins have more slack, so the segmenter's loop ends on flops as planned.
+the write pins have more slack, so the segmenter's loop ends on flops as planned. On the
+previous layout the same report read 83.74 ps (setup, lane 1 bank 0) and 59.74 ps (hold).
 
 Views read back
 ---------------
@@ -78,5 +83,4 @@ and Liberty back (``scripts/check_views.py``)::
 for A, B and the derivative, whose eight more pins are the new bits of ``req_tag`` and
 ``cpl_tag``.
 
-Not run: ``--release`` (release 1.1 has not been made), and the derivative's views were written
-from the working build, not from an empty checkout.
+The views above were written from the previous layout (e8de3af).
