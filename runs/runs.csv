@@ -67,3 +67,4 @@ deep_m5_straps_5p4,5430721 (flow uncommitted),global route (overflow),,,,19,,,
 deep_rows_cut_under_lanes,5430721 (flow uncommitted),global route (overflow),,,,122,,,
 deep_foot_rows_empty,814f603 (flow uncommitted),ECO and finish (GDS),5.9,0.0,6.2,5,0,,
 deep_m5_order_swapped,814f603 (flow uncommitted),global route (overflow),,,,65,,,
+deep_vdd_stub_42p40,1c986f0,ECO and finish (GDS),7.9,0.0,6.2,8,0,13971.2,65.1

@@ -55,6 +55,23 @@ shift  FF     +0.4174    +0.0057
 Against the previous layout's run: setup at func SS +13.2 ps (was +10.6), hold at FF
 +5.7 ps (was +4.6), power 376.9 mW (was 377.7), cell area 13,971.2 um2 (was 14,078.6).
 
+Own checks
+----------
+
+``make REVISION=DEEP own-checks`` on the same layout (working build at 646b15d) passed::
+
+  pass: SLVT share 6.0%, limit 25%
+  pass: scan-inserted cells 12233.0 um2 are 57.0% of the free area, target 57%
+  pass: final cells 13971.2 um2 are 65.1% of the free area, ceiling 70%
+  pass: core_clk port registers 1917, insertion 319.1 ps (307.9 to 337.1), skew 29.2 ps, 18.0 ps from the mean, limit 33.9 ps
+  pass: 66 SRAM clock pins within -26.2 to 10.7 ps of the port registers' mean
+  pass: scan shift through 32 chains (2677 bits checked, 0 wrong)
+
+The clock lines are func mode at SS; over both modes and SS and FF the SRAM clock pins lie
+between -26.2 and +11.1 ps of the mean, so none is within 5 ps of the 33.9 ps bound and the
+ECO's SRAM clock resizing had nothing to do. Sign-off's own port skew at func SS reads 18.1 ps
+from the mean.
+
 Request-info banks
 ------------------
 
@@ -83,4 +100,10 @@ and Liberty back (``scripts/check_views.py``)::
 for A, B and the derivative, whose eight more pins are the new bits of ``req_tag`` and
 ``cpl_tag``.
 
-The views above were written from the previous layout (e8de3af).
+The views above were written from the previous layout (e8de3af). On the layout with the VDD
+strap, ``make views-DEEP`` in the working build at 646b15d wrote the derivative's views again
+and read them back::
+
+  views gorgonea_sgl: 1787 LEF signal pins, 1787 netlist ports, 3 Liberty files, 1787 DEF signal pins, outline 214.65 x 143.1 um: pass
+
+A's and B's layouts did not change, so their views were not written again.
