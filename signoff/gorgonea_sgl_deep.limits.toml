@@ -117,3 +117,8 @@ min = 755.0
 [[goal]]
 figure = "bench_payload_gbps_1us_short"
 min = 755.0
+
+# the derivative's outline, fixed at its RTL freeze: 214.650 x 143.100 um, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 30717.0
