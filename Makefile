@@ -36,6 +36,22 @@ PICTURE_OPTIONS :=
 DESIGN := designs/gorgonea_sgl_deep.json
 endif
 
+# ECO 1 is a patch on the routed databases of revisions A and B: the RTL and
+# bench of eco/ applied to a copy, and stages of its own in a folder of its own.
+ECO1_SOURCE := $(BUILD)/eco1/source
+ifeq ($(REVISION),ECO1)
+FLOW := $(BUILD)/flow_eco1
+START := $(BUILD)/flow
+SIGNOFF_CONFIG := signoff/gorgonea_sgl_eco1.toml
+DESIGN := designs/gorgonea_sgl_eco1.json
+endif
+ifeq ($(REVISION),ECO1B)
+FLOW := $(BUILD)/flow_b_eco1
+START := $(BUILD)/flow_b
+SIGNOFF_CONFIG := signoff/gorgonea_sgl_b_eco1.toml
+DESIGN := designs/gorgonea_sgl_eco1.json
+endif
+
 # revision B keeps A's outline record
 OUTLINE := $(if $(filter B,$(REVISION)),$(BUILD)/flow,$(FLOW))/outline.txt
 
@@ -74,6 +90,13 @@ define run_stage
 	  fi; \
 	fi
 endef
+
+# the patched RTL and bench, copied afresh on every call
+.PHONY: eco1-source
+eco1-source:
+	@rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
+	@cp -r rtl tb $(ECO1_SOURCE)/
+	@patch -s -p1 -d $(ECO1_SOURCE) < eco/eco1.patch
 
 # synthesis
 synth:
