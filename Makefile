@@ -41,23 +41,35 @@ endif
 ECO1_SOURCE := $(BUILD)/eco1/source
 ifeq ($(REVISION),ECO1)
 FLOW := $(BUILD)/flow_eco1
+START_REVISION := A
 START := $(BUILD)/flow
 SIGNOFF_CONFIG := signoff/gorgonea_sgl_eco1.toml
-DESIGN := designs/gorgonea_sgl_eco1.json
+PICTURE := doc/layout_eco1.png
 endif
 ifeq ($(REVISION),ECO1B)
 FLOW := $(BUILD)/flow_b_eco1
+START_REVISION := B
 START := $(BUILD)/flow_b
 SIGNOFF_CONFIG := signoff/gorgonea_sgl_b_eco1.toml
+PICTURE := doc/layout_b_eco1.png
+endif
+ifneq ($(START),)
 DESIGN := designs/gorgonea_sgl_eco1.json
+STAGES := eco1_patch:eco1_netlist eco_hold:eco1_patch eco:eco_hold eco_shift:eco finish:eco_shift
+export FLOW_START := $(START)
 endif
 
 # revision B keeps A's outline record
-OUTLINE := $(if $(filter B,$(REVISION)),$(BUILD)/flow,$(FLOW))/outline.txt
+OUTLINE := $(if $(filter B ECO1 ECO1B,$(REVISION)),$(BUILD)/flow,$(FLOW))/outline.txt
+
+# An ECO level's stages run with its start revision's settings and repair rules.
+FLOW_REVISION := $(if $(START_REVISION),$(START_REVISION),$(REVISION))
+EARLY_DEF := $(if $(START),$(FLOW)/eco1_patch.def,$(FLOW)/detail_place.def)
 
 export FLOW_BUILD := $(FLOW)
 
 include tools/tools.mk
+include tools/eco.mk
 -include model/model.mk
 
 # the design description gives the RTL files and defines
@@ -99,7 +111,7 @@ eco1-source:
 	@patch -s -p1 -d $(ECO1_SOURCE) < eco/eco1.patch
 
 # synthesis
-synth:
+synth: $(if $(START),eco1-source)
 	$(call run_stage,synth,$(wildcard $(DESIGN)) $(DESIGN_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,$(SYNTH) $(FLOW) $(THREADS) constraints/func.sdc $(DESIGN_FILES))
 
 # revision B's start: A's stitched netlist, whose hash is its stamp
@@ -109,6 +121,17 @@ netlist_a:
 	@mkdir -p $(FLOW)
 	@cp $(BUILD)/flow/scan_chains.txt $(FLOW)/scan_chains.txt
 	@sha256sum < $(BUILD)/flow/scan_stitch.v | cut -d' ' -f1 > $(FLOW)/netlist_a.stamp
+
+# ECO 1's netlist: the patched RTL synthesized, with the start layout's scan
+# chains and a place in them for each new register
+.PHONY: start-layout eco1_netlist
+start-layout:
+	@$(MAKE) --no-print-directory REVISION=$(START_REVISION) finish
+
+eco1_netlist: synth start-layout
+	$(call run_stage,eco1_netlist,$(FLOW)/synth.stamp $(START)/final.def $(START)/final.v $(START)/scan_chains.txt scripts/eco_netlist.py,\
+	  python3 scripts/eco_netlist.py --start $(START)/final.v --start-chains $(START)/scan_chains.txt \
+	    --new $(FLOW)/synth.v --out $(FLOW)/eco1_netlist.v --chains $(FLOW)/scan_chains.txt)
 
 # layout stages, each on the database of the one before it
 LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
@@ -120,12 +143,13 @@ route_inputs := flow/port_buffers.tcl
 eco_hold_inputs := flow/eco_route.tcl
 eco_inputs := flow/eco_route.tcl flow/port_buffers.tcl
 eco_shift_inputs := flow/eco_route.tcl
+eco1_patch_inputs := flow/eco_route.tcl $(ECO_NETLIST_HOOK)
 finish_inputs := flow/merge_gds.py
 
 define layout_stage
 .PHONY: $(1)
 $(1): $(2)
-	$$(call run_stage,$(1),$(FLOW)/$(2).stamp flow/$(1).tcl $(SETTINGS) $(SDC) $$($(1)_inputs),FLOW_INPUT=$(2) $$(PNR) flow/$(1).tcl)
+	$$(call run_stage,$(1),$(FLOW)/$(2).stamp flow/$(1).tcl $(SETTINGS) $(SDC) $$($(1)_inputs),FLOW_INPUT=$(2) REVISION=$(FLOW_REVISION) $$(PNR) flow/$(1).tcl)
 endef
 $(foreach pair,$(STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
@@ -158,7 +182,7 @@ picture: $(LAST_STAGE)
 	    $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64,$(PLATFORM_LEF)/$(macro).lef)
 
 # four-state check: no control output unknown after reset
-xcheck:
+xcheck: $(if $(START),eco1-source)
 	@mkdir -p $(BUILD)/xcheck
 	@printf '%s\n' $(sort $(wildcard tb/models/*.sv)) $(DESIGN_FILES) tests/xcheck/x_after_reset_tb.sv > $(BUILD)/xcheck/files.f
 	$(SIM) --seed $(SEED) -f $(BUILD)/xcheck/files.f $(addprefix +define+,$(SYNTH_DEFINES)) --top x_after_reset_tb > $(BUILD)/xcheck/run.log 2>&1 || { tail -n 5 $(BUILD)/xcheck/run.log; exit 1; }
@@ -166,7 +190,7 @@ xcheck:
 
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
-sim:
+sim: $(if $(START),eco1-source)
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --seeds $(SEED) \
 	  --out $(BUILD)/sim/$(REVISION)_lanes$(LANES)
 
@@ -174,9 +198,37 @@ sim:
 # and the derivative's runs at a 1 us host
 SEED_TESTS = workload tables $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
 BENCH_SEEDS ?= 5 8 12
-bench-seeds:
+bench-seeds: $(if $(START),eco1-source)
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
 	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
+
+# ECO 1's bench on release 1.1's RTL: the phase of G1's case must fail at two
+# lanes and on the derivative, whose RTL keeps release 1.1's hold, and the
+# derivative's core-reset run at 1 us, with WQEs that need no read in its
+# quiet period, must pass
+ECO1_BEFORE = $(BUILD)/eco1/before
+.PHONY: eco1-before
+eco1-before: eco1-source
+	@mkdir -p $(ECO1_BEFORE)
+	@python3 scripts/eco_bench_design.py --design design.json --bench $(ECO1_SOURCE) --out $(ECO1_BEFORE)/release.json
+	@python3 scripts/eco_bench_design.py --design designs/gorgonea_sgl_deep.json --bench $(ECO1_SOURCE) --run +test=grant_latency \
+	  --out $(ECO1_BEFORE)/deep.json
+	@status=0; for design in release deep; do \
+	  out=$(ECO1_BEFORE)/$${design}_grant; log="$$out/test=grant_latency,seed=$(SEED).log"; \
+	  if python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(ECO1_BEFORE)/$$design.json --lanes 2 \
+	      --seeds $(SEED) --tests grant_latency --out $$out > $$out.txt 2>&1; then \
+	    echo "$$design: the phase of G1's case passed on release 1.1's RTL, where it must fail"; status=1; \
+	  elif grep -q 'bus idle for' "$$log"; then \
+	    echo "$$design: the phase of G1's case fails on release 1.1's RTL, as it must: $$(grep -m1 '^FIGURE grant_idle_cycles' "$$log")"; \
+	  else echo "$$design: grant_latency failed for another reason, log in $$log"; status=1; fi; \
+	done; \
+	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(ECO1_BEFORE)/deep.json --lanes 2 \
+	  --seeds $(SEED) --tests core_reset_1us --out $(ECO1_BEFORE)/deep_reset || status=1; \
+	python3 scripts/eco_bench_design.py --design designs/gorgonea_sgl_deep.json --bench $(ECO1_SOURCE) --rtl $(ECO1_SOURCE) \
+	  --run +test=grant_latency --out $(ECO1_BEFORE)/deep_patched.json; \
+	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(ECO1_BEFORE)/deep_patched.json --lanes 2 \
+	  --seeds $(SEED) --tests grant_latency --out $(ECO1_BEFORE)/deep_patched_grant || status=1; \
+	exit $$status
 
 # request-info FIFO in SRAM against a reference queue, at three seeds
 .PHONY: req-info-test
@@ -259,8 +311,8 @@ equivalence: report
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
 
 # sign-off
-early: detail_place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/detail_place.def
+early: $(if $(START),eco1_patch,detail_place)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 check-floorplan: detail_place
 	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt --revision $(REVISION)
@@ -275,7 +327,7 @@ check-slvt: finish
 	python3 scripts/check_slvt.py --def $(FLOW)/final.def
 
 check-utilization: finish
-	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(OUTLINE) --settings $(SETTINGS) --revision $(REVISION)
+	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(OUTLINE) --settings $(SETTINGS) --revision $(FLOW_REVISION)
 
 # every mode at the slow and the fast corner, on the ECO's extracted parasitics
 check-clock-tree: finish
@@ -380,10 +432,11 @@ views:
 	$(MAKE) --no-print-directory views-A views-B views-DEEP
 
 # south, east and west pins of B exactly as in A, north pins in A's order on B's edge
+PIN_REPORT = $(VIEWS)/pin_comparison.txt
 compare-pins:
 	@mkdir -p $(VIEWS)
-	@python3 scripts/compare_pins.py --a $(FLOW_A)/final.def --b $(FLOW_B)/final.def > $(VIEWS)/pin_comparison.txt; \
-	  status=$$?; cat $(VIEWS)/pin_comparison.txt; exit $$status
+	@python3 scripts/compare_pins.py --a $(FLOW_A)/final.def --b $(FLOW_B)/final.def > $(PIN_REPORT); \
+	  status=$$?; cat $(PIN_REPORT); exit $$status
 
 # B's final netlist against A's, register by register, scan included
 EQUIV_B_DIR = $(realpath $(BUILD))/equivalence_b
@@ -397,3 +450,13 @@ equivalence-b:
 
 clean:
 	rm -rf $(FLOW)
+
+# the same two checks on the ECO 1 pair
+.PHONY: compare-pins-eco1 equivalence-b-eco1
+compare-pins-eco1:
+	@$(MAKE) --no-print-directory compare-pins FLOW_A=$(BUILD)/flow_eco1 FLOW_B=$(BUILD)/flow_b_eco1 \
+	  PIN_REPORT=$(VIEWS)/pin_comparison_eco1.txt
+
+equivalence-b-eco1:
+	@$(MAKE) --no-print-directory equivalence-b FLOW_A=$(BUILD)/flow_eco1 FLOW_B=$(BUILD)/flow_b_eco1 \
+	  EQUIV_B_DIR=$(realpath $(BUILD))/equivalence_b_eco1
