@@ -115,15 +115,17 @@ set macro_grid_halo 0.54
 # An SRAM draws up to 14 mA (10 mW in the workload), so wide M5 straps cross
 # its M4 supply bars every 1.2 um.
 set macro_strap {0.216 1.2 0.6}
-# Short straps where rows end at a macro with the net's next strap far away:
-# net, x of the strap whose lower end and vias are copied, new x, top in um.
-# The derivative's bottom rows begin at 42.01 um beside the west lane's region
-# caches, whose own straps stand over the macros only, so those rails met VDD
-# first at 49.44 um, and the port buffers of the first south pins there
-# dropped 3.16%. The stub reaches the first M6 VDD strap at 4.59 um.
+# Short supply straps at the west end of the bottom rows (the longest row at
+# the core's foot), each given by its net and the gap in um from the row end
+# to its west edge. A stub copies the lower end and vias of the net's nearest
+# M5 strap east of the row end, up to the net's first M6 strap. The
+# derivative's bottom rows begin beside the west lane's region caches, whose
+# own straps stand over the macros only, so those rails met VDD first 7.4 um
+# further east, and the port buffers of the first south pins there dropped
+# 3.16%.
 set supply_stubs {}
 if {$revision eq "DEEP"} {
-  set supply_stubs {{VDD 49.44 42.40 4.734}}
+  set supply_stubs {{VDD 0.28}}
 }
 
 # placement

@@ -14,6 +14,19 @@ cores and wrote the derivative's 21 figures to ``runs/signoff.csv``. The previou
 run (3b02d70, final DEF ``ac13c62f...``) failed the static IR drop on VDD at 3.16%; its
 figures are in the table at the end.
 
+The short strap was first given in the settings as three coordinates (the strap at 49.44 um
+copied to 42.40 um, up to 4.734 um). The power grid stage now finds it by query from the west
+end of the bottom rows, the nearest M5 VDD strap east of it and the first M6 VDD strap, and
+the settings keep only that rule and the 0.28 um gap from the row end. Its log reads::
+
+  supply stub: bottom rows from x = 42.012 um, nearest M5 VDD strap east of them at x = 49.440 um from y = 0.798 um, first M6 VDD strap up to y = 4.734 um
+  supply stub: VDD on M5 at x = 42.400 um from y = 0.798 to 4.734 um, 33 vias and patches
+
+From an empty build folder at eight threads, ``make REVISION=DEEP flow`` with the query gave
+the judged final DEF byte for byte (md5 ``c9b2ddef...``, 291 s), so this run stands for it.
+Revisions A and B take no strap, and their final DEFs stayed ``e7b8a71e...`` (232 s) and
+``1175e952...`` (253 s).
+
 Verdict
 -------
 
