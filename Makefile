@@ -259,13 +259,15 @@ mutant-proof:
 	  grep -m1 -i 'verdict' $$dir/run.log; \
 	done; exit $$status
 
-# compositional proofs that mutants 4 and 19 reach no port, with the open model checker
+# compositional proofs that mutants 4, 19 and 101 reach no port, with the open model checker
 # a job is an sby file and task, or the ready equivalence at a lane count
 FORMAL_DIR = $(realpath $(BUILD))/formal
 FORMAL_PROOFS := element_spacing:lanes2 element_spacing:lanes4 prefetch_ready:2 prefetch_ready:4 \
-  key_check_miter:proof context_access:lanes2 context_access:lanes4 context_edge_miter:proof
+  key_check_miter:proof context_access:lanes2 context_access:lanes4 context_edge_miter:proof \
+  req_info_miter:proof bank_address_miter:proof
 FORMAL_BAD := element_spacing:spacing4 prefetch_ready:other_lane key_check_miter:unassumed \
-  context_access:any_address context_edge_miter:unassumed context_edge_miter:unregistered
+  context_access:any_address context_edge_miter:unassumed context_edge_miter:unregistered \
+  req_info_miter:every_cycle req_info_miter:register bank_address_miter:any_address
 
 formal-sources:
 	@rm -rf $(FORMAL_DIR)/src $(FORMAL_DIR)/mutant_4 $(FORMAL_DIR)/mutant_19 && mkdir -p $(FORMAL_DIR)/src
@@ -273,6 +275,9 @@ formal-sources:
 	@python3 scripts/mutate_rtl.py 19 --out $(FORMAL_DIR)/mutant_19
 	@sed 's/^module sgl_key_check /module sgl_key_check_mutant /' $(FORMAL_DIR)/mutant_4/rtl/sgl_key_check.sv > $(FORMAL_DIR)/src/sgl_key_check_mutant.sv
 	@sed 's/^module sgl_mem_ctx /module sgl_mem_ctx_mutant /' $(FORMAL_DIR)/mutant_19/rtl/sgl_mem_ctx.sv > $(FORMAL_DIR)/src/sgl_mem_ctx_mutant.sv
+	@sed -f formal/write_index_mutant.sed rtl/sgl_req_info.sv > $(FORMAL_DIR)/src/sgl_req_info_mutant.sv
+	@sed -f formal/write_register_mutant.sed rtl/sgl_req_info.sv > $(FORMAL_DIR)/src/sgl_req_info_register_mutant.sv
+	@test $$(diff rtl/sgl_req_info.sv $(FORMAL_DIR)/src/sgl_req_info_mutant.sv | grep -c '^[<>]') = 4 || { echo "formal-sources: mutant 101's edit did not apply"; exit 1; }
 	@for file in formal/*.sby; do sed -e 's|@repo@|$(CURDIR)|g' -e 's|@mutants@|$(FORMAL_DIR)/src|g' $$file > $(FORMAL_DIR)/$$(basename $$file); done
 
 # $(1) jobs, $(2) the status that each must end with
@@ -345,23 +350,38 @@ check-scan: finish
 signoff-revision: flow
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# B's pins and its proof against A are part of the verdict, and fail it.
-# B starts from A's stitched netlist, so A and then B run beside the
-# derivative, each level's flow at its own pinned thread count; the output of
-# each branch is printed whole when it ends.
-.PHONY: signoff-ab signoff-deep
+# B's pins and its proofs against A are part of the verdict, and fail it.
+# Every layout is built first: A and then B beside the derivative, then the
+# ECO levels on A's and B's databases. Three branches of sign-off runs then go
+# side by side (A and B, the derivative, the two ECO levels), each at pinned
+# thread counts; the output of each branch is printed whole when it ends.
+.PHONY: layouts layouts-ab signoff-ab signoff-deep signoff-eco1
+layouts-ab:
+	@for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
+
+layouts:
+	@$(MAKE) --no-print-directory --output-sync=recurse -j 2 layouts-ab REVISION=DEEP finish
+	@for revision in ECO1 ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
+
 signoff-ab:
 	@status=0; for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
 
 signoff-deep:
 	@$(MAKE) --no-print-directory REVISION=DEEP signoff-revision
 
+signoff-eco1:
+	@status=0; for revision in ECO1 ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+
 signoff:
-	@status=0; $(MAKE) --no-print-directory --output-sync=recurse -k -j 2 signoff-ab signoff-deep || status=1; \
+	@status=0; $(MAKE) --no-print-directory layouts || status=1; \
+	  $(MAKE) --no-print-directory --output-sync=recurse -k -j 3 signoff-ab signoff-deep signoff-eco1 || status=1; \
 	  $(MAKE) --no-print-directory compare-pins || status=1; \
 	  $(MAKE) --no-print-directory equivalence-b || status=1; \
-	  for revision in A DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
-	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, the pin comparison and B's proof pass"; \
+	  $(MAKE) --no-print-directory compare-pins-eco1 || status=1; \
+	  $(MAKE) --no-print-directory equivalence-b-eco1 || status=1; \
+	  $(MAKE) --no-print-directory eco1-before || status=1; \
+	  for revision in A DEEP ECO1; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
+	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, both pin comparisons and both proofs of B pass"; \
 	  else echo "make signoff: FAIL"; fi; exit $$status
 
 # Sign-off's source checks, the simulations and the derivative's layout run
@@ -378,6 +398,9 @@ ci-function:
 	signoff run signoff/gorgonea_sgl_deep.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep
 	$(MAKE) --no-print-directory sim LANES=4
 	$(MAKE) --no-print-directory REVISION=DEEP sim
+	signoff run signoff/gorgonea_sgl_eco1.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1
+	$(MAKE) --no-print-directory REVISION=ECO1 sim LANES=4
+	$(MAKE) --no-print-directory eco1-before
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory REVISION=DEEP xcheck
 	$(MAKE) --no-print-directory ci-layout-deep
@@ -387,6 +410,18 @@ ci-layout:
 	$(MAKE) --no-print-directory early check-floorplan equivalence
 	$(MAKE) --no-print-directory REVISION=B flow
 	$(MAKE) --no-print-directory compare-pins equivalence-b
+	$(MAKE) --no-print-directory ci-layout-eco1
+
+# ECO 1 on A's and B's routed databases through detailed routing and the gate,
+# the early run on each patched database, the proofs against the patched RTL
+# and of B's ECO against A's
+.PHONY: ci-layout-eco1
+ci-layout-eco1:
+	$(MAKE) --no-print-directory REVISION=ECO1 flow
+	$(MAKE) --no-print-directory REVISION=ECO1 early equivalence
+	$(MAKE) --no-print-directory REVISION=ECO1B flow
+	$(MAKE) --no-print-directory REVISION=ECO1B early equivalence
+	$(MAKE) --no-print-directory compare-pins-eco1 equivalence-b-eco1
 
 ci-layout-deep:
 	$(MAKE) --no-print-directory REVISION=DEEP flow
@@ -423,13 +458,17 @@ endef
 $(eval $(call views_of,A,$(FLOW_A)))
 $(eval $(call views_of,B,$(FLOW_B)))
 $(eval $(call views_of,DEEP,$(FLOW_DEEP)))
+$(eval $(call views_of,ECO1,$(BUILD)/flow_eco1))
+$(eval $(call views_of,ECO1B,$(BUILD)/flow_b_eco1))
 
 # each level's layout is brought up to date first
 views:
 	$(MAKE) --no-print-directory REVISION=A finish
 	$(MAKE) --no-print-directory REVISION=B finish
 	$(MAKE) --no-print-directory REVISION=DEEP finish
-	$(MAKE) --no-print-directory views-A views-B views-DEEP
+	$(MAKE) --no-print-directory REVISION=ECO1 finish
+	$(MAKE) --no-print-directory REVISION=ECO1B finish
+	$(MAKE) --no-print-directory views-A views-B views-DEEP views-ECO1 views-ECO1B
 
 # south, east and west pins of B exactly as in A, north pins in A's order on B's edge
 PIN_REPORT = $(VIEWS)/pin_comparison.txt

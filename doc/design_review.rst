@@ -122,7 +122,7 @@ Deep read window derivative
 The grant rule changed after the plan review (commit a9cff53). Since then a packet that is not
 aged waits while another lane's packet is aged, a full window ages only a packet with reads
 still to issue, and with more than two lanes loaded lanes and lanes that have waited go first.
-No review of that change is recorded. The derivative's review read the plan with its derivative
+That change has a review of its own (section Grant rule change). The derivative's review read the plan with its derivative
 section and the released specification and port contract, including that rule, and worked cases
 through them. It found D1 in the released rule and four more cases, and the plan was fixed as the
 table gives (gorgonea-SGL specification, section Deep read window derivative). All runs named
@@ -191,3 +191,79 @@ here are runs of the derivative's build.
        age leave its result unchanged and what that assumes.
      - window_1us, which fills the window at 1,475 cycles by its count (a 4 KB packet of 4 B
        elements, 1,024 reads) and by its allowance (4 KB reads)
+
+Grant rule change
+-----------------
+
+The grant rule change of commit a9cff53 was reviewed by reading the requirements, the
+specification, the port contract, the change and the arbiter's RTL. The review found no
+deadlock, no loss of line rate with elements of 256 B or more at two or four lanes, no change
+to the 8-cycle bound, and resets and ``GRANT_AGE`` writes handled. It found three minor faults
+and two open points. G1 is fixed by ECO 1 on revisions A and B (gorgonea-SGL specification,
+section ECO 1), and the others by the text of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Two lanes, 100-cycle host. Lane 0 is parked with a complete 4 KB packet of inline 1 KB
+       elements, first beat ready at S+107, aged at S+142 at the latest copy phase. Lane 1
+       starts a table-fed WQE at MTU 4 KB whose 64 B elements each straddle a page end, issues
+       32 reads of 32 B from S+43 to S+105, and is aged by its full window from S+107, while its
+       first beat reaches its output register only at about S+151. Lane 0 yields from S+107 to
+       S+142 with its packet and a payload credit ready, 35 idle bus cycles.
+     - minor
+     - ECO 1. The segmenter gives the two causes of age apart (``out_age_aged``), and a packet
+       that is not aged waits only behind a packet aged by its age or a full window's packet
+       whose first beat is ready. The R1 case is still granted at once. Levels
+       ``gorgonea_sgl_eco1`` and ``gorgonea_sgl_b_eco1``; the derivative keeps release 1.1's
+       rule.
+     - grant_latency, a directed phase of this case that prints ``FIGURE grant_idle_cycles``,
+       fails on release 1.1's RTL and passes on ECO 1; sgl_msg with the two causes
+       (``GRANT_HOLD`` = 1 fails, 2 passes)
+   * - G2
+     - Four lanes. Lanes 1 to 3 each have 32 reads outstanding and an aged 4 KB packet ready,
+       and lane 0 is the R1 case. From lane 1's end of packet the round robin takes lanes 2
+       and 3 first, so lane 0 is granted at the third boundary, about 128 cycles later, and
+       not at the next one as the specification said.
+     - minor
+     - The specification states that the R1 case is granted after at most one packet of each
+       other lane that is loaded or has waited. The general bound of one packet of each other
+       lane holds.
+     - the four-lane simulation (``make sim REVISION=ECO1 LANES=4``) with this case, checked
+       against that bound
+   * - G3
+     - Lane 0 is parked with a ready packet that is not aged. Lane 1's next packet, one 4 KB
+       read, is aged from S+99 and its first beat is ready at S+107. The bus idles from S+99
+       to S+106, against the specification's parking rule and its 2 cycles at a boundary.
+     - minor (wording; the gap is bounded by the pipeline)
+     - The specification states that under release 1.1's rule the parked lane waits while
+       another lane's packet is aged, ready or not, and that the 2 cycles at a boundary hold
+       only while no other lane's packet is aged. Under ECO 1 it waits only behind a packet
+       aged by its age or a full window's packet whose first beat is ready, so this case
+       stays and G1's goes.
+     - the G1 phase of grant_latency, which also times this case; sgl_msg with the two causes
+   * - G4
+     - ``out_loaded`` is the top two bits of the count of reads outstanding, so a lane is
+       loaded at 16 or more reads at the release's 6-bit count but at 256 or more at the
+       derivative's 10-bit count, while the specification said 16. No level built so far has
+       more than two lanes, so no netlist uses it.
+     - minor
+     - The specification states the RTL's threshold, half the window (16 of 32 reads, 256 of
+       512). The RTL is unchanged.
+     - a four-lane simulation at the derivative's window
+   * - G5
+     - A malformed WQE taken in the quiet period after a core reset issues no read, so the
+       specification's reason why no payload beat and no status leave in that period does not
+       hold back its error beat and its status.
+     - open (the lane's behaviour cannot be seen from the documents)
+     - The derivative's core-reset run at 1 us takes such a WQE in the quiet period and checks
+       what leaves and when. The specification and the port contract state that behaviour as
+       the frozen RTL has it.
+     - core_reset_1us with a malformed WQE in the quiet period

@@ -11,6 +11,10 @@ can be built from it alone.
 It holds for two configurations, release 1.0 (revisions A and B) and the deep read window
 derivative ``gorgonea_sgl_deep``. They differ only in the values of this table, and where the text
 gives a value of release 1.0 that the derivative changes, the derivative's value follows it.
+Release 1.1 is revisions A and B as released and the derivative. The ECO 1 levels
+``gorgonea_sgl_eco1`` and ``gorgonea_sgl_b_eco1`` are revisions A and B with release 1.0's
+values and one change to the payload grant rule, which the grant rule gives beside release
+1.1's.
 
 =================================================== ================ ================
 item                                                release 1.0      derivative
@@ -278,18 +282,31 @@ in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
 Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the
 arbiter grants a lane whose next packet has the first completion beat in the lane and either
 has every read request issued or has a full request window (32 reads outstanding, or 512 in
-the derivative, a full request-info FIFO or a spent allowance). A packet is preferred once its last
-read request was issued at least ``4P`` cycles earlier, or while it has read requests still to
-issue and a full request window. It may count as preferred from ``3P + 1`` cycles after its
-last read request. ``P`` is 32 in release 1.0 (128 and 97 cycles) and the value of
-``GRANT_AGE`` in the derivative. A packet preferred by its age stays preferred until it is
-sent. A packet that is not preferred is granted only while no other lane's next packet is
-preferred, even one whose first completion beat has not yet arrived. Among preferred packets
-the arbiter takes the next lane round robin. With more than two lanes it takes first, round
-robin, the lanes with half their window or more outstanding (16 read requests, 256 in the
-derivative) and the lanes whose packet has waited 65 to 96 cycles at a boundary. A lane
-returns completion credits only while its next packet has every read request issued or a
-full request window.
+the derivative, a full request-info FIFO or a spent allowance). A packet is preferred by its age
+once its last read request was issued at least ``4P`` cycles earlier, and preferred by a full
+window while it has read requests still to issue and a full request window. It may count as
+preferred by its age from ``3P + 1`` cycles after its last read request. ``P`` is 32 in
+release 1.0 (128 and 97 cycles) and the value of ``GRANT_AGE`` in the derivative. A packet
+preferred by its age stays preferred until it is sent. A packet that is not preferred is
+granted only while no other lane's next packet holds it back, and this applies also to the
+next packet of the lane that sent the last one:
+
+=================================== ==================================== =========================
+rule                                another lane's next packet holds it  builds
+                                    back while it is
+=================================== ==================================== =========================
+release 1.1                         preferred, even if its first         revisions A and B as
+                                    completion beat has not yet arrived  released, the derivative
+ECO 1                               preferred by its age, or preferred   ``gorgonea_sgl_eco1``,
+                                    by a full window with its first      ``gorgonea_sgl_b_eco1``
+                                    completion beat in the lane
+=================================== ==================================== =========================
+
+Among preferred packets the arbiter takes the next lane round robin. With more than two
+lanes it takes first, round robin, the lanes with half their window or more outstanding (16
+read requests, 256 in the derivative) and the lanes whose packet has waited 65 to 96 cycles at
+a boundary. A lane returns completion credits only while its next packet has every read
+request issued or a full request window.
 
 Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
 at most 8 cycles after the completion beat that completes it was on ``cpl_``. A payload beat

@@ -19,6 +19,15 @@ const
   HOST_DROPS_WQE: true;
   AGENT_DROPS: true;
 
+  -- hold of a packet that is not aged while another lane's is: 0 none, 1 behind
+  -- every aged packet (release 1.1), 2 behind one aged by its age or one whose
+  -- first beat is ready (ECO 1)
+  GRANT_HOLD: 2;
+
+  -- the two checks that restate ECO 1's hold; off to check release 1.1's
+  -- rule for everything else
+  CHECK_HOLD: true;
+
 type
   lane_t: 0..LANES-1;
   id_t: 0..WQES-1;
@@ -56,7 +65,7 @@ type
     landing: array [0..CREDITS-1] of beat_rec;
     owed: 0..CREDITS;
     waiting_fill: boolean;
-    aged: boolean;
+    age_aged: boolean;
   end;
 
   host_queue_rec: record
@@ -142,23 +151,47 @@ begin
        & (issued_all(l) | (GRANT_ON_FULL_WINDOW & window_full(l)));
 end;
 
--- an incomplete packet with a full window counts as aged at once; a complete
--- one ages at some later point, which stands for its read latency
-function is_aged(l: lane_t): boolean;
+-- a complete packet ages at some later step, which stands for its read latency
+function age_aged(l: lane_t): boolean;
 begin
-  return lane[l].count > 0
-       & (lane[l].aged
-          | (GRANT_ON_FULL_WINDOW & window_full(l) & !issued_all(l)));
+  return lane[l].count > 0 & lane[l].age_aged;
 end;
 
--- a packet that is not aged waits while the other lane's packet is aged
+-- a full window ages only a packet with reads still to issue
+function window_aged(l: lane_t): boolean;
+begin
+  return lane[l].count > 0
+       & GRANT_ON_FULL_WINDOW & window_full(l) & !issued_all(l);
+end;
+
+function is_aged(l: lane_t): boolean;
+begin
+  return age_aged(l) | window_aged(l);
+end;
+
+function first_beat_ready(l: lane_t): boolean;
+begin
+  return lane[l].landed > 0 & lane[l].send_beat = 0;
+end;
+
+function holds_others(k: lane_t): boolean;
+begin
+  if GRANT_HOLD = 0 then
+    return false;
+  elsif GRANT_HOLD = 1 then
+    return is_aged(k);
+  else
+    return age_aged(k) | (window_aged(k) & first_beat_ready(k));
+  endif;
+end;
+
 function may_grant(l: lane_t): boolean;
 begin
   if is_aged(l) then
     return true;
   endif;
   for k: lane_t do
-    if k != l & is_aged(k) then
+    if k != l & holds_others(k) then
       return false;
     endif;
   endfor;
@@ -188,7 +221,7 @@ begin
   lane[l].landed := 0;
   lane[l].owed := 0;
   lane[l].waiting_fill := false;
-  lane[l].aged := false;
+  lane[l].age_aged := false;
 end;
 
 procedure clear_expected();
@@ -427,17 +460,22 @@ endruleset;
 
 ruleset l: lane_t do
   rule "a complete packet ages"
-    !in_reset & lane[l].count > 0 & issued_all(l) & !lane[l].aged
+    !in_reset & lane[l].count > 0 & issued_all(l) & !lane[l].age_aged
   ==>
   begin
-    lane[l].aged := true;
+    lane[l].age_aged := true;
   endrule;
 
   rule "arbiter grants the payload bus"
-    !in_reset & !owner_valid & lane[l].landed > 0 & lane[l].send_beat = 0
+    !in_reset & !owner_valid & first_beat_ready(l)
     & packet_ready(l) & may_grant(l)
   ==>
   begin
+    for k: lane_t do
+      if CHECK_HOLD & k != l & !is_aged(l) & age_aged(k) then
+        error "a packet that is not aged goes ahead of one aged by its age";
+      endif;
+    endfor;
     owner_valid := true;
     owner := l;
   endrule;
@@ -500,7 +538,7 @@ begin
     -- sender position
     if last_beat then
       ln.send_beat := 0;
-      ln.aged := false;
+      ln.age_aged := false;
       owner_valid := false;
       if last_packet then
         assert ln.req_wqe > 0 "message ended before its reads";
@@ -632,6 +670,16 @@ invariant "completion credits match landing space"
 
 invariant "payload credits match the builder's buffer"
   in_reset | pl_count + builder_held + builder_free = PL_CREDITS;
+
+-- a packet aged by a full window may still be a host read latency from its
+-- first beat, so nothing waits for it until that beat is ready
+invariant "a ready packet waits only behind an aged packet that can go"
+  !CHECK_HOLD | owner_valid | forall l: lane_t do
+    first_beat_ready(l) & packet_ready(l) & !may_grant(l)
+    -> exists k: lane_t do
+         k != l & (age_aged(k) | (window_aged(k) & first_beat_ready(k)))
+       end
+  end;
 
 liveness "every message is sent"
   all_done();

@@ -113,15 +113,91 @@ packet's eligibility, and catches it. With that, 27 of 30 and 19 of 20 in
 control logic are caught; lines 99.35%, branches 98.35%. Survivors:
 
 * 4 and 19, release 1.0's mutants that reach no port (``make mutant-formal``).
-* 15 (``sgl_req_info.sv``, ``full && !pop`` inverted in ``full_next``, lane
-  0). It shows only with the 512-entry FIFO full and no complete packet, a
-  single packet of more than 512 one-beat reads, where each beat that leaves
-  also pops the FIFO. A directed phase that holds payload credits while lane 0
-  fills its window, with a check that its packet is preferred, would catch it;
-  it is not written.
-* 101 (``write_index`` loaded on every cycle, lane 1). ``write_index`` is read
-  only in the cycle after a push, when both forms hold the same value, so no
-  bench can see it; sign-off's proof did not end in its minute.
+* 15 (``sgl_req_info.sv``, ``!pop`` inverted in ``full && !pop`` of
+  ``full_next``, lane 0).
+* 101 (``write_index`` loaded in every cycle rather than on a push, lane 1).
+
+Mutant 15 can reach a port. A full FIFO with no pop gives ``full_next`` 0 in
+the mutant, where it should be 1. With no complete packet in the lane, a full
+window is the only term that sets ``packet_ready`` and the full-window term of
+``packet_aged``. The mutant therefore holds them high for one cycle, the cycle
+after the push that fills the FIFO, and then clears both. A first beat that is
+not sent in that cycle is never offered again, because the FIFO pops only as
+the packet's beats leave, and the landing FIFO stops returning completion
+credits as well, so the lane deadlocks. The first phase of window_1us has such
+a packet (1,024 reads of 4 B), but the bus was free and lane 0 sent its first
+beat in that one cycle, so the mutant passed.
+
+A second phase of window_1us now sends the same packet while lane 1 holds the
+bus inside a 4 KB packet, stopped there with the payload credits held and none
+left in the engine. Once lane 0 has issued no read for 400 cycles with reads
+still to issue, the credits are returned, and lane 0's packet must be granted
+within 16 cycles of the end of lane 1's packet. The phase is a patch of the
+bench only, with the derivative's defines at two lanes:
+
+=================== ================================ ================================
+RTL                 window_1us, bench seeds 1, 5,    at seed 1
+                    8 and 12
+=================== ================================ ================================
+as written          4 of 4 pass                      granted 1 cycle after lane 1's
+                                                     packet ended
+mutant 15           4 of 4 fail                      not granted, and 479 of its reads
+                                                     never issued
+=================== ================================ ================================
+
+The mutant fails so::
+
+  BENCH FAIL cycle 25078: wqe 1012 qp 60, its window full, was not granted within 16 cycles
+    of the end of lane 1's packet
+  BENCH FAIL cycle 65079: traffic not finished 40000 cycles after the drain began
+
+With the patch, every run of the derivative passes at seed 1 (17 of 17, the
+twelve and the five of ``tests/cases``). window_1us also passes at seeds 1, 5,
+8 and 12 at four lanes, and at two lanes on the RTL with ECO 1 applied and the
+derivative's defines. Mutant 101 passes every run at seed 1 and window_1us at
+seeds 5, 8 and 12. Sign-off's draw was not run again on the patched bench.
+
+Mutant 101 cannot reach a port. The banks write only while ``write_valid`` is
+high, in the cycle after a push, and then both forms hold the ``bank_pointer``
+of the push. Two proofs in ``formal/`` (``make mutant-formal``) show it at the
+derivative's size (42 bits, 512 entries, in SRAM). The mutated module is made
+from the draw's edit by ``formal/write_index_mutant.sed``.
+
+=================== ================================== ==================================
+job                 model                              statement
+=================== ================================== ==================================
+req_info_miter      ``sgl_req_info`` against its       Outputs, registers and bank pins
+proof               mutant, every input free, one      are equal in every cycle, except
+                    power-up state but for             the write address and data while
+                    ``write_index``, banks cut at      the write enable is low. A
+                    their pins, read data equal        structural query shows that no
+                                                       bank pin depends on read data.
+bank_address_miter  two banks (``sgl_mem_elem`` and    Read data and every word are
+proof               its macro model), write address    equal in every cycle.
+                    and data shared only while the
+                    write enable is high
+=================== ================================== ==================================
+
+Neither proof needs a reset. A k-induction depth of 2 closes both on
+smtbmc with Z3, in 1 s and 37 s. The bad inputs (``make mutant-formal-bad``)
+fail as required:
+
+========================================== ============================================ =====
+bad input                                  failure                                      time
+========================================== ============================================ =====
+miter with the write address compared in   write address differs, step 1, from equal     1 s
+every cycle                                indices
+miter against the whole write register     ``head_data`` differs, step 2                 0 s
+loaded in every cycle, outputs only
+bank proof with the write address free     a word differs, step 1                       13 s
+while the write enable is high
+========================================== ============================================ =====
+
+The same two make runs repeated the eight proofs of mutants 4 and 19, which
+passed (2 to 67 s each, 4 min 19 s for all ten), and their six bad inputs,
+which failed (1 min 53 s for all nine), one job at a time. Scan chains exist
+only in the netlist, where a shift would show the mutant's index at
+``scan_out``, so the proofs cover the functional mode.
 
 Revisions A and B from main
 ---------------------------
