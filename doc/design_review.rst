@@ -221,7 +221,7 @@ section ECO 1), and the others by the text of the specification.
      - minor
      - ECO 1. The segmenter gives the two causes of age apart (``out_age_aged``), and a packet
        that is not aged waits only behind a packet aged by its age or a full window's packet
-       whose first beat is ready. The R1 case is still granted at once. Levels
+       whose first beat is ready, registered a cycle later. The R1 case is still granted at its lane's first boundary. Levels
        ``gorgonea_sgl_eco1`` and ``gorgonea_sgl_b_eco1``; the derivative keeps release 1.1's
        rule.
      - grant_latency, a directed phase of this case that prints ``FIGURE grant_idle_cycles``,

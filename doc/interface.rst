@@ -89,7 +89,14 @@ transfer in the first cycle in which its ready or credit rule allows it.
 In the derivative's quiet period every port other than ``req_`` and ``cpl_`` works as after a
 released core reset. WQEs are taken, misses may go to the translation agent, ``pl_flush`` and
 ``xlt_flush`` have fallen and APB accesses complete. No read leaves and no completion credit is
-given, so no payload beat and no status leaves either. A core reset during the quiet period
+given, so no payload byte leaves. A WQE that needs no read, because it is malformed or its
+first element faults, still ends in the quiet period as at any other time. Its closing beat
+(``pl_bytes`` = 0 with ``pl_sop``, ``pl_eop``, ``pl_eom`` and ``pl_err`` set) and then its
+status (its code, ``sts_bytes`` = 0) leave once every earlier WQE of its lane has ended and the
+grant rule gives it the bus. No other WQE ends in the quiet period, and one behind a WQE with
+reads in its lane ends after it. Release 1.1's text said that no payload beat and no status
+leaves in the quiet period, which the frozen RTL does not keep (the review of the grant rule
+change, finding G5). A core reset during the quiet period
 starts it again when that reset ends. The minimum assertions above hold for both
 configurations.
 
@@ -299,7 +306,8 @@ release 1.1                         preferred, even if its first         revisio
                                     completion beat has not yet arrived  released, the derivative
 ECO 1                               preferred by its age, or preferred   ``gorgonea_sgl_eco1``,
                                     by a full window with its first      ``gorgonea_sgl_b_eco1``
-                                    completion beat in the lane
+                                    payload beat ready in the lane in
+                                    the cycle before
 =================================== ==================================== =========================
 
 Among preferred packets the arbiter takes the next lane round robin. With more than two
