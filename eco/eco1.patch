@@ -111,7 +111,92 @@ diff -ruN a/rtl/sgl_segmenter.sv b/rtl/sgl_segmenter.sv
 diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 --- a/tb/gorgonea_sgl_tb.sv
 +++ b/tb/gorgonea_sgl_tb.sv
-@@ -1123,6 +1123,381 @@
+@@ -431,6 +431,55 @@
+                        model.request_wqe[lane].size()));
+   endtask
+ 
++  // Grant age copies as the ports show them. The copies run every 32 cycles from the core reset's
++  // release, and a GRANT_AGE write changes the period from the first copy at or after the core
++  // edge that takes it. The synchronizer's three stages and the count from 0 to 31 put the first
++  // copy COPY_DELAY cycles after the first cycle with rst_n high. The request of a write crosses
++  // into the core and is taken WRITE_DELAY cycles, give or take one, after the apb_clk edge that
++  // starts its access phase.
++  localparam int unsigned COPY_DELAY = 34;
++  localparam int unsigned WRITE_DELAY = 4;
++  int unsigned copy_anchor = 0;
++  int unsigned copy_period = RELEASED_AGE_PERIOD;
++  bit copy_in_reset = 1;
++  int unsigned access_cycle = 0;
++  bit access_seen = 0;
++
++  always @(posedge clk)
++    if (rst_n !== 1'b1) begin
++      copy_in_reset = 1;
++    end else if (copy_in_reset) begin
++      copy_in_reset = 0;
++      copy_anchor = cycle + COPY_DELAY;
++      copy_period = RELEASED_AGE_PERIOD;
++    end
++
++  always @(posedge apb_clk) begin
++    if (apb_psel === 1'b1 && apb_penable === 1'b1 && !access_seen)
++      access_cycle = cycle;
++    access_seen = apb_psel === 1'b1 && apb_penable === 1'b1;
++  end
++
++  function automatic int unsigned next_copy(int unsigned after);
++    if (after <= copy_anchor)
++      return copy_anchor;
++    return copy_anchor + (after - copy_anchor + copy_period - 1) / copy_period * copy_period;
++  endfunction
++
++  // called once the write's transfer has ended, when a copy next to the crossing leaves the phase unsure
++  function automatic void age_written(int unsigned period);
++    int unsigned first;
++    if ((period == 0 ? 4096 : period) == copy_period)
++      return;
++    first = next_copy(access_cycle + WRITE_DELAY - 1);
++    if (first <= access_cycle + WRITE_DELAY + 1)
++      note($sformatf("copy phase unsure: a copy at %0d is next to the GRANT_AGE write's crossing at %0d",
++                     first, access_cycle + WRITE_DELAY));
++    first = next_copy(access_cycle + WRITE_DELAY);
++    copy_anchor = first;
++    copy_period = period == 0 ? 4096 : period;
++  endfunction
++
+   // GRANT_AGE holds bits 11:0 where the design has it, and is unmapped where it has not. The
+   // writes come after the traffic, because the period of 1,443 cycles, or 4,096 for 0, would hold
+   // back the next copy and leave the grant age of the traffic unchecked for that long.
+@@ -439,14 +488,18 @@
+     if (!AGE_REGISTER)
+       expect_grant_age(32'h0, "GRANT_AGE after reset");
+     u_apb.expect_write(REG_GRANT_AGE, 32'hffff_f5a3, "grant age");
+-    if (AGE_REGISTER)
++    if (AGE_REGISTER) begin
+       u_packet.set_age_period(32'h5a3);
++      age_written(32'h5a3);
++    end
+     expect_grant_age(AGE_REGISTER ? 32'h5a3 : 32'h0, "grant age");
+     if (!AGE_REGISTER && u_apb.waits != 0)
+       fail("GRANT_AGE takes wait states where it is unmapped");
+     u_apb.expect_write(REG_GRANT_AGE, 32'h0, "grant age");
+-    if (AGE_REGISTER)
++    if (AGE_REGISTER) begin
+       u_packet.set_age_period(4096);
++      age_written(0);
++    end
+     expect_grant_age(32'h0, "grant age");
+   endtask
+ 
+@@ -464,6 +517,7 @@
+     @(posedge apb_clk);
+     u_apb.expect_write(REG_GRANT_AGE, period, "grant age");
+     u_packet.set_age_period(period);
++    age_written(period);
+     expect_grant_age(period, "grant age");
+   endtask
+ 
+@@ -1123,6 +1177,435 @@
        fail($sformatf("only %0d first beats timed", u_packet.eligible_packets));
      check_idle_ports("grant latency");
      check_counters("grant latency");
@@ -127,42 +212,111 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    end
 +    if (NUM_LANES > 2)
 +      grant_behind_loaded_lanes();
-+    report_loaded_threshold();
 +    check_idle_ports("grant between lanes");
 +    check_counters("grant between lanes");
 +  endtask
 +
-+  // arbiter probes for the phases between lanes
++  // Packet readiness by the port contract, counted in bus-idle cycles. A lane's next packet is
++  // ready once every read that it needs is on req_, or the lane has a full window of reads at the
++  // host, and the completion beats of its first payload beat, the previous packet's eop and a
++  // payload credit are all at least the completion-to-payload bound old.
++  localparam int unsigned PAYLOAD_BOUND = 8;
 +  bit grant_watch = 0;
 +  int unsigned grant_idle = 0;
 +  int unsigned lane_sops[NUM_LANES];
-+  int unsigned loaded_fewest[NUM_LANES];
-+  int unsigned unloaded_most[NUM_LANES];
-+  wire [NUM_LANES-1:0] first_ready = dut.u_pl_arb.out_valid & dut.u_pl_arb.out_sop;
-+  wire [NUM_LANES-1:0] lane_aged = dut.u_pl_arb.out_aged;
-+  wire age_copy = dut.g_lane[0].u_lane.u_segmenter.copy;
++  int unsigned window_full_since[NUM_LANES];
 +
-+  // a bus-idle cycle in which a first beat and a payload credit are ready and no lane is granted
-+  always @(posedge clk) begin
-+    if (grant_watch && rst_n === 1'b1 && !dut.u_pl_arb.in_packet && |first_ready &&
-+        dut.u_pl_arb.credit_available && !dut.u_pl_arb.send)
-+      grant_idle++;
-+    if (grant_watch && pl_valid === 1'b1 && pl_sop === 1'b1)
-+      lane_sops[pl_wqe[23:16] % NUM_LANES]++;
-+  end
++  // A lane with reads to issue that has issued none for WINDOW_STALL cycles has a full window, by
++  // its reads, its request-info entries or its allowance. Only the phase at four lanes takes this
++  // wider reading, because a table fetch can stall a lane as long.
++  localparam int unsigned WINDOW_STALL = 32;
 +
-+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_loaded
-+    initial
-+      loaded_fewest[l] = '1;
-+    always @(posedge clk)
-+      if (monitor_armed && rst_n === 1'b1) begin
-+        if (dut.g_lane[l].u_lane.out_loaded === 1'b1) begin
-+          if (dut.g_lane[l].u_lane.reads_outstanding < loaded_fewest[l])
-+            loaded_fewest[l] = dut.g_lane[l].u_lane.reads_outstanding;
-+        end else if (dut.g_lane[l].u_lane.reads_outstanding > unloaded_most[l])
-+          unloaded_most[l] = dut.g_lane[l].u_lane.reads_outstanding;
++  function automatic int unsigned window_full_from(int lane, sgl_wqe wqe, bit stalled);
++    int unsigned last;
++    if (window_full_since[lane] != 0 || !stalled)
++      return window_full_since[lane];
++    last = last_request(wqe);
++    if (last != 0 && cycle >= last + WINDOW_STALL)
++      return last + WINDOW_STALL;
++    return 0;
++  endfunction
++
++  function automatic bit first_beat_due(int lane, output int unsigned due, input bit stalled = 0);
++    sgl_wqe wqe;
++    int unsigned stop;
++    int unsigned last_read;
++    bit all_read;
++    due = 0;
++    wqe = model.open_message(lane);
++    if (wqe == null || wqe.in_packet || wqe.sent >= wqe.deliver || wqe.fault != CODE_OK)
++      return 0;
++    stop = wqe.sent + wqe.mtu < wqe.deliver ? wqe.sent + wqe.mtu : wqe.deliver;
++    last_read = 0;
++    all_read = 1;
++    foreach (wqe.segments[i]) begin
++      int unsigned offset;
++      int unsigned length;
++      int unsigned needed;
++      offset = wqe.segments[i].offset;
++      length = wqe.segments[i].len;
++      if (offset + length <= wqe.sent || offset >= stop)
++        continue;
++      if (wqe.segment_requested[i] == 0)
++        all_read = 0;
++      else if (wqe.segment_requested[i] > last_read)
++        last_read = wqe.segment_requested[i];
++      if (offset >= wqe.sent + 64)
++        continue;
++      // bytes past the read's first beat need its later beats, and the last one bounds them
++      needed = (offset + length < wqe.sent + 64 ? offset + length : wqe.sent + 64) - offset;
++      if (needed > 64) begin
++        if (wqe.segment_returned[i] == 0)
++          return 0;
++        if (wqe.segment_returned[i] > due)
++          due = wqe.segment_returned[i];
++      end else begin
++        if (wqe.segment_started[i] == 0)
++          return 0;
++        if (wqe.segment_started[i] > due)
++          due = wqe.segment_started[i];
++      end
++    end
++    if (!all_read) begin
++      last_read = window_full_from(lane, wqe, stalled);
++      if (last_read == 0)
++        return 0;
++    end
++    if (last_read > due)
++      due = last_read;
++    if (u_packet.last_eop > due)
++      due = u_packet.last_eop;
++    if (u_packet.credit_since > due)
++      due = u_packet.credit_since;
++    due += PAYLOAD_BOUND;
++    return 1;
++  endfunction
++
++  // Sampled on the falling edge, where the bench's models have taken the rising edge's beats,
++  // credits and completions, and pl_ shows the beat of the current cycle.
++  always @(negedge clk) begin
++    for (int lane = 0; lane < NUM_LANES; lane++)
++      if (u_host.outstanding[lane] < READ_WINDOW)
++        window_full_since[lane] = 0;
++      else if (window_full_since[lane] == 0)
++        window_full_since[lane] = cycle;
++    if (grant_watch && rst_n === 1'b1 && pl_valid !== 1'b1 && u_packet.open_lane < 0 && u_packet.available != 0)
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        int unsigned due;
++        if (first_beat_due(lane, due) && cycle > due) begin
++          grant_idle++;
++          break;
++        end
 +      end
 +  end
++
++  always @(posedge clk)
++    if (grant_watch && pl_valid === 1'b1 && pl_sop === 1'b1)
++      lane_sops[pl_wqe[23:16] % NUM_LANES]++;
 +
 +  task automatic wait_until(int unsigned when);
 +    while (cycle < when)
@@ -209,10 +363,10 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    return last;
 +  endfunction
 +
-+  // Lane 0 parked with a complete 4 KB packet while lane 1 is aged by a full window and its first
-+  // beat is still a host latency away. Each message is first run alone to time it. Lane 0's last
-+  // read is then placed just after a copy of the packet count, so that its packet ages as late as
-+  // it can, and lane 1's window fills just before lane 0's first beat is ready.
++  // Lane 0 parked with a complete 4 KB packet while lane 1 has a full window and its first beat
++  // is still a host latency away. Each message is first run alone to time it. Lane 0's last read
++  // is then placed just after a copy of the packet count, so that its packet ages as late as it
++  // can, and lane 1's window fills just before lane 0's first beat is due.
 +  task automatic grant_behind_full_window();
 +    sgl_wqe filler;
 +    sgl_wqe packet;
@@ -239,7 +393,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    while (filler.segment_requested[0] == 0)
 +      @(posedge clk);
 +    filler_issue = filler.segment_requested[0] - sent;
-+    while (!lane_aged[1])
++    while (u_host.outstanding[1] < READ_WINDOW)
 +      @(posedge clk);
 +    filler_fill = cycle - filler.segment_requested[0];
 +    drain(40000);
@@ -251,29 +405,28 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +      @(posedge clk);
 +    first_read = packet.segment_requested[0];
 +    packet_issue = first_read - sent;
-+    while (!first_ready[0])
++    while (packet.sop_cycle == 0)
 +      @(posedge clk);
-+    packet_ready = cycle - first_read;
++    // the first beat stands in the lane's output register for the cycle before pl_
++    packet_ready = packet.sop_cycle - 1 - first_read;
 +    drain(40000);
 +    packet_span = last_request(packet) - first_read;
-+    note($sformatf({"alone: lane 1's filler reads %0d cycles after its send and is aged by its window %0d ",
++    note($sformatf({"alone: lane 1's filler reads %0d cycles after its send and fills its window %0d ",
 +                    "cycles after its first read; lane 0's packet reads %0d cycles after its send over %0d ",
-+                    "cycles, first beat ready %0d cycles after its first read"}, filler_issue, filler_fill,
-+                   packet_issue, packet_span, packet_ready));
++                    "cycles, first beat on pl_ %0d cycles after its first read"}, filler_issue, filler_fill,
++                   packet_issue, packet_span, packet_ready + 1));
 +
 +    // both, timed against the copies
 +    park_grant(0);
 +    filler = window_filler(1);
 +    packet = packet_of_four(0);
-+    @(posedge clk);
-+    while (!age_copy)
-+      @(posedge clk);
-+    copy_cycle = cycle;
++    copy_cycle = next_copy(cycle + 1);
++    wait_until(copy_cycle);
 +    // The copy misses a read on req_ 2 or more cycles after it. A last read 3 cycles after leaves
 +    // a cycle either way, and lane 0's packet ages 4P cycles after the copy.
 +    first_read = copy_cycle + 3 - packet_span;
 +    while (first_read < cycle + filler_issue + 8 + packet_issue)
-+      first_read += u_packet.age_period;
++      first_read += copy_period;
 +    filler_read = first_read + packet_ready - filler_fill - 3;
 +    grant_idle = 0;
 +    grant_watch = 1;
@@ -290,14 +443,14 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    while (filler.eom_cycle == 0 || packet.eom_cycle == 0)
 +      @(posedge clk);
 +    grant_watch = 0;
-+    note($sformatf({"lane 0's reads at cycles %0d to %0d (copy at %0d), lane 1's first read at %0d; ",
++    note($sformatf({"lane 0's reads at cycles %0d to %0d (copy at %0d, period %0d), lane 1's first read at %0d; ",
 +                    "lane 0's packet on pl_ at %0d, lane 1's at %0d"}, packet.segment_requested[0],
-+                   last_request(packet), copy_cycle, filler.segment_requested[0], packet.sop_cycle,
++                   last_request(packet), copy_cycle, copy_period, filler.segment_requested[0], packet.sop_cycle,
 +                   filler.sop_cycle));
 +    bound = 2;
 +    $display("FIGURE grant_idle_cycles %0d", grant_idle);
 +    if (grant_idle > bound)
-+      fail($sformatf("bus idle for %0d cycles with a first beat and a payload credit ready, the bound is %0d",
++      fail($sformatf("bus idle for %0d cycles with a first beat due and a payload credit held, the bound is %0d",
 +                     grant_idle, bound));
 +    drain(40000);
 +    u_host.table_latency = 0;
@@ -317,10 +470,9 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    int unsigned first_read;
 +    int unsigned period;
 +    int unsigned bound;
-+    int unsigned aged_cycle;
 +    set_host_latency(100);
 +    u_host.table_latency = 20;
-+    period = u_packet.age_period;
++    period = copy_period;
 +
 +    // each message alone
 +    park_grant(0);
@@ -340,9 +492,9 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +      @(posedge clk);
 +    first_read = packet.segment_requested[0];
 +    packet_issue = first_read - sent;
-+    while (!first_ready[0])
++    while (packet.sop_cycle == 0)
 +      @(posedge clk);
-+    packet_ready = cycle - first_read;
++    packet_ready = packet.sop_cycle - 1 - first_read;
 +    drain();
 +
 +    // both
@@ -350,12 +502,10 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    single = model.inline_wqe(lane_qp(1), 3'd4, '{'{va: region_va(1, 1) + 24 * 4096, len: 4096,
 +                                                    key: region_key(1, 1)}});
 +    packet = packet_of_four(0);
-+    @(posedge clk);
-+    while (!age_copy)
-+      @(posedge clk);
++    single_read = next_copy(cycle + 1);
++    wait_until(single_read);
 +    // The copy still takes a read on req_ a cycle after it, so one in its own cycle leaves a cycle
 +    // either way and ages 3P cycles later. Lane 0's first beat is due 2 cycles after that.
-+    single_read = cycle;
 +    while (single_read + 3 * period + 2 < cycle + packet_ready + packet_issue + 8)
 +      single_read += period;
 +    first_read = single_read + 3 * period + 2 - packet_ready;
@@ -370,18 +520,14 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +        wait_until(first_read - packet_issue);
 +        u_wqe.send(packet);
 +      end
-+      begin
-+        while (!lane_aged[1])
-+          @(posedge clk);
-+        aged_cycle = cycle;
-+      end
 +    join
 +    while (single.eom_cycle == 0 || packet.eom_cycle == 0)
 +      @(posedge clk);
 +    grant_watch = 0;
-+    note($sformatf({"lane 1's read at %0d, aged at %0d, first beat on pl_ at %0d; lane 0's reads from %0d ",
-+                    "to %0d, first beat on pl_ at %0d"}, single.segment_requested[0], aged_cycle,
-+                   single.sop_cycle, packet.segment_requested[0], last_request(packet), packet.sop_cycle));
++    note($sformatf({"lane 1's read at %0d, aged from about %0d, first beat on pl_ at %0d; lane 0's reads ",
++                    "from %0d to %0d, first beat on pl_ at %0d"}, single.segment_requested[0],
++                   next_copy(single.segment_requested[0] - 1) + 3 * period + 1, single.sop_cycle,
++                   packet.segment_requested[0], last_request(packet), packet.sop_cycle));
 +    // The aged lane's first beat reaches pl_ at most 8 cycles after its completion beat, L + 9
 +    // cycles after its read on req_, and its packet ages 3P cycles after that read at the earliest.
 +    bound = u_host.latency + 9 > 3 * period + 2 ? u_host.latency + 9 - 3 * period : 2;
@@ -395,6 +541,22 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    u_host.table_latency = 0;
 +  endtask
 +
++  // a lane's next packet is aged by a full window while it has reads to issue and its window is
++  // full, or by its age 4P cycles after its last read
++  function automatic bit aged_at_ports(int lane);
++    sgl_wqe wqe;
++    int unsigned last_read;
++    bit prompt;
++    bit ready;
++    bit ends;
++    wqe = model.open_message(lane);
++    if (wqe == null)
++      return 0;
++    if (!model.packet_timing(wqe, wqe.sent, cycle, last_read, prompt, ready, ends))
++      return window_full_from(lane, wqe, 1) != 0;
++    return cycle >= last_read + 4 * copy_period;
++  endfunction
++
 +  // Four lanes: lanes 1 to 3 hold many reads and aged packets of 4 KB, and lane 0's window is full
 +  // inside a packet of short elements. Payload credits are held until every lane waits at a
 +  // boundary, with lane 1 inside a packet. Lane 0 must then be granted after at most one packet of
@@ -406,6 +568,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    int unsigned released;
 +    int unsigned ahead;
 +    int unsigned most;
++    int unsigned due;
 +    bit waiting;
 +    set_host_latency(100);
 +    u_host.table_latency = 20;
@@ -430,21 +593,23 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    filler = window_filler(0);
 +    u_wqe.send(filler);
 +
++    // the credits held run out inside lane 1's packet, so pl_ is open on lane 1 while the others wait
 +    start = cycle;
 +    do begin
-+      @(posedge clk);
-+      waiting = dut.u_pl_arb.in_packet && first_ready[0] && lane_aged[0];
-+      for (int lane = 2; lane < NUM_LANES; lane++)
-+        waiting &= first_ready[lane] && lane_aged[lane];
++      @(negedge clk);
++      waiting = u_packet.open_lane == 1 && u_packet.available == 0;
++      for (int lane = 0; lane < NUM_LANES; lane++)
++        if (lane != 1)
++          waiting &= aged_at_ports(lane) && first_beat_due(lane, due, 1) && cycle > due;
 +    end while (!waiting && cycle - start < 8000);
 +    if (!waiting)
 +      fail("the lanes never all waited at a boundary with aged packets");
 +    for (int lane = 0; lane < NUM_LANES; lane++)
-+      note($sformatf("lane %0d waits with %0d reads at the host, out_loaded %b", lane, u_host.outstanding[lane],
-+                     dut.u_pl_arb.out_loaded[lane]));
++      note($sformatf("lane %0d waits with %0d reads at the host", lane, u_host.outstanding[lane]));
 +
 +    foreach (lane_sops[lane])
 +      lane_sops[lane] = 0;
++    @(posedge clk);
 +    grant_watch = 1;
 +    released = cycle;
 +    u_packet.hold_credits = 0;
@@ -464,36 +629,83 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +      fail($sformatf("lane 0's full window waited behind %0d packets of one other lane, %0d in all", most, ahead));
 +    drain(40000);
 +    u_host.table_latency = 0;
-+  endtask
-+
-+  // out_loaded at the reads outstanding seen in the run
-+  task automatic report_loaded_threshold();
-+    int unsigned fewest;
-+    int unsigned most;
-+    fewest = '1;
-+    most = 0;
-+    foreach (loaded_fewest[lane]) begin
-+      if (loaded_fewest[lane] < fewest)
-+        fewest = loaded_fewest[lane];
-+      if (unloaded_most[lane] > most)
-+        most = unloaded_most[lane];
-+    end
-+    if (fewest == '1) begin
-+      note($sformatf("no lane was loaded, at most %0d reads outstanding", most));
-+      return;
-+    end
-+    $display("FIGURE loaded_threshold_reads %0d", fewest);
-+    note($sformatf("loaded from %0d reads outstanding, not loaded up to %0d, window %0d", fewest, most,
-+                   READ_WINDOW));
-+    if (most >= fewest)
-+      fail($sformatf("out_loaded at %0d reads outstanding but not at %0d", fewest, most));
-+    if (NUM_LANES > 2 && (fewest != READ_WINDOW / 2 || most != READ_WINDOW / 2 - 1))
-+      fail($sformatf("out_loaded from %0d reads outstanding, the specification gives half the window, %0d",
-+                     fewest, READ_WINDOW / 2));
    endtask
  
    task automatic test_allowance();
-@@ -1844,10 +2219,93 @@
+@@ -1813,13 +2296,71 @@
+     end
+     u_wqe.send(packet);
+     drain(40000);
+-    u_host.table_latency = 0;
+     note($sformatf("%s: %0d reads, at most %0d outstanding, longest wait between beats %0d cycles", packet.name(),
+                    packet.segments.size(), u_host.peak_reads[0], packet.longest_gap));
+     if (packet.segments.size() != 1024 || u_host.peak_reads[0] < READ_WINDOW - 2 * LANE_CREDITS)
+       fail($sformatf("%s: %0d reads with at most %0d outstanding, its window of %0d was not filled", packet.name(),
+                      packet.segments.size(), u_host.peak_reads[0], READ_WINDOW));
+ 
++    // The same packet fills its window while lane 1 holds the bus inside a 4 KB packet, stopped
++    // there by the payload credits. Only the full window makes lane 0's packet ready, and it must
++    // stay ready, so lane 0 is granted as soon as lane 1's packet ends.
++    begin
++      sgl_wqe blocker;
++      int unsigned taken;
++      int unsigned quiet;
++      int unsigned start;
++      u_packet.hold_credits = 1;
++      blocker = model.inline_wqe(lane_qp(1), 3'd4, '{element_in(1, 0, 131072, 4096, 4096)});
++      u_wqe.send(blocker);
++      while (!blocker.in_packet || u_packet.available != 0)
++        @(posedge clk);
++
++      begin
++        element_t elements[$];
++        for (int i = 0; i < 1024; i++)
++          elements.push_back(element_in(0, 0, 131072, 4, 4));
++        packet = chained_wqe(lane_qp(0), 3'd4, elements, 1);
++      end
++      taken = model.requests_taken[0];
++      u_wqe.send(packet);
++      wait (model.requests_taken[0] != taken);
++
++      // the window is full once no read has been issued for a few table latencies
++      quiet = 0;
++      start = cycle;
++      while (quiet < 400 && cycle - start < 8 * READ_WINDOW + 2000) begin
++        @(posedge clk);
++        if (model.requests_taken[0] != taken) begin
++          taken = model.requests_taken[0];
++          quiet = 0;
++        end else
++          quiet++;
++      end
++      if (u_host.outstanding[0] < READ_WINDOW - 2 * LANE_CREDITS || model.request_wqe[0].size() == 0 ||
++          packet.in_packet || blocker.eom_cycle != 0)
++        fail($sformatf({"%s behind a held bus: %0d reads at the host, %0d still to issue, packet open %b, ",
++                        "lane 1's packet ended %b"}, packet.name(), u_host.outstanding[0],
++                       model.request_wqe[0].size(), packet.in_packet, blocker.eom_cycle != 0));
++
++      u_packet.hold_credits = 0;
++      start = cycle;
++      while (blocker.eom_cycle == 0 && cycle - start < 2000)
++        @(posedge clk);
++      while (!packet.in_packet && cycle - blocker.eom_cycle <= 16)
++        @(posedge clk);
++      if (blocker.eom_cycle == 0)
++        fail($sformatf("%s: lane 1's packet did not end within 2000 cycles of the credits' return", blocker.name()));
++      else if (!packet.in_packet)
++        fail($sformatf("%s, its window full, was not granted within 16 cycles of the end of lane 1's packet",
++                       packet.name()));
++      else
++        note($sformatf("%s, its window full, granted %0d cycles after lane 1's packet ended", packet.name(),
++                       packet.sop_cycle - blocker.eom_cycle));
++      drain(40000);
++    end
++    u_host.table_latency = 0;
++
+     // full by its allowance: 4 KB reads on every lane
+     for (int d = 0; d < 5; d++) begin
+       u_host.peak_beats[d] = 0;
+@@ -1844,10 +2385,93 @@
      check_counters("window");
    endtask
  
@@ -588,7 +800,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
      bit [31:0] data;
      bit error;
      max_cycles = cycle + 80000;
-@@ -1873,19 +2331,33 @@
+@@ -1873,19 +2497,33 @@
          lane_reads = 0;
          for (int lane = 0; lane < NUM_LANES; lane++)
            lane_reads += u_host.outstanding[lane];
@@ -627,7 +839,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
        end
      join
  
-@@ -1905,19 +2377,77 @@
+@@ -1905,19 +2543,77 @@
        fail($sformatf("first wqe beat after the core reset taken in cycle %0d, pl_flush fell in cycle %0d",
                       u_wqe.first_take_cycle, flush_fall_cycle));
  
