@@ -225,7 +225,8 @@ section ECO 1), and the others by the text of the specification.
        ``gorgonea_sgl_eco1`` and ``gorgonea_sgl_b_eco1``; the derivative keeps release 1.1's
        rule.
      - grant_latency, a directed phase of this case that prints ``FIGURE grant_idle_cycles``,
-       fails on release 1.1's RTL and passes on ECO 1; sgl_msg with the two causes
+       measured at the ports, fails on release 1.1's RTL (29 cycles; 451 on the derivative)
+       and passes on ECO 1 (0), ``make eco1-before``; sgl_msg with the two causes
        (``GRANT_HOLD`` = 1 fails, 2 passes)
    * - G2
      - Four lanes. Lanes 1 to 3 each have 32 reads outstanding and an aged 4 KB packet ready,
@@ -257,13 +258,18 @@ section ECO 1), and the others by the text of the specification.
      - minor
      - The specification states the RTL's threshold, half the window (16 of 32 reads, 256 of
        512). The RTL is unchanged.
-     - a four-lane simulation at the derivative's window
+     - ``make loaded-check``, a probe bench outside sign-off that holds every lane's
+       ``out_loaded`` to half the window in every cycle, at four lanes on ECO 1 (16) and at the
+       derivative's window (256)
    * - G5
      - A malformed WQE taken in the quiet period after a core reset issues no read, so the
        specification's reason why no payload beat and no status leave in that period does not
        hold back its error beat and its status.
-     - open (the lane's behaviour cannot be seen from the documents)
+     - open: the frozen RTL sends such a WQE's closing beat and status in the quiet period
+       (cycles 25 and 26 after the release, against 2,053), which release 1.1's text ruled
+       out (``signoff/pending``)
      - The derivative's core-reset run at 1 us takes such a WQE in the quiet period and checks
        what leaves and when. The specification and the port contract state that behaviour as
        the frozen RTL has it.
-     - core_reset_1us with a malformed WQE in the quiet period
+     - core_reset_1us of the patched bench at the derivative's configuration, with WQEs
+       without reads in each quiet period (``make eco1-before``)

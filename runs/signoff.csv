@@ -37,6 +37,28 @@ gorgonea_sgl_b,setup_slack_ns,0.002516
 gorgonea_sgl_b,synth_cells,66763
 gorgonea_sgl_b,timed_endpoints,96407
 gorgonea_sgl_b,wire_length_um,860125
+gorgonea_sgl_b_eco1,bench_cpl_to_pl_max_cycles,6
+gorgonea_sgl_b_eco1,bench_cpl_use_pct,99.46
+gorgonea_sgl_b_eco1,bench_cycles,9245
+gorgonea_sgl_b_eco1,bench_eligible_to_pl_max_cycles,7
+gorgonea_sgl_b_eco1,bench_grant_idle_cycles,0
+gorgonea_sgl_b_eco1,bench_grant_parked_gap_cycles,6
+gorgonea_sgl_b_eco1,bench_loaded_threshold_reads,16
+gorgonea_sgl_b_eco1,bench_payload_gbps,755.27
+gorgonea_sgl_b_eco1,bench_payload_gbps_latency400,625.36
+gorgonea_sgl_b_eco1,cell_area_um2,14905.5
+gorgonea_sgl_b_eco1,core_area_um2,29605.5
+gorgonea_sgl_b_eco1,die_area_um2,29989.1
+gorgonea_sgl_b_eco1,excepted_endpoints,322
+gorgonea_sgl_b_eco1,exceptions,12
+gorgonea_sgl_b_eco1,hold_slack_ns,0.005636
+gorgonea_sgl_b_eco1,max_delays_ns,0.6779
+gorgonea_sgl_b_eco1,period_ns,0.6779
+gorgonea_sgl_b_eco1,power_mw,298.799
+gorgonea_sgl_b_eco1,setup_slack_ns,0.001915
+gorgonea_sgl_b_eco1,synth_cells,66997
+gorgonea_sgl_b_eco1,timed_endpoints,96423
+gorgonea_sgl_b_eco1,wire_length_um,860602
 gorgonea_sgl_deep,bench_cpl_use_pct,99.65
 gorgonea_sgl_deep,bench_cycles,11812
 gorgonea_sgl_deep,bench_miss_stall_cycles,2
@@ -58,3 +80,25 @@ gorgonea_sgl_deep,setup_slack_ns,0.013152
 gorgonea_sgl_deep,synth_cells,64397
 gorgonea_sgl_deep,timed_endpoints,88726
 gorgonea_sgl_deep,wire_length_um,855248
+gorgonea_sgl_eco1,bench_cpl_to_pl_max_cycles,6
+gorgonea_sgl_eco1,bench_cpl_use_pct,99.46
+gorgonea_sgl_eco1,bench_cycles,9245
+gorgonea_sgl_eco1,bench_eligible_to_pl_max_cycles,7
+gorgonea_sgl_eco1,bench_grant_idle_cycles,0
+gorgonea_sgl_eco1,bench_grant_parked_gap_cycles,6
+gorgonea_sgl_eco1,bench_loaded_threshold_reads,16
+gorgonea_sgl_eco1,bench_payload_gbps,755.27
+gorgonea_sgl_eco1,bench_payload_gbps_latency400,625.36
+gorgonea_sgl_eco1,cell_area_um2,14973.1
+gorgonea_sgl_eco1,core_area_um2,31851
+gorgonea_sgl_eco1,die_area_um2,32245.7
+gorgonea_sgl_eco1,excepted_endpoints,322
+gorgonea_sgl_eco1,exceptions,12
+gorgonea_sgl_eco1,hold_slack_ns,0.007044
+gorgonea_sgl_eco1,max_delays_ns,0.6779
+gorgonea_sgl_eco1,period_ns,0.6779
+gorgonea_sgl_eco1,power_mw,298.595
+gorgonea_sgl_eco1,setup_slack_ns,0.012496
+gorgonea_sgl_eco1,synth_cells,66997
+gorgonea_sgl_eco1,timed_endpoints,96423
+gorgonea_sgl_eco1,wire_length_um,872838
