@@ -103,12 +103,15 @@ define run_stage
 	fi
 endef
 
-# the patched RTL and bench, copied afresh on every call
+# the patched RTL and bench, copied again when the patch or the sources change,
+# so that runs reading the copy are never left without it
 .PHONY: eco1-source
 eco1-source:
-	@rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE)
-	@cp -r rtl tb $(ECO1_SOURCE)/
-	@patch -s -p1 -d $(ECO1_SOURCE) < eco/eco1.patch
+	@hash=$$(find rtl tb eco/eco1.patch -type f | sort | xargs cat | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(ECO1_SOURCE).stamp 2>/dev/null)" != "$$hash" ]; then \
+	  rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb $(ECO1_SOURCE)/ && \
+	  patch -s -p1 -d $(ECO1_SOURCE) < eco/eco1.patch && echo $$hash > $(ECO1_SOURCE).stamp; \
+	fi
 
 # synthesis
 synth: $(if $(START),eco1-source)
