@@ -377,10 +377,11 @@ signoff-revision: flow
 
 # B's pins and its proofs against A are part of the verdict, and fail it.
 # Every layout is built first: A and then B beside the derivative, then the
-# ECO levels on A's and B's databases. Three branches of sign-off runs then go
-# side by side (A and B, the derivative, the two ECO levels), each at pinned
-# thread counts; the output of each branch is printed whole when it ends.
-.PHONY: layouts layouts-ab signoff-ab signoff-deep signoff-eco1
+# ECO levels on A's and B's databases. Two branches of sign-off runs then go
+# side by side, A, B and B's ECO beside the derivative and A's ECO, since a
+# third whole run at once ran this machine out of memory. The output of each
+# branch is printed whole when it ends.
+.PHONY: layouts layouts-ab signoff-branch-ab signoff-branch-deep
 layouts-ab:
 	@for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
 
@@ -388,18 +389,15 @@ layouts:
 	@$(MAKE) --no-print-directory --output-sync=recurse -j 2 layouts-ab REVISION=DEEP finish
 	@for revision in ECO1 ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
 
-signoff-ab:
-	@status=0; for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+signoff-branch-ab:
+	@status=0; for revision in A B ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
 
-signoff-deep:
-	@$(MAKE) --no-print-directory REVISION=DEEP signoff-revision
-
-signoff-eco1:
-	@status=0; for revision in ECO1 ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+signoff-branch-deep:
+	@status=0; for revision in DEEP ECO1; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
 
 signoff:
 	@status=0; $(MAKE) --no-print-directory layouts || status=1; \
-	  $(MAKE) --no-print-directory --output-sync=recurse -k -j 3 signoff-ab signoff-deep signoff-eco1 || status=1; \
+	  $(MAKE) --no-print-directory --output-sync=recurse -k -j 2 signoff-branch-ab signoff-branch-deep || status=1; \
 	  $(MAKE) --no-print-directory compare-pins || status=1; \
 	  $(MAKE) --no-print-directory equivalence-b || status=1; \
 	  $(MAKE) --no-print-directory compare-pins-eco1 || status=1; \
