@@ -43,7 +43,6 @@ gorgonea_sgl_b_eco1,bench_cycles,9245
 gorgonea_sgl_b_eco1,bench_eligible_to_pl_max_cycles,7
 gorgonea_sgl_b_eco1,bench_grant_idle_cycles,0
 gorgonea_sgl_b_eco1,bench_grant_parked_gap_cycles,6
-gorgonea_sgl_b_eco1,bench_loaded_threshold_reads,16
 gorgonea_sgl_b_eco1,bench_payload_gbps,755.27
 gorgonea_sgl_b_eco1,bench_payload_gbps_latency400,625.36
 gorgonea_sgl_b_eco1,cell_area_um2,14905.5
@@ -86,7 +85,6 @@ gorgonea_sgl_eco1,bench_cycles,9245
 gorgonea_sgl_eco1,bench_eligible_to_pl_max_cycles,7
 gorgonea_sgl_eco1,bench_grant_idle_cycles,0
 gorgonea_sgl_eco1,bench_grant_parked_gap_cycles,6
-gorgonea_sgl_eco1,bench_loaded_threshold_reads,16
 gorgonea_sgl_eco1,bench_payload_gbps,755.27
 gorgonea_sgl_eco1,bench_payload_gbps_latency400,625.36
 gorgonea_sgl_eco1,cell_area_um2,14973.1
