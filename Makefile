@@ -421,6 +421,7 @@ ci-function:
 	signoff run signoff/gorgonea_sgl_deep.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep
 	$(MAKE) --no-print-directory sim LANES=4
 	$(MAKE) --no-print-directory REVISION=DEEP sim
+	$(MAKE) --no-print-directory eco1-source
 	signoff run signoff/gorgonea_sgl_eco1.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1
 	$(MAKE) --no-print-directory REVISION=ECO1 sim LANES=4
 	$(MAKE) --no-print-directory eco1-before
