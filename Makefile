@@ -1,5 +1,8 @@
 THREADS ?= 8
 BUILD := build
+# Folders under the build folder are named by its real path, so it must exist
+# before any rule is read: two branches of make ci start at once on a clean checkout.
+$(shell mkdir -p $(BUILD))
 SEED ?= 1
 REVISION ?= A
 export THREADS REVISION
