@@ -70,4 +70,4 @@ deep_m5_order_swapped,814f603 (flow uncommitted),global route (overflow),,,,65,,
 deep_vdd_stub_42p40,1c986f0,ECO and finish (GDS),7.9,0.0,6.2,8,0,13971.2,65.1
 eco1_a_hold_unregistered,3ff0eb3 (ECO stages uncommitted),ECO and finish (GDS),-37.1,,8.0,,0,,
 eco1_a,279fae6,ECO and finish (GDS),12.5,0.0,7.0,,0,14973.1,65.2
-eco1_b,279fae6,ECO and finish (GDS),1.9,0.0,5.6,,0,14905.5,
+eco1_b,279fae6,ECO and finish (GDS),1.9,0.0,5.6,,0,14905.5,64.9
