@@ -19,8 +19,8 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	mv $@.tmp $@
 	grep -E "states, .* rules fired" $@
 
-# one model with some of its constants changed, for example
-# make model-case MODEL_CASE=sgl_msg MODEL_SET="GRANT_HOLD=1 KEEP_ALLOWANCE=false";
+# one model with some of its constants changed, for example release 1.1's grant rule
+# make model-case MODEL_CASE=sgl_msg MODEL_SET="GRANT_HOLD=1 CHECK_HOLD=false";
 # it fails, with the trace, when the model finds an error
 MODEL_CASE ?= sgl_msg
 MODEL_SET ?=

@@ -24,8 +24,8 @@ const
   -- first beat is ready (ECO 1)
   GRANT_HOLD: 2;
 
-  -- the two checks that restate ECO 1's hold; off to check release 1.1's
-  -- rule for everything else
+  -- a free bus waits with a ready packet only for another lane's complete
+  -- packet; off to check release 1.1's rule for everything else
   CHECK_HOLD: true;
 
 type
@@ -196,6 +196,11 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+function may_take_bus(l: lane_t): boolean;
+begin
+  return first_beat_ready(l) & packet_ready(l) & may_grant(l);
 end;
 
 function may_request(l: lane_t): boolean;
@@ -467,19 +472,31 @@ ruleset l: lane_t do
   endrule;
 
   rule "arbiter grants the payload bus"
-    !in_reset & !owner_valid & first_beat_ready(l)
-    & packet_ready(l) & may_grant(l)
+    !in_reset & !owner_valid & may_take_bus(l)
   ==>
   begin
-    for k: lane_t do
-      if CHECK_HOLD & k != l & !is_aged(l) & age_aged(k) then
-        error "a packet that is not aged goes ahead of one aged by its age";
-      endif;
-    endfor;
     owner_valid := true;
     owner := l;
   endrule;
 endruleset;
+
+-- a packet with reads still to issue may be a whole host read latency from
+-- its first beat, so no ready packet may wait for it on a free bus
+rule "arbiter leaves the payload bus idle"
+  CHECK_HOLD & !in_reset & !owner_valid
+  & forall l: lane_t do !may_take_bus(l) end
+==>
+begin
+  for l: lane_t do
+    if lane[l].count > 0 & issued_all(l) & lane[l].landed > 0
+       & !exists k: lane_t do
+            k != l & lane[k].count > 0 & issued_all(k) & lane[k].landed = 0
+          end
+    then
+      error "a ready packet waits on a free bus for no complete packet";
+    endif;
+  endfor;
+endrule;
 
 rule "owner sends a payload beat"
   !in_reset & owner_valid & pl_count > 0 & lane[owner].landed > 0
@@ -670,16 +687,6 @@ invariant "completion credits match landing space"
 
 invariant "payload credits match the builder's buffer"
   in_reset | pl_count + builder_held + builder_free = PL_CREDITS;
-
--- a packet aged by a full window may still be a host read latency from its
--- first beat, so nothing waits for it until that beat is ready
-invariant "a ready packet waits only behind an aged packet that can go"
-  !CHECK_HOLD | owner_valid | forall l: lane_t do
-    first_beat_ready(l) & packet_ready(l) & !may_grant(l)
-    -> exists k: lane_t do
-         k != l & (age_aged(k) | (window_aged(k) & first_beat_ready(k)))
-       end
-  end;
 
 liveness "every message is sent"
   all_done();
