@@ -265,11 +265,19 @@ section ECO 1), and the others by the text of the specification.
      - A malformed WQE taken in the quiet period after a core reset issues no read, so the
        specification's reason why no payload beat and no status leave in that period does not
        hold back its error beat and its status.
-     - open: the frozen RTL sends such a WQE's closing beat and status in the quiet period
-       (cycles 25 and 26 after the release, against 2,053), which release 1.1's text ruled
-       out (``signoff/pending``)
-     - The derivative's core-reset run at 1 us takes such a WQE in the quiet period and checks
-       what leaves and when. The specification and the port contract state that behaviour as
-       the frozen RTL has it.
+     - minor (wording)
+     - The specification and the port contract state the behaviour as the frozen RTL has it
+       (closing beat in cycle 25 and status in cycle 26 after the release, against 2,053), and
+       it stands. The quiet period holds only ``cpl_flush``, ``cpl_credit`` and ``req_valid``.
+       ``pl_flush`` falls when the core reset ends, and the packet builder then grants its
+       credits afresh, takes a beat against each and drops the closing packet for its
+       ``pl_err`` (integration notes, sections Resets and Packet builder). The transport block
+       has no flush and takes a status whenever it raises ``sts_ready`` (section RDMA
+       transport block). The host-DMA block's flush duties cover requests, completions and the
+       rest of a WQE begun before the flush, never ``pl_`` or ``sts_``, and a WQE that it
+       begins in the quiet period is taken (section Host-DMA block). The item is closed and no
+       longer listed in ``signoff/pending``.
      - core_reset_1us of the patched bench at the derivative's configuration, with WQEs
-       without reads in each quiet period (``make eco1-before``)
+       without reads in each quiet period and packet builder and status models that follow
+       ``pl_flush`` alone (``make eco1-before``: ``reset_malformed_status_cycles`` 26,
+       ``reset_quiet_cycles`` 2,053)

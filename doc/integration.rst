@@ -138,12 +138,11 @@ reset may come alone and at any time, and both clocks must run while it is asser
 ============= ========================= ==================================================
 reset         minimum assertion         reason
 ============= ========================= ==================================================
-``rst_n``     64 ``clk`` cycles         49 cycles clear the synchronizer, one gated clock
-                                        edge and the crossing that tells the APB side the
-                                        core is in reset, and 15 more are left for the
-                                        neighbours' flush handling
-``apb_rst_n`` 8 ``apb_clk`` cycles      7 cycles clear the synchronizer and return the
-                                        register handshake to idle
+``rst_n``     64 ``clk`` cycles         the synchronizer, one gated clock edge and the
+                                        three-flop crossing that tells the APB side the
+                                        core is in reset
+``apb_rst_n`` 8 ``apb_clk`` cycles      the synchronizer, the register handshake's return
+                                        to idle and its three-flop crossing back
 ============= ========================= ==================================================
 
 Inside the block the wire from each reset pin to its synchronizer's first stage is bounded
@@ -219,6 +218,11 @@ While ``pl_flush`` is high the builder must drop the partial packet that it hold
 engine and zero its credit count. It grants its credits afresh after the flush falls, and
 credits sent while the flush is high are ignored.
 
+In the derivative ``pl_flush`` falls when the core reset ends, not at the end of the quiet
+period. A WQE that needs no read (malformed, or its first element faulting) can end in the
+quiet period, so the builder grants its credits and takes that WQE's zero-byte closing beat as
+at any other time, and drops the packet for its ``pl_err``.
+
 Translation agent
 ~~~~~~~~~~~~~~~~~
 
@@ -242,6 +246,10 @@ in that lane's WQE order. Each lane holds two statuses, and while both are held 
 further eom beat, so a transport block that holds ``sts_ready`` low for long stops the payload
 bus. In revision B the transport block takes the 10.26 um strip, and the north pins move with
 the edge.
+
+The transport block has no flush. In the derivative it takes statuses in the quiet period
+after a core reset as at any other time, because a WQE that needs no read ends there with its
+fault's code and ``sts_bytes`` = 0.
 
 Host read latency
 -----------------

@@ -95,8 +95,9 @@ first element faults, still ends in the quiet period as at any other time. Its c
 status (its code, ``sts_bytes`` = 0) leave once every earlier WQE of its lane has ended and the
 grant rule gives it the bus. No other WQE ends in the quiet period, and one behind a WQE with
 reads in its lane ends after it. Release 1.1's text said that no payload beat and no status
-leaves in the quiet period, which the frozen RTL does not keep (the review of the grant rule
-change, finding G5). A core reset during the quiet period
+leaves in the quiet period. The frozen RTL does not keep that, and the packet builder and the
+transport block take both as at any other time, because neither is flushed in the quiet period
+(the review of the grant rule change, finding G5). A core reset during the quiet period
 starts it again when that reset ends. The minimum assertions above hold for both
 configurations.
 
@@ -286,17 +287,19 @@ closing beat has ``pl_bytes`` = 0. A zero-byte beat appears only there. A host r
 (``cpl_err``) does not end the message: the packet that holds the failed read's bytes is sent
 in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
 
-Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the
-arbiter grants a lane whose next packet has the first completion beat in the lane and either
-has every read request issued or has a full request window (32 reads outstanding, or 512 in
-the derivative, a full request-info FIFO or a spent allowance). A packet is preferred by its age
+Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the arbiter
+grants a lane whose next packet has the first completion beat in the lane and either has every
+read request issued or has a full request window (32 reads outstanding, or 512 in the
+derivative, a full request-info FIFO or a spent allowance). A packet is preferred by its age
 once its last read request was issued at least ``4P`` cycles earlier, and preferred by a full
 window while it has read requests still to issue and a full request window. It may count as
-preferred by its age from ``3P + 1`` cycles after its last read request. ``P`` is 32 in
-release 1.0 (128 and 97 cycles) and the value of ``GRANT_AGE`` in the derivative. A packet
-preferred by its age stays preferred until it is sent. A packet that is not preferred is
-granted only while no other lane's next packet holds it back, and this applies also to the
-next packet of the lane that sent the last one:
+preferred by its age from ``3P + 1`` cycles after its last read request. ``P`` is 32 in release
+1.0 (128 and 97 cycles) and the value of ``GRANT_AGE`` in the derivative. Where it falls in
+that range depends on the engine's copies of its packet count, one every ``P`` cycles. After a
+core reset the first copy is taken at the 35th rising edge of ``clk`` since ``rst_n`` rose. A
+packet preferred by its age stays preferred until it is sent. A packet that is not preferred is
+granted only while no other lane's next packet holds it back, and this applies also to the next
+packet of the lane that sent the last one:
 
 =================================== ==================================== =========================
 rule                                another lane's next packet holds it  builds
@@ -381,9 +384,14 @@ port              width direction meaning
 ``apb_irq``       1     out       interrupt, level, active high
 ================= ===== ========= =============================================
 
-APB3 timing on ``apb_clk``. Accesses to APB-domain registers take no wait state. Accesses to
-core registers cross to the core and back and take about six ``apb_clk`` cycles. An address
-that is not in the table reads 0, ignores writes and takes no wait state.
+APB3 timing on ``apb_clk``. Accesses to APB-domain registers take no wait state. An access to
+a core register starts at the first rising edge of ``apb_clk`` at which ``apb_psel`` and
+``apb_penable`` are both high, or at the third edge after the end of the previous core-register
+access if that is later. It ends with ``apb_pready`` at the fifth edge after it starts. A write
+takes effect in the core at the fourth rising edge of ``clk`` after the access starts, or at the
+fifth when the first ``clk`` edge follows the ``apb_clk`` edge too closely for the core's
+synchronizer to take it. An address that is not in the table reads 0, ignores writes and takes
+no wait state.
 
 ======== ============== ====== ======== ======= =================================================
 address  name           domain access   reset   contents
@@ -404,14 +412,14 @@ address  name           domain access   reset   contents
 ======== ============== ====== ======== ======= =================================================
 
 ``GRANT_AGE`` exists only in the derivative. In release 1.0 the address 0x024 is not in the
-table, so it reads 0, ignores writes and takes no wait state. A write takes effect at the next
-copy of the age at the latest, which comes at most one period of the value in force before the
-write after it (see the grant rule). Software sets ``P`` so that ``3P + 1`` is at
-least the host read latency in ``clk`` cycles plus 20, which gives 512 at 1,475 cycles. The
-reset value is release 1.0's period and covers a host read latency of up to 77 cycles; a
-100-cycle host takes 40 (specification, section Grant age). A core reset sets
-the register back to 0x20, so software writes it again after each core reset, which
-the quiet period leaves time for.
+table, so it reads 0, ignores writes and takes no wait state. A write changes the periods of
+the copies behind the age (see the grant rule) from the first copy after the ``clk`` edge at
+which it takes effect. A copy at that edge still begins a period of the old value. Software
+sets ``P`` so that ``3P + 1`` is at least the host read latency in ``clk`` cycles plus 20,
+which gives 512 at 1,475 cycles. The reset value is release 1.0's period and covers a host read
+latency of up to 77 cycles; a 100-cycle host takes 40 (specification, section Grant age). A
+core reset sets the register back to 0x20, so software writes it again after each core reset,
+which the quiet period leaves time for.
 
 ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and its enable are both set. It follows
 the core register through a synchronizer, so it rises and falls a few ``apb_clk`` cycles late.
@@ -458,9 +466,9 @@ two lanes ready for the payload bus        at packet boundaries, lanes whose pac
                                            preferred first, round robin, then the others;
                                            with more than two lanes, those with half their
                                            window outstanding or a long wait first
-a write to ``GRANT_AGE`` while packets     the new period applies from the next copy at the
-wait for the bus                           latest; a packet already preferred by its age
-                                           stays so
+a write to ``GRANT_AGE`` while packets     the new period begins at the first copy after
+wait for the bus                           the write takes effect; a packet already
+                                           preferred by its age stays so
 two lanes missing on one key or page       each lane has its own caches and fill
 a fill and a lookup on one cache entry     the lookup is replayed after the fill
 an APB write to a register the core reads  takes effect at one core edge; its order against

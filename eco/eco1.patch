@@ -111,23 +111,29 @@ diff -ruN a/rtl/sgl_segmenter.sv b/rtl/sgl_segmenter.sv
 diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 --- a/tb/gorgonea_sgl_tb.sv
 +++ b/tb/gorgonea_sgl_tb.sv
-@@ -431,6 +431,55 @@
+@@ -431,6 +431,76 @@
                         model.request_wqe[lane].size()));
    endtask
  
-+  // Grant age copies as the ports show them. The copies run every 32 cycles from the core reset's
-+  // release, and a GRANT_AGE write changes the period from the first copy at or after the core
-+  // edge that takes it. The synchronizer's three stages and the count from 0 to 31 put the first
-+  // copy COPY_DELAY cycles after the first cycle with rst_n high. The request of a write crosses
-+  // into the core and is taken WRITE_DELAY cycles, give or take one, after the apb_clk edge that
-+  // starts its access phase.
-+  localparam int unsigned COPY_DELAY = 34;
-+  localparam int unsigned WRITE_DELAY = 4;
++  // Grant age copies as the ports show them, by the specification's sections Clocks and resets
++  // and Grant age. The core sees its reset up to the third clk edge with rst_n high, and the first
++  // copy comes one released period after that edge. A write's request rises at the apb_clk edge that
++  // starts a core access and is taken at the clk edge after its synchronizer, and a copy on that
++  // edge still begins a period of the old value. A core access cannot start until the previous
++  // one's acknowledge has fallen through its synchronizer on the APB side.
++  localparam int unsigned RESET_STAGES = 3;
++  localparam int unsigned REQUEST_STAGES = 3;
++  localparam int unsigned ACKNOWLEDGE_STAGES = 3;
++  localparam int unsigned COPY_DELAY = RESET_STAGES - 1 + RELEASED_AGE_PERIOD;
++  localparam int unsigned WRITE_DELAY = REQUEST_STAGES + 1;
 +  int unsigned copy_anchor = 0;
 +  int unsigned copy_period = RELEASED_AGE_PERIOD;
 +  bit copy_in_reset = 1;
 +  int unsigned access_cycle = 0;
-+  bit access_seen = 0;
++  bit access_started = 0;
++  bit access_waited = 0;
++  int unsigned apb_edge = 0;
++  int unsigned bridge_free_edge = 0;
 +
 +  always @(posedge clk)
 +    if (rst_n !== 1'b1) begin
@@ -138,10 +144,24 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +      copy_period = RELEASED_AGE_PERIOD;
 +    end
 +
++  // the cycle count read at an apb_clk edge names the first clk edge after it
 +  always @(posedge apb_clk) begin
-+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && !access_seen)
-+      access_cycle = cycle;
-+    access_seen = apb_psel === 1'b1 && apb_penable === 1'b1;
++    bit access;
++    access = apb_psel === 1'b1 && apb_penable === 1'b1;
++    apb_edge++;
++    if (!access) begin
++      access_started = 0;
++      access_waited = 0;
++    end else begin
++      if (!access_started && apb_edge >= bridge_free_edge) begin
++        access_cycle = cycle;
++        access_started = 1;
++      end
++      if (apb_pready !== 1'b1)
++        access_waited = 1;
++      else if (access_waited)
++        bridge_free_edge = apb_edge + ACKNOWLEDGE_STAGES;
++    end
 +  end
 +
 +  function automatic int unsigned next_copy(int unsigned after);
@@ -150,16 +170,17 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
 +    return copy_anchor + (after - copy_anchor + copy_period - 1) / copy_period * copy_period;
 +  endfunction
 +
-+  // called once the write's transfer has ended, when a copy next to the crossing leaves the phase unsure
++  // Called once the write's transfer has ended. A copy one cycle after the edge that takes the
++  // write is noted, because a request that the first synchronizer flop misses leaves it in the
++  // old period.
 +  function automatic void age_written(int unsigned period);
 +    int unsigned first;
 +    if ((period == 0 ? 4096 : period) == copy_period)
 +      return;
-+    first = next_copy(access_cycle + WRITE_DELAY - 1);
-+    if (first <= access_cycle + WRITE_DELAY + 1)
-+      note($sformatf("copy phase unsure: a copy at %0d is next to the GRANT_AGE write's crossing at %0d",
-+                     first, access_cycle + WRITE_DELAY));
 +    first = next_copy(access_cycle + WRITE_DELAY);
++    if (first == access_cycle + WRITE_DELAY)
++      note($sformatf("copy phase unsure: a copy at %0d is next to the GRANT_AGE write taken at %0d", first,
++                     access_cycle + REQUEST_STAGES));
 +    copy_anchor = first;
 +    copy_period = period == 0 ? 4096 : period;
 +  endfunction
@@ -167,7 +188,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
    // GRANT_AGE holds bits 11:0 where the design has it, and is unmapped where it has not. The
    // writes come after the traffic, because the period of 1,443 cycles, or 4,096 for 0, would hold
    // back the next copy and leave the grant age of the traffic unchecked for that long.
-@@ -439,14 +488,18 @@
+@@ -439,14 +509,18 @@
      if (!AGE_REGISTER)
        expect_grant_age(32'h0, "GRANT_AGE after reset");
      u_apb.expect_write(REG_GRANT_AGE, 32'hffff_f5a3, "grant age");
@@ -188,7 +209,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
      expect_grant_age(32'h0, "grant age");
    endtask
  
-@@ -464,6 +517,7 @@
+@@ -464,6 +538,7 @@
      @(posedge apb_clk);
      u_apb.expect_write(REG_GRANT_AGE, period, "grant age");
      u_packet.set_age_period(period);
@@ -196,7 +217,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
      expect_grant_age(period, "grant age");
    endtask
  
-@@ -1123,6 +1177,435 @@
+@@ -1123,6 +1198,435 @@
        fail($sformatf("only %0d first beats timed", u_packet.eligible_packets));
      check_idle_ports("grant latency");
      check_counters("grant latency");
@@ -632,7 +653,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
    endtask
  
    task automatic test_allowance();
-@@ -1813,13 +2296,71 @@
+@@ -1813,13 +2317,71 @@
      end
      u_wqe.send(packet);
      drain(40000);
@@ -705,7 +726,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
      // full by its allowance: 4 KB reads on every lane
      for (int d = 0; d < 5; d++) begin
        u_host.peak_beats[d] = 0;
-@@ -1844,10 +2385,93 @@
+@@ -1844,10 +2406,93 @@
      check_counters("window");
    endtask
  
@@ -800,7 +821,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
      bit [31:0] data;
      bit error;
      max_cycles = cycle + 80000;
-@@ -1873,19 +2497,33 @@
+@@ -1873,19 +2518,33 @@
          lane_reads = 0;
          for (int lane = 0; lane < NUM_LANES; lane++)
            lane_reads += u_host.outstanding[lane];
@@ -839,7 +860,7 @@ diff -ruN a/tb/gorgonea_sgl_tb.sv b/tb/gorgonea_sgl_tb.sv
        end
      join
  
-@@ -1905,19 +2543,77 @@
+@@ -1905,19 +2564,77 @@
        fail($sformatf("first wqe beat after the core reset taken in cycle %0d, pl_flush fell in cycle %0d",
                       u_wqe.first_take_cycle, flush_fall_cycle));
  
