@@ -56,14 +56,22 @@ START := $(BUILD)/flow_b
 SIGNOFF_CONFIG := signoff/gorgonea_sgl_b_eco1.toml
 PICTURE := doc/layout_b_eco1.png
 endif
+ifeq ($(REVISION),ECO1DEEP)
+FLOW := $(BUILD)/flow_deep_eco1
+START_REVISION := DEEP
+START := $(BUILD)/flow_deep
+SIGNOFF_CONFIG := signoff/gorgonea_sgl_deep_eco1.toml
+PICTURE := doc/layout_deep_eco1.png
+PICTURE_OPTIONS :=
+endif
 ifneq ($(START),)
-DESIGN := designs/gorgonea_sgl_eco1.json
+DESIGN := $(if $(filter DEEP,$(START_REVISION)),designs/gorgonea_sgl_deep_eco1.json,designs/gorgonea_sgl_eco1.json)
 STAGES := eco1_patch:eco1_netlist eco_hold:eco1_patch eco:eco_hold eco_shift:eco finish:eco_shift
 export FLOW_START := $(START)
 endif
 
-# revision B keeps A's outline record
-OUTLINE := $(if $(filter B ECO1 ECO1B,$(REVISION)),$(BUILD)/flow,$(FLOW))/outline.txt
+# revision B keeps A's outline record, and an ECO level its start's
+OUTLINE := $(if $(filter B ECO1 ECO1B,$(REVISION)),$(BUILD)/flow,$(if $(filter ECO1DEEP,$(REVISION)),$(BUILD)/flow_deep,$(FLOW)))/outline.txt
 
 # An ECO level's stages run with its start revision's settings and repair rules.
 FLOW_REVISION := $(if $(START_REVISION),$(START_REVISION),$(REVISION))
@@ -202,8 +210,9 @@ sim: $(if $(START),eco1-source)
 
 # workload and tables runs at more bench seeds, with misses listed in signoff/pending,
 # and the derivative's runs at a 1 us host
-SEED_TESTS = workload tables $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
-BENCH_SEEDS ?= 5 8 12
+SEED_TESTS = workload tables $(if $(filter DEEP ECO1DEEP,$(REVISION)),workload_1us miss_1us)
+# The derivative's seed 14 misses the tables run's bar; it stays in as a listed miss.
+BENCH_SEEDS ?= 5 8 12 $(if $(filter DEEP ECO1DEEP,$(REVISION)),14)
 bench-seeds: $(if $(START),eco1-source)
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
 	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
@@ -351,7 +360,7 @@ check-floorplan: detail_place
 	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt --revision $(REVISION)
 
 # own checks on the final layout, each failing on its own
-OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan
+OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan $(if $(filter ECO1DEEP,$(REVISION)),check-congestion)
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -373,6 +382,21 @@ check-clock-tree: finish
 check-scan: finish
 	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(FLOW)/scan_shift --simulator "$(SIM) --seed $(SEED)"
 
+# The derivative's start overflows in its bank channels at global route, so its
+# ECO keeps new cells and rerouted nets out of them. Both layouts are routed
+# globally from scratch alike for the overflow figures.
+CONGESTION = $(FLOW)/congestion
+.PHONY: check-congestion
+check-congestion: finish
+	@mkdir -p $(CONGESTION)
+	@for layout in start:$(START) eco:$(FLOW); do \
+	  name=$${layout%%:*}; folder=$${layout#*:}; \
+	  CONGESTION_DB=$$folder/final.odb CONGESTION_REPORT=$(CONGESTION)/$$name.rpt REVISION=$(FLOW_REVISION) \
+	    $(PNR) flow/eco_congestion.tcl > $(CONGESTION)/$$name.log 2>&1 || { tail -n 20 $(CONGESTION)/$$name.log; exit 1; }; \
+	done
+	python3 scripts/eco_congestion.py --start-def $(START)/final.def --eco-def $(FLOW)/final.def \
+	  --channels $(START)/route_congestion.rpt --start-route $(CONGESTION)/start.rpt --eco-route $(CONGESTION)/eco.rpt
+
 # every level with its own configuration and own checks, then B against A
 .PHONY: signoff-revision
 signoff-revision: flow
@@ -380,23 +404,24 @@ signoff-revision: flow
 
 # B's pins and its proofs against A are part of the verdict, and fail it.
 # Every layout is built first: A and then B beside the derivative, then the
-# ECO levels on A's and B's databases. Two branches of sign-off runs then go
-# side by side, A, B and B's ECO beside the derivative and A's ECO, since a
-# third whole run at once ran this machine out of memory. The output of each
-# branch is printed whole when it ends.
+# ECO levels on the databases of A, B and the derivative. Two branches of
+# sign-off runs then go side by side, A, B and B's ECO beside the derivative
+# and the ECOs of A and the derivative, since a third whole run at once ran
+# this machine out of memory. The output of each branch is printed whole when
+# it ends.
 .PHONY: layouts layouts-ab signoff-branch-ab signoff-branch-deep
 layouts-ab:
 	@for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
 
 layouts:
 	@$(MAKE) --no-print-directory --output-sync=recurse -j 2 layouts-ab REVISION=DEEP finish
-	@for revision in ECO1 ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
+	@for revision in ECO1 ECO1B ECO1DEEP; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
 
 signoff-branch-ab:
 	@status=0; for revision in A B ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
 
 signoff-branch-deep:
-	@status=0; for revision in DEEP ECO1; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+	@status=0; for revision in DEEP ECO1 ECO1DEEP; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
 
 signoff:
 	@status=0; $(MAKE) --no-print-directory layouts || status=1; \
@@ -406,7 +431,7 @@ signoff:
 	  $(MAKE) --no-print-directory compare-pins-eco1 || status=1; \
 	  $(MAKE) --no-print-directory equivalence-b-eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-before || status=1; \
-	  for revision in A DEEP ECO1; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
+	  for revision in A DEEP ECO1 ECO1DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
 	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, both pin comparisons and both proofs of B pass"; \
 	  else echo "make signoff: FAIL"; fi; exit $$status
 
@@ -450,9 +475,14 @@ ci-layout-eco1:
 	$(MAKE) --no-print-directory REVISION=ECO1B early equivalence
 	$(MAKE) --no-print-directory compare-pins-eco1 equivalence-b-eco1
 
+# the derivative, then ECO 1 on its routed database through detailed routing
+# and the gate, the early run on the patched database and the proof against
+# the patched RTL at the derivative's defines
 ci-layout-deep:
 	$(MAKE) --no-print-directory REVISION=DEEP flow
 	$(MAKE) --no-print-directory REVISION=DEEP early check-floorplan equivalence
+	$(MAKE) --no-print-directory REVISION=ECO1DEEP flow
+	$(MAKE) --no-print-directory REVISION=ECO1DEEP early equivalence
 
 # hand-off views of every level: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, SPEF, the SDC of each mode, pin order and scan chains
@@ -487,6 +517,7 @@ $(eval $(call views_of,B,$(FLOW_B)))
 $(eval $(call views_of,DEEP,$(FLOW_DEEP)))
 $(eval $(call views_of,ECO1,$(BUILD)/flow_eco1))
 $(eval $(call views_of,ECO1B,$(BUILD)/flow_b_eco1))
+$(eval $(call views_of,ECO1DEEP,$(BUILD)/flow_deep_eco1))
 
 # each level's layout is brought up to date first
 views:
@@ -495,7 +526,8 @@ views:
 	$(MAKE) --no-print-directory REVISION=DEEP finish
 	$(MAKE) --no-print-directory REVISION=ECO1 finish
 	$(MAKE) --no-print-directory REVISION=ECO1B finish
-	$(MAKE) --no-print-directory views-A views-B views-DEEP views-ECO1 views-ECO1B
+	$(MAKE) --no-print-directory REVISION=ECO1DEEP finish
+	$(MAKE) --no-print-directory views-A views-B views-DEEP views-ECO1 views-ECO1B views-ECO1DEEP
 
 # south, east and west pins of B exactly as in A, north pins in A's order on B's edge
 PIN_REPORT = $(VIEWS)/pin_comparison.txt
@@ -516,6 +548,14 @@ equivalence-b:
 
 clean:
 	rm -rf $(FLOW)
+
+# power by component and unit of revision A, the derivative and the derivative
+# after ECO 1, from their whole sign-off runs
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py --level gorgonea_sgl=$(BUILD)/signoff/gorgonea_sgl \
+	  gorgonea_sgl_deep=$(BUILD)/signoff/gorgonea_sgl_deep \
+	  gorgonea_sgl_deep_eco1=$(BUILD)/signoff/gorgonea_sgl_deep_eco1 --out $(BUILD)/signoff/power_breakdown.rst
 
 # the same two checks on the ECO 1 pair
 .PHONY: compare-pins-eco1 equivalence-b-eco1

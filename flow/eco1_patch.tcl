@@ -71,7 +71,7 @@ for {set round 0} {$round < 8} {incr round} {
 # A new register takes the clock leaf and scan enable of the nearest start
 # register on the same clock, a buffer or inverter tree above a port or a
 # clock gate, so the tree keeps its cells and the new sink sits on a
-# balanced leaf.
+# balanced leaf. With eco_lane_leaves only its own lane's registers count.
 proc clock_root {net} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
@@ -97,9 +97,19 @@ foreach inst $added {
   if {![string match $scan_master_prefix* [[$inst getMaster] getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {![dict exists $leaves $root]} { error "eco1_patch: no start register is clocked from $root" }
+  set candidates [dict get $leaves $root]
+  if {$eco_lane_leaves} {
+    if {![regexp {\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} { error "eco1_patch: no lane in the name of [$inst getName]" }
+    set own {}
+    foreach other $candidates {
+      if {[regexp {^g_lane\\?\[([0-9]+)\\?\]} [$other getName] -> other_lane] && $other_lane == $lane} { lappend own $other }
+    }
+    if {![llength $own]} { error "eco1_patch: no register of lane $lane is clocked from $root" }
+    set candidates $own
+  }
   lassign [$inst getLocation] x y
   set nearest ""
-  foreach other [dict get $leaves $root] {
+  foreach other $candidates {
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$nearest eq "" || $distance < $best} { set nearest $other; set best $distance }

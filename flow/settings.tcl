@@ -224,6 +224,10 @@ set reset_hold_buffer BUFx2_ASAP7_75t_R
 if {$revision eq "DEEP"} {
   set macro_clock_margin 28.0
 }
+# A new register of a functional ECO joins the nearest clock leaf that
+# already drives registers of its own lane, taken from the first index in its
+# name. Revisions A and B take the nearest leaf of the same clock, as released.
+set eco_lane_leaves [expr {$revision eq "DEEP"}]
 
 # finish
 # each threshold implant needs its own fillers
