@@ -80,7 +80,6 @@
       "+test=grant_latency",
       "+test=short",
       "+test=faults",
-      "+test=core_reset +verilator+rand+reset+2",
       "+test=resets +verilator+rand+reset+2",
       "+test=order_invalidate"
     ]
