@@ -71,3 +71,7 @@ deep_vdd_stub_42p40,1c986f0,ECO and finish (GDS),7.9,0.0,6.2,8,0,13971.2,65.1
 eco1_a_hold_unregistered,3ff0eb3 (ECO stages uncommitted),ECO and finish (GDS),-37.1,,8.0,,0,,
 eco1_a,279fae6,ECO and finish (GDS),12.5,0.0,7.0,,0,14973.1,65.2
 eco1_b,279fae6,ECO and finish (GDS),1.9,0.0,5.6,,0,14905.5,64.9
+eco1_deep_nearest_leaf,e5b9050 (ECO level uncommitted),ECO and finish (GDS),7.9,,6.2,,,,
+eco1_deep,135a711,ECO and finish (GDS),12.3,0.0,5.7,8,0,13979.3,66.3
+tables_seeds_deep,e5b9050,simulation (tables run at bench seeds 1 to 16 and 1 to 12),,,,,,,
+power_breakdown,6b18daf,sign-off power (revision A and the derivative),,,,,,,

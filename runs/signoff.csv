@@ -79,6 +79,31 @@ gorgonea_sgl_deep,setup_slack_ns,0.013152
 gorgonea_sgl_deep,synth_cells,64397
 gorgonea_sgl_deep,timed_endpoints,88726
 gorgonea_sgl_deep,wire_length_um,855248
+gorgonea_sgl_deep_eco1,bench_cpl_use_pct,99.65
+gorgonea_sgl_deep_eco1,bench_cycles,11812
+gorgonea_sgl_deep_eco1,bench_eligible_to_pl_max_cycles,7
+gorgonea_sgl_deep_eco1,bench_grant_idle_cycles,0
+gorgonea_sgl_deep_eco1,bench_grant_parked_gap_cycles,0
+gorgonea_sgl_deep_eco1,bench_miss_stall_cycles,2
+gorgonea_sgl_deep_eco1,bench_payload_gbps,755.27
+gorgonea_sgl_deep_eco1,bench_payload_gbps_1us,755.27
+gorgonea_sgl_deep_eco1,bench_payload_gbps_1us_one_qp,755.27
+gorgonea_sgl_deep_eco1,bench_payload_gbps_1us_short,755.27
+gorgonea_sgl_deep_eco1,bench_reset_malformed_status_cycles,26
+gorgonea_sgl_deep_eco1,bench_reset_quiet_cycles,2053
+gorgonea_sgl_deep_eco1,cell_area_um2,13979.3
+gorgonea_sgl_deep_eco1,core_area_um2,30331.2
+gorgonea_sgl_deep_eco1,die_area_um2,30716.4
+gorgonea_sgl_deep_eco1,excepted_endpoints,368
+gorgonea_sgl_deep_eco1,exceptions,12
+gorgonea_sgl_deep_eco1,hold_slack_ns,0.005683
+gorgonea_sgl_deep_eco1,max_delays_ns,0.6779
+gorgonea_sgl_deep_eco1,period_ns,0.6779
+gorgonea_sgl_deep_eco1,power_mw,376.914
+gorgonea_sgl_deep_eco1,setup_slack_ns,0.012282
+gorgonea_sgl_deep_eco1,synth_cells,64424
+gorgonea_sgl_deep_eco1,timed_endpoints,88742
+gorgonea_sgl_deep_eco1,wire_length_um,855931
 gorgonea_sgl_eco1,bench_cpl_to_pl_max_cycles,6
 gorgonea_sgl_eco1,bench_cpl_use_pct,99.46
 gorgonea_sgl_eco1,bench_cycles,9245
