@@ -177,4 +177,6 @@ two lanes and 12 at four.
 1.0's 8-bit tag. With the derivative's 12-bit tags it counted 128 data reads and 32 table reads
 where the trace has 575 and 133, and it named the wrong read and first beat for a stalled lane.
 Its stretch list and totals do not depend on the tag. The lines above came from a copy that
-reads bits 11:9. The script is unchanged.
+reads bits 11:9. The script now takes the tag width (``--tag-bits 12`` for the derivative), and
+on seed 14's trace it then prints the copy's output exactly (575 data reads, 133 table reads);
+without the option it still prints release 1.0's figures (128 and 32).

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("log", type=Path)
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--stretches", action="store_true", help="print each run of lost cycles")
+    parser.add_argument("--tag-bits", type=int, default=8, help="completion tag width, 12 in the derivative")
     args = parser.parse_args()
 
     text = args.log.read_text()
@@ -19,6 +20,8 @@ def main():
     if not summary:
         sys.exit(f"{args.log}: no completion port summary, so not a tables run with this testbench")
     used, ready, window = (int(value) for value in summary.groups())
+    # the destination is the tag's top three bits
+    shift = args.tag_bits - 3
 
     requested = {}
     returned = {}
@@ -76,19 +79,19 @@ def main():
             if stretch["stalled"]:
                 sop = max((c for c, (l, first, _) in beats.items() if l == lane and first and c <= inside[0]),
                           default=None)
-                back = min(((c, tag) for tag, cycles in returned.items() if tag >> 5 == lane
+                back = min(((c, tag) for tag, cycles in returned.items() if tag >> shift == lane
                             for c in cycles if c > inside[0]), default=(None, None))
                 asked = max((c for c in requested.get(back[1], []) if back[0] and c < back[0]), default=None)
                 state = (f"{len(inside)} with lane {lane} stalled mid-packet (sop at {sop}, its next read "
                          f"requested at {asked}, first beat at {back[0]})")
-            tables = [c for tag, cycles in returned.items() if tag >> 5 == 4 for c in cycles
+            tables = [c for tag, cycles in returned.items() if tag >> shift == 4 for c in cycles
                       if stretch["start"] - 20 <= c <= stretch["end"]]
             table_note = f", table beats at {','.join(str(c) for c in sorted(tables))}" if tables else ""
             print(f"cycles {stretch['start']} to {stretch['end']} ({length}): beats waiting for {waiting}, "
                   f"{state}{table_note}")
 
-    table_reads = sum(len(cycles) for tag, cycles in requested.items() if tag >> 5 == 4)
-    lane_reads = sum(len(cycles) for tag, cycles in requested.items() if tag >> 5 < 4)
+    table_reads = sum(len(cycles) for tag, cycles in requested.items() if tag >> shift == 4)
+    lane_reads = sum(len(cycles) for tag, cycles in requested.items() if tag >> shift < 4)
     print(f"window {window} cycles, beat ready {ready} ({100.0 * ready / window:.1f}%), "
           f"carried {used} ({100.0 * used / window:.1f}% of the window)")
     print(f"lost {ready - used} cycles in {len(stretches)} runs, {held} of them while another lane "
