@@ -1,9 +1,11 @@
 Power of revision A and the deep read window derivative
 =======================================================
 
-The power figures of revision A (``gorgonea_sgl``) and the deep read window derivative
-(``gorgonea_sgl_deep``) are those of release 1.2's sign-off run on 6b18daf (``make signoff
-SIGNOFF_ARGS="-j 6 --release"``, run record Release 1.2 sign-off run). Sign-off's power check
+The power figures of revision A (``gorgonea_sgl``), the deep read window derivative
+(``gorgonea_sgl_deep``) and the derivative after ECO 1 (``gorgonea_sgl_deep_eco1``) are those of
+release 1.3's sign-off run on 6061fae (``make signoff SIGNOFF_ARGS="-j 6 --release"``, run record
+Release 1.3 sign-off run). Release 1.2's run on 6b18daf gave A and the derivative the same
+figures to 0.01 mW. Sign-off's power check
 simulates the bench's workload run (``test=workload``, seed 1) on the final netlist without cell
 delays, at the signed-off period (``clk`` 0.6779 ns, ``apb_clk`` 10 ns), and takes the activity
 of every pin from it (100% of the pins annotated). Power is then computed at the typical
@@ -19,11 +21,12 @@ request-info banks account for all of it and more, and its standard cells draw s
 Breakdown
 ---------
 
-The tables below are the output of the project's breakdown script on the two levels' sign-off
-folders, with a column held for the derivative after ECO 1, which has no run yet::
+The tables below are the output of the project's breakdown script on the three levels' sign-off
+folders of that run (``make power-breakdown``)::
 
   python3 scripts/power_breakdown.py --level gorgonea_sgl=build/signoff/gorgonea_sgl \
-      gorgonea_sgl_deep=build/signoff/gorgonea_sgl_deep --pending gorgonea_sgl_deep_eco1
+      gorgonea_sgl_deep=build/signoff/gorgonea_sgl_deep \
+      gorgonea_sgl_deep_eco1=build/signoff/gorgonea_sgl_deep_eco1
 
 The script reads each level's ``power/instances.tsv`` (the power of every instance), sign-off's
 group of each instance from the ``GROUP`` lines of the power check's clock session
@@ -40,16 +43,16 @@ by kind in the fourth table.
 Figures of each level's sign-off power check, on the final netlist with its extracted parasitics.
 Every change is against gorgonea_sgl.
 
-============== ============================ ============================ ======================
+============== ============================ ============================ ============================
 item           gorgonea_sgl                 gorgonea_sgl_deep            gorgonea_sgl_deep_eco1
-============== ============================ ============================ ======================
-run            test=workload                test=workload                pending
-mode, corner   func, TT                     func, TT                     pending
-clocks         clk 0.6779 ns, apb_clk 10 ns clk 0.6779 ns, apb_clk 10 ns pending
-workload       6,348.3 ns                   8,358.3 ns                   pending
-energy         1,895.4 nJ                   3,150.3 nJ                   pending
-annotated pins 369,734                      355,580                      pending
-============== ============================ ============================ ======================
+============== ============================ ============================ ============================
+run            test=workload                test=workload                test=workload
+mode, corner   func, TT                     func, TT                     func, TT
+clocks         clk 0.6779 ns, apb_clk 10 ns clk 0.6779 ns, apb_clk 10 ns clk 0.6779 ns, apb_clk 10 ns
+workload       6,348.3 ns                   8,358.3 ns                   8,358.3 ns
+energy         1,895.4 nJ                   3,150.3 nJ                   3,150.4 nJ
+annotated pins 369,734                      355,580                      355,830
+============== ============================ ============================ ============================
 
 Power by component in mW. Internal, switching and leakage are the Liberty power of cells and SRAM
 macros, and the macro allowance is what the sign-off limits add to each SRAM macro. The groups are
@@ -59,15 +62,15 @@ their allowance) are macro, and the rest is combinational:
 =============== ============ ================= ====================== ========================= ==============================
 item            gorgonea_sgl gorgonea_sgl_deep gorgonea_sgl_deep_eco1 gorgonea_sgl_deep, change gorgonea_sgl_deep_eco1, change
 =============== ============ ================= ====================== ========================= ==============================
-total           298.56       376.90            pending                +78.34 (+26.2%)           pending
-internal        223.60       285.61            pending                +62.01 (+27.7%)           pending
-switching       10.94        10.25             pending                -0.69 (-6.3%)             pending
-leakage         4.02         5.04              pending                +1.02 (+25.4%)            pending
-macro allowance 60.00        76.00             pending                +16.00 (+26.7%)           pending
-clock           10.82        10.07             pending                -0.75 (-6.9%)             pending
-sequential      20.74        19.98             pending                -0.76 (-3.7%)             pending
-combinational   4.75         4.09              pending                -0.66 (-13.9%)            pending
-macro           262.25       342.76            pending                +80.51 (+30.7%)           pending
+total           298.56       376.90            376.91                 +78.34 (+26.2%)           +78.35 (+26.2%)
+internal        223.60       285.61            285.62                 +62.01 (+27.7%)           +62.02 (+27.7%)
+switching       10.94        10.25             10.26                  -0.69 (-6.3%)             -0.69 (-6.3%)
+leakage         4.02         5.04              5.04                   +1.02 (+25.4%)            +1.02 (+25.4%)
+macro allowance 60.00        76.00             76.00                  +16.00 (+26.7%)           +16.00 (+26.7%)
+clock           10.82        10.07             10.08                  -0.75 (-6.9%)             -0.74 (-6.9%)
+sequential      20.74        19.98             19.99                  -0.76 (-3.7%)             -0.75 (-3.6%)
+combinational   4.75         4.09              4.09                   -0.66 (-13.9%)            -0.66 (-13.9%)
+macro           262.25       342.76            342.76                 +80.51 (+30.7%)           +80.51 (+30.7%)
 =============== ============ ================= ====================== ========================= ==============================
 
 Power by unit in mW, each change with its share of the level's total change:
@@ -75,19 +78,19 @@ Power by unit in mW, each change with its share of the level's total change:
 ======================= ============ ================= ====================== ========================= ==============================
 item                    gorgonea_sgl gorgonea_sgl_deep gorgonea_sgl_deep_eco1 gorgonea_sgl_deep, change gorgonea_sgl_deep_eco1, change
 ======================= ============ ================= ====================== ========================= ==============================
-sgl_wqe_intake          0.59         0.61              pending                +0.02 (0%)                pending
-sgl_prefetch            3.08         3.04              pending                -0.04 (0%)                pending
-element prefetch buffer 161.03       161.02            pending                +0.00 (0%)                pending
-WQE context             40.26        40.26             pending                +0.00 (0%)                pending
-sgl_lane 0              38.05        77.24             pending                +39.19 (50%)              pending
-sgl_lane 1              36.80        77.54             pending                +40.74 (52%)              pending
-sgl_req_arb             0.32         0.33              pending                +0.01 (0%)                pending
-sgl_cpl_route           1.29         1.26              pending                -0.04 (0%)                pending
-sgl_pl_arb              1.01         0.79              pending                -0.22 (0%)                pending
-sgl_miss_port           0.36         0.35              pending                +0.00 (0%)                pending
-sgl_status              0.34         0.34              pending                +0.00 (0%)                pending
-sgl_regs                0.10         0.12              pending                +0.02 (0%)                pending
-top level/other         15.34        14.00             pending                -1.33 (-2%)               pending
+sgl_wqe_intake          0.59         0.61              0.61                   +0.02 (0%)                +0.02 (0%)
+sgl_prefetch            3.08         3.04              3.04                   -0.04 (0%)                -0.04 (0%)
+element prefetch buffer 161.03       161.02            161.02                 +0.00 (0%)                +0.00 (0%)
+WQE context             40.26        40.26             40.26                  +0.00 (0%)                +0.00 (0%)
+sgl_lane 0              38.05        77.24             77.24                  +39.19 (50%)              +39.19 (50%)
+sgl_lane 1              36.80        77.54             77.54                  +40.74 (52%)              +40.74 (52%)
+sgl_req_arb             0.32         0.33              0.33                   +0.01 (0%)                +0.01 (0%)
+sgl_cpl_route           1.29         1.26              1.26                   -0.04 (0%)                -0.04 (0%)
+sgl_pl_arb              1.01         0.79              0.79                   -0.22 (0%)                -0.21 (0%)
+sgl_miss_port           0.36         0.35              0.35                   +0.00 (0%)                +0.00 (0%)
+sgl_status              0.34         0.34              0.34                   +0.00 (0%)                +0.00 (0%)
+sgl_regs                0.10         0.12              0.12                   +0.02 (0%)                +0.02 (0%)
+top level/other         15.34        14.00             14.01                  -1.33 (-2%)               -1.33 (-2%)
 ======================= ============ ================= ====================== ========================= ==============================
 
 Lanes by block in mW, every lane together:
@@ -95,14 +98,14 @@ Lanes by block in mW, every lane together:
 =============================== ============ ================= ====================== ========================= ==============================
 item                            gorgonea_sgl gorgonea_sgl_deep gorgonea_sgl_deep_eco1 gorgonea_sgl_deep, change gorgonea_sgl_deep_eco1, change
 =============================== ============ ================= ====================== ========================= ==============================
-key check, region caches        50.72        50.70             pending                -0.02                     pending
-translation, page cache         14.81        14.80             pending                -0.01                     pending
-segmenter                       1.38         1.68              pending                +0.30                     pending
-request-info FIFO               0.37         81.31             pending                +80.95                    pending
-landing FIFO                    1.72         1.35              pending                -0.38                     pending
-alignment crossbar, status FIFO 5.32         4.38              pending                -0.94                     pending
-element queue                   0.06         0.06              pending                +0.00                     pending
-lane registers and logic        0.48         0.49              pending                +0.01                     pending
+key check, region caches        50.72        50.70             50.70                  -0.02                     -0.02
+translation, page cache         14.81        14.80             14.80                  -0.01                     -0.01
+segmenter                       1.38         1.68              1.68                   +0.30                     +0.31
+request-info FIFO               0.37         81.31             81.31                  +80.95                    +80.95
+landing FIFO                    1.72         1.35              1.35                   -0.38                     -0.38
+alignment crossbar, status FIFO 5.32         4.38              4.38                   -0.94                     -0.94
+element queue                   0.06         0.06              0.06                   +0.00                     +0.00
+lane registers and logic        0.48         0.49              0.49                   +0.01                     +0.01
 =============================== ============ ================= ====================== ========================= ==============================
 
 Top level/other by kind of instance in mW:
@@ -110,13 +113,14 @@ Top level/other by kind of instance in mW:
 ================================= ============ ================= ====================== ========================= ==============================
 item                              gorgonea_sgl gorgonea_sgl_deep gorgonea_sgl_deep_eco1 gorgonea_sgl_deep, change gorgonea_sgl_deep_eco1, change
 ================================= ============ ================= ====================== ========================= ==============================
-clock tree buffers                10.57        9.89              pending                -0.68                     pending
-hold buffers                      0.89         0.82              pending                -0.07                     pending
-port buffers                      1.04         1.09              pending                +0.06                     pending
-repair buffers and remapped gates 0.72         0.60              pending                -0.12                     pending
-synthesized logic without a path  2.10         1.59              pending                -0.52                     pending
-reset synchronizers               0.01         0.01              pending                +0.00                     pending
-fill, tap and row-end cells       0.00         0.00              pending                +0.00                     pending
+clock tree buffers                10.57        9.89              9.90                   -0.68                     -0.68
+hold buffers                      0.89         0.82              0.82                   -0.07                     -0.07
+port buffers                      1.04         1.09              1.09                   +0.06                     +0.06
+repair buffers and remapped gates 0.72         0.60              0.60                   -0.12                     -0.12
+synthesized logic without a path  2.10         1.59              1.59                   -0.52                     -0.52
+reset synchronizers               0.01         0.01              0.01                   +0.00                     +0.00
+fill, tap and row-end cells       0.00         0.00              0.00                   +0.00                     +0.00
+other                             0.00         0.00              0.00                   +0.00                     +0.00
 ================================= ============ ================= ====================== ========================= ==============================
 
 SRAM macros by cell, as count and mW with the allowance:
@@ -124,10 +128,10 @@ SRAM macros by cell, as count and mW with the allowance:
 ================== ============ ================= ====================== ========================= ==============================
 item               gorgonea_sgl gorgonea_sgl_deep gorgonea_sgl_deep_eco1 gorgonea_sgl_deep, change gorgonea_sgl_deep_eco1, change
 ================== ============ ================= ====================== ========================= ==============================
-fakeram7_64x28     8, 48.77     8, 48.77          pending                +0, +0.00                 pending
-fakeram_256x64     2, 12.20     2, 12.19          pending                +0, +0.00                 pending
-fakeregfile_128x64 16, 161.03   24, 241.54        pending                +8, +80.51                pending
-fakeregfile_32x46  4, 40.26     4, 40.26          pending                +0, +0.00                 pending
+fakeram7_64x28     8, 48.77     8, 48.77          8, 48.77               +0, +0.00                 +0, +0.00
+fakeram_256x64     2, 12.20     2, 12.19          2, 12.19               +0, +0.00                 +0, +0.00
+fakeregfile_128x64 16, 161.03   24, 241.54        24, 241.54             +8, +80.51                +8, +80.51
+fakeregfile_32x46  4, 40.26     4, 40.26          4, 40.26               +0, +0.00                 +0, +0.00
 ================== ============ ================= ====================== ========================= ==============================
 
 Cause of the derivative's rise
@@ -165,23 +169,17 @@ copies, 10-bit read count). The run's energy (1,895.4 against 3,150.3 nJ) is not
 between the levels, because the runs differ in length.
 
 Power has no target in the specification, and the static IR drop of the derivative passes at
-2.59% on VDD and 2.38% on VSS with this power (run record Release 1.2 sign-off run), so nothing
+2.59% on VDD and 2.38% on VSS with this power (run record Release 1.3 sign-off run), so nothing
 was changed.
 
 Derivative after ECO 1
 ----------------------
 
-The column ``gorgonea_sgl_deep_eco1`` is held for the derivative after ECO 1. Once a whole
-``make signoff`` has judged that level beside A and the derivative, the tables of the Breakdown
-section are replaced by the output of::
-
-  python3 scripts/power_breakdown.py --level gorgonea_sgl=build/signoff/gorgonea_sgl \
-      gorgonea_sgl_deep=build/signoff/gorgonea_sgl_deep \
-      gorgonea_sgl_deep_eco1=build/signoff/gorgonea_sgl_deep_eco1
-
-and that run is named in place of release 1.2's. The three folders must come from one run, so
-that every change is against the same A. For reference, ECO 1 on A moved A's power by
-+0.03 mW in release 1.2's run (298.59 against 298.56 mW, level ``gorgonea_sgl_eco1``).
+ECO 1 adds 0.01 mW to the derivative (376.91 against 376.90 mW), with 48 cells of logic, four
+registers and 44 hold buffers. No row of the tables moves by more than 0.01 mW (the segmenter,
+the payload arbiter, the clock tree buffers and the sequential and clock groups by exactly
+that). The 250 more annotated pins are the ECO's new cells. The derivative's rise over A is therefore the same before and after the ECO. ECO 1 on A
+moved A's power by +0.03 mW in the same run (level ``gorgonea_sgl_eco1``).
 
 Checks of the script
 --------------------
