@@ -77,9 +77,9 @@
       "+test=window_1us",
       "+test=core_reset_1us +verilator+rand+reset+2",
       "+test=info_fifo",
+      "+test=grant_latency",
       "+test=short",
       "+test=faults",
-      "+test=core_reset +verilator+rand+reset+2",
       "+test=resets +verilator+rand+reset+2",
       "+test=order_invalidate"
     ]

@@ -335,6 +335,7 @@ module gorgonea_sgl #(
   logic                        fill_last;
   logic [NUM_LANES-1:0]        out_valid;
   logic [NUM_LANES-1:0]        out_aged;
+  logic [NUM_LANES-1:0]        out_age_aged;
   logic [NUM_LANES-1:0]        out_loaded;
   logic [NUM_LANES-1:0]        out_ready;
   logic [NUM_LANES-1:0][511:0] out_data;
@@ -392,6 +393,7 @@ module gorgonea_sgl #(
       .fill_last      (fill_last),
       .out_valid      (out_valid[l]),
       .out_aged       (out_aged[l]),
+      .out_age_aged   (out_age_aged[l]),
       .out_loaded     (out_loaded[l]),
       .out_ready      (out_ready[l]),
       .out_data       (out_data[l]),
@@ -473,6 +475,7 @@ module gorgonea_sgl #(
     .scan_en    (scan_en),
     .out_valid  (out_valid),
     .out_aged   (out_aged),
+    .out_age_aged (out_age_aged),
     .out_loaded (out_loaded),
     .out_ready  (out_ready),
     .out_data   (out_data),

@@ -43,6 +43,7 @@ module sgl_lane #(
 
   output logic         out_valid,
   output logic         out_aged,
+  output logic         out_age_aged,
   output logic         out_loaded,
   input  logic         out_ready,
   output logic [511:0] out_data,
@@ -320,6 +321,7 @@ module sgl_lane #(
     .packet_sent       (packet_sent),
     .packet_ready      (packet_ready),
     .packet_aged       (out_aged),
+    .packet_age_aged   (out_age_aged),
     .grant_age         (grant_age),
     .reads_outstanding (reads_outstanding),
     .idle              (segmenter_idle)

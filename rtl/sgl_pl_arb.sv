@@ -7,6 +7,7 @@ module sgl_pl_arb #(
 
   input  logic [NUM_LANES-1:0]        out_valid,
   input  logic [NUM_LANES-1:0]        out_aged,
+  input  logic [NUM_LANES-1:0]        out_age_aged,
   input  logic [NUM_LANES-1:0]        out_loaded,
   output logic [NUM_LANES-1:0]        out_ready,
   input  logic [NUM_LANES-1:0][511:0] out_data,
@@ -118,9 +119,22 @@ module sgl_pl_arb #(
   logic owner_ready;
   logic owner_yields;
 
-  // at a boundary a packet whose reads are recent waits while any other lane's packet is aged,
-  // even one whose first beat is still on its way
-  assign owner_yields = !in_packet && !out_aged[owner] && |out_aged;
+  // At a boundary a packet whose reads are recent waits behind a packet aged by its age, whose
+  // data is at the host, or behind a packet aged by a full window once its first beat is ready.
+  // The second is registered to keep the other lanes' output valid off the grant path, so the
+  // hold behind it begins a cycle after that first beat.
+  logic [NUM_LANES-1:0] first_beat_aged;
+  logic [NUM_LANES-1:0] holding;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      first_beat_aged <= '0;
+    else
+      first_beat_aged <= aged_ready;
+  end
+
+  assign holding      = out_age_aged | first_beat_aged;
+  assign owner_yields = !in_packet && !out_aged[owner] && |holding;
   assign owner_ready  = out_valid[owner] && (in_packet || out_sop[owner]) && !owner_yields;
   assign send         = owner_ready && credit_available && !rst;
 

@@ -40,6 +40,7 @@ module sgl_segmenter #(
   input  logic        packet_sent,
   output logic        packet_ready,
   output logic        packet_aged,
+  output logic        packet_age_aged,
   input  logic [11:0] grant_age,
   output logic [$clog2(READ_WINDOW):0] reads_outstanding,
   output logic        idle
@@ -346,6 +347,7 @@ module sgl_segmenter #(
       for (int i = 0; i < 4; i++)
         completed_history[i] <= '0;
       packet_aged <= 1'b0;
+      packet_age_aged <= 1'b0;
     end else begin
       packets_completed <= packets_completed + HISTORY_BITS'(info_push && info_data[16]);
       packets_sent <= packets_sent + HISTORY_BITS'(packet_sent);
@@ -357,6 +359,7 @@ module sgl_segmenter #(
       // a full window ages only a packet that still has reads to issue, because a complete
       // one may still wait a host read latency for its data; the registered count keeps the
       // segmenter's boundary choice off this path, at the cost of a cycle's delay after a push
+      packet_age_aged <= packet_sent ? aged_two : aged_one;
       packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == '0 && !info_push);
     end
   end

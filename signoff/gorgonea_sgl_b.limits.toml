@@ -107,3 +107,15 @@ min = 99.0
 [[goal]]
 figure = "die_area_um2"
 max = 29990.0
+
+# G1's case of the review of the grant rule change: the payload bus idles
+# at most 2 cycles while another lane's complete packet is ready
+[[goal]]
+figure = "bench_grant_idle_cycles"
+max = 2
+
+# power of the workload run at TT with each macro's 2 mW allowance, the
+# macro clocks gated by access (release 2.0; 298.8 mW ungated)
+[[goal]]
+figure = "power_mw"
+max = 140.0

@@ -122,3 +122,15 @@ min = 755.0
 [[goal]]
 figure = "die_area_um2"
 max = 30717.0
+
+# G1's case of the review of the grant rule change: the payload bus idles
+# at most 2 cycles while another lane's complete packet is ready
+[[goal]]
+figure = "bench_grant_idle_cycles"
+max = 2
+
+# power of the workload run at TT with each macro's 2 mW allowance, the
+# macro clocks gated by access (release 2.0; 376.9 mW ungated)
+[[goal]]
+figure = "power_mw"
+max = 160.0

@@ -1,120 +1,0 @@
-{
-  "top": "gorgonea_sgl",
-  "files": [
-    "build/eco1/source/rtl/sgl_sync.sv",
-    "build/eco1/source/rtl/sgl_reset_sync.sv",
-    "build/eco1/source/rtl/sgl_icg.sv",
-    "build/eco1/source/rtl/sgl_mem_elem.sv",
-    "build/eco1/source/rtl/sgl_mem_ctx.sv",
-    "build/eco1/source/rtl/sgl_mem_region.sv",
-    "build/eco1/source/rtl/sgl_mem_page.sv",
-    "build/eco1/source/rtl/sgl_lane_out_fifo.sv",
-    "build/eco1/source/rtl/sgl_lane_elem_queue.sv",
-    "build/eco1/source/rtl/sgl_landing_fifo.sv",
-    "build/eco1/source/rtl/sgl_req_info.sv",
-    "build/eco1/source/rtl/sgl_key_check.sv",
-    "build/eco1/source/rtl/sgl_xlate.sv",
-    "build/eco1/source/rtl/sgl_segmenter.sv",
-    "build/eco1/source/rtl/sgl_align.sv",
-    "build/eco1/source/rtl/sgl_lane.sv",
-    "build/eco1/source/rtl/sgl_wqe_intake.sv",
-    "build/eco1/source/rtl/sgl_prefetch.sv",
-    "build/eco1/source/rtl/sgl_req_arb.sv",
-    "build/eco1/source/rtl/sgl_cpl_route.sv",
-    "build/eco1/source/rtl/sgl_pl_arb.sv",
-    "build/eco1/source/rtl/sgl_miss_port.sv",
-    "build/eco1/source/rtl/sgl_regs.sv",
-    "build/eco1/source/rtl/sgl_status.sv",
-    "build/eco1/source/rtl/gorgonea_sgl.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.6779,
-      "target_ns": 0.6779
-    },
-    {
-      "port": "apb_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "apb_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "gorgonea_sgl_tb",
-    "files": [
-      "build/eco1/source/tb/sgl_tb_pkg.sv",
-      "build/eco1/source/tb/sgl_model_pkg.sv",
-      "build/eco1/source/tb/sgl_wqe_driver.sv",
-      "build/eco1/source/tb/sgl_host_dma.sv",
-      "build/eco1/source/tb/sgl_packet_builder.sv",
-      "build/eco1/source/tb/sgl_xlt_agent.sv",
-      "build/eco1/source/tb/sgl_status_checker.sv",
-      "build/eco1/source/tb/sgl_apb_master.sv",
-      "build/eco1/source/tb/gorgonea_sgl_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=tables",
-      "+test=workload_1us",
-      "+test=miss_1us",
-      "+test=window_1us",
-      "+test=core_reset_1us +verilator+rand+reset+2",
-      "+test=info_fifo",
-      "+test=grant_latency",
-      "+test=short",
-      "+test=faults",
-      "+test=resets +verilator+rand+reset+2",
-      "+test=order_invalidate"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/sgl_ref.py",
-  "macros": [
-    "fakeregfile_128x64",
-    "fakeregfile_32x46",
-    "fakeram7_64x28",
-    "fakeram_256x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_payload_gbps",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  },
-  "defines": [
-    "SGL_NUM_LANES=2",
-    "SGL_READ_WINDOW=512",
-    "SGL_BEAT_ALLOWANCE=2048",
-    "SGL_TAG_WIDTH=12",
-    "SGL_INFO_IN_SRAM=1",
-    "SGL_AGE_REGISTER=1",
-    "SGL_RESET_QUIET=2048"
-  ]
-}
