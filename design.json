@@ -4,6 +4,7 @@
     "rtl/sgl_sync.sv",
     "rtl/sgl_reset_sync.sv",
     "rtl/sgl_icg.sv",
+    "rtl/sgl_mem_gate.sv",
     "rtl/sgl_mem_elem.sv",
     "rtl/sgl_mem_ctx.sv",
     "rtl/sgl_mem_region.sv",

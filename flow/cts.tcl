@@ -14,16 +14,24 @@ source flow/port_buffers.tcl
 
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well
-# before the flops that take their read data. Each clock pin is taken off here
-# and joins the leaf net of the nearest flop on the same net once the tree
-# stands.
+# SRAM clock gates off the tree
+# Every SRAM clock pin is driven by a clock gate of its own in the memory
+# wrapper. The tree builder would give the gates a tree of their own, clocked
+# well before the flops that take the macros' read data, so each gate's clock
+# pin is taken off here; once the tree stands the gate moves to its macro's
+# clock pin and joins the tree at or above the leaf of the macro's nearest
+# flop on the same clock.
 proc centre_of {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set macro_clock_pins {}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+set macro_gates {}
 set sinks_of [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -32,36 +40,43 @@ foreach inst [$block getInsts] {
     if {[$mterm getSigType] ne "CLOCK" && ![string match *clk [$mterm getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set net_name [$net getName]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName]/[$mterm getName] is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "cts: the gate of [$inst getName]/[$mterm getName] drives more than its pin"
+    }
+    $net setSigType CLOCK
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set net_name [$clock_net getName]
     if {![dict exists $sinks_of $net_name]} {
       set flops {}
-      foreach sink [$net getITerms] {
+      foreach sink [$clock_net getITerms] {
         set sink_inst [$sink getInst]
         if {[string match $scan_master_prefix* [[$sink_inst getMaster] getName]]} { lappend flops $sink_inst }
       }
       dict set sinks_of $net_name $flops
     }
-    lappend macro_clock_pins [list $iterm $net_name]
-  }
-}
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
-  lassign [centre_of $iterm] x y
-  set nearest NULL
-  set best 0
-  foreach flop [dict get $sinks_of $net_name] {
-    lassign [$flop getLocation] flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$nearest eq "NULL" || $distance < $best} {
-      set nearest $flop
-      set best $distance
+    lassign [centre_of $iterm] x y
+    set nearest NULL
+    set best 0
+    foreach flop [dict get $sinks_of $net_name] {
+      lassign [$flop getLocation] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$nearest eq "NULL" || $distance < $best} {
+        set nearest $flop
+        set best $distance
+      }
     }
+    if {$nearest eq "NULL"} { error "cts: no flop shares the clock of [$gate getName]" }
+    lappend macro_gates [list $gate $iterm $nearest]
+    $clock_pin disconnect
   }
-  if {$nearest eq "NULL"} { error "cts: no flop shares the clock of [[$iterm getInst] getName]" }
-  lappend macro_anchors [list $iterm $nearest]
-  $iterm disconnect
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $macro_gates] SRAM clock gates taken off the tree"
 
 # clock tree
 # Tree wires are estimated on M5, whose resistance is a third of the
@@ -73,15 +88,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels {*}$cts_options
 
-# SRAM clock pins on the register tree
-# Each macro gets a buffer of its own at its clock pins, so that it loads no
-# leaf net. The buffer size and the tree net that feeds it, at or above the
-# leaf of the macro's nearest flop, are those that bring the macro nearest the
-# flops' mean arrival plus an offset, read from the placed tree for every
-# candidate in turn. Fed from a fixed level, the banks arrived from 25 ps
-# before to 44 ps after the port registers. A buffer beside the driver of its
-# tree net, with the long wire on its output, spared the port registers 15 ps
-# of skew but left ten macro pins up to 54 ps early once routed.
+# SRAM clock gates on the register tree
+# Each gate stands at its macro's clock pin, in the place of release 1.x's
+# per-macro clock buffer. Its size and the tree net that feeds it, at or above
+# the leaf of the macro's nearest flop, are those that bring the macro pin
+# nearest the flops' mean arrival plus an offset, read from the placed tree
+# for every candidate in turn.
 proc driver_input {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -98,34 +110,21 @@ proc clock_arrival {pin} {
   if {![string is double -strict $value] || abs($value) > 1e9} { error "cts: $pin has no clock arrival" }
   return $value
 }
-set macro_buffer_master [[ord::get_db] findMaster [lindex $macro_clock_buffers 0]]
-set macro_candidates [dict create]
-set macro_nets [dict create]
-foreach anchor $macro_anchors {
-  lassign $anchor iterm flop
-  set macro [$iterm getInst]
-  set macro_name [$macro getName]
-  if {![dict exists $macro_nets $macro_name]} {
-    set net [[$flop findITerm CLK] getNet]
-    set candidates [list $net]
-    for {set level 0} {$level < $macro_clock_levels} {incr level} {
-      set net [driver_input $net]
-      if {$net eq "NULL"} break
-      lappend candidates $net
-    }
-    set index [dict size $macro_nets]
-    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
-    lassign [centre_of $iterm] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set macro_net [odb::dbNet_create $block clknet_macro_$index]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $candidates end]
-    [$buffer findITerm Y] connect $macro_net
-    dict set macro_nets $macro_name $macro_net
-    dict set macro_candidates $macro_name [list $buffer $candidates]
+set macro_candidates {}
+foreach entry $macro_gates {
+  lassign $entry gate iterm flop
+  set net [[$flop findITerm CLK] getNet]
+  set candidates [list $net]
+  for {set level 0} {$level < $macro_clock_levels} {incr level} {
+    set net [driver_input $net]
+    if {$net eq "NULL"} break
+    lappend candidates $net
   }
-  $iterm connect [dict get $macro_nets $macro_name]
+  lassign [centre_of $iterm] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [lindex $candidates end]
+  lappend macro_candidates [list $gate "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $candidates]
 }
 global_connect
 detailed_placement
@@ -143,32 +142,35 @@ foreach inst [$block getInsts] {
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
 set macro_target [expr {$flop_mean + $macro_clock_offset}]
 puts [format "cts: core flops arrive at %.1f ps on average, SRAM target %.1f ps" $flop_mean $macro_target]
-dict for {macro_name entry} $macro_candidates {
-  lassign $entry buffer candidates
-  set pins [lmap iterm [[dict get $macro_nets $macro_name] getITerms] { expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]} }]
+foreach entry $macro_candidates {
+  lassign $entry gate pin candidates
+  set gate_clock "[$gate getName]/CLK"
   set best ""
   set best_error 0
-  foreach master $macro_clock_buffers {
-    $buffer swapMaster [[ord::get_db] findMaster $master]
+  foreach master $macro_gate_cells {
+    $gate swapMaster [[ord::get_db] findMaster $master]
     set level 0
     foreach net $candidates {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
       estimate_parasitics -placement
-      set arrival [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]
-      set error [expr {abs($arrival - $macro_target)}]
+      set arrival [clock_arrival $pin]
+      set slew [get_property [get_pins $gate_clock] slew_max_rise]
+      # a feed whose edge at the gate is slower than the limit ranks behind
+      # every feed within it
+      set error [expr {abs($arrival - $macro_target) + ($slew > $macro_gate_slew ? 1000 + $slew : 0)}]
       if {$best eq "" || $error < $best_error} {
-        set best [list $net $level $arrival $master]
+        set best [list $net $level $arrival $master $slew]
         set best_error $error
       }
       incr level
     }
   }
-  lassign $best net level arrival master
-  $buffer swapMaster [[ord::get_db] findMaster $master]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  puts [format "cts: %s fed %d levels above its leaf through %s, arrives at %.1f ps" $macro_name $level $master $arrival]
+  lassign $best net level arrival master slew
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+  puts [format "cts: %s gated by %s, fed %d levels above its leaf, arrives at %.1f ps, slew at the gate %.1f ps" $pin $master $level $arrival $slew]
 }
 
 # scan enable

@@ -171,42 +171,50 @@ proc resize_late_leaves {block leaves} {
 }
 
 # SRAM clock pins of the derivative
-# Each macro's clock buffer was sized at the clock tree stage on estimated
-# wires. On the extracted wires a macro whose clock pins end more than the
-# margin from the port registers' mean takes the size of its buffer that
-# brings them nearest to that mean. Only sizes are tried, so the extracted
-# wires stay valid for the choice.
-proc macro_clock_pins {buffer} {
+# Each macro clock gate was sized at the clock tree stage on estimated wires.
+# On the extracted wires a gate whose macro pin ends more than the margin
+# from the port registers' mean takes the size that brings it nearest to that
+# mean. Only sizes are tried, so the extracted wires stay valid for the choice.
+proc macro_clock_pins {gate} {
   set pins {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
   }
   return $pins
 }
-proc resize_macro_clocks {block buffers} {
-  global macro_clock_buffers
-  foreach buffer $buffers {
-    set pins [macro_clock_pins $buffer]
-    set original [[$buffer getMaster] getName]
+proc is_macro_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] isBlock} { return 1 }
+  }
+  return 0
+}
+proc resize_macro_clocks {block gates} {
+  global macro_gate_cells
+  foreach gate $gates {
+    set pins [macro_clock_pins $gate]
+    set original [[$gate getMaster] getName]
     set start [arrival_spread $pins]
     set best [list $start $original]
-    foreach master $macro_clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
+    foreach master $macro_gate_cells {
+      $gate swapMaster [[ord::get_db] findMaster $master]
       set spread [arrival_spread $pins]
       if {$spread < [lindex $best 0]} { set best [list $spread $master] }
     }
     lassign $best spread master
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-    puts [format "eco: %s from %.1f to %.1f ps from the mean, %s to %s" [$buffer getName] $start $spread $original $master]
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    puts [format "eco: %s from %.1f to %.1f ps from the mean, %s to %s" [$gate getName] $start $spread $original $master]
   }
 }
 set late_macros {}
 if {[info exists macro_clock_margin]} {
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    if {![is_macro_gate $inst]} continue
     if {[arrival_spread [macro_clock_pins $inst]] > $macro_clock_margin} { lappend late_macros $inst }
   }
-  puts [format "eco: %d SRAM clock buffers drive pins more than %.1f ps from the port registers' mean" [llength $late_macros] $macro_clock_margin]
+  puts [format "eco: %d SRAM clock gates drive pins more than %.1f ps from the port registers' mean" [llength $late_macros] $macro_clock_margin]
 }
 
 # The ECO runs where setup or hold keeps less than its margin, which

@@ -156,13 +156,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_cluster_diameter 40
-# SRAM clock pins hang on a buffer of their own, fed from up to this many
-# levels above the leaf of their nearest flop. The level and the buffer are
-# those that bring the macro nearest the flops' mean arrival plus the offset
-# (ps).
+# Each SRAM clock pin hangs on a clock gate of its own, fed from up to this
+# many levels above the leaf of its nearest flop. The level and the gate's
+# size are those that bring the pin nearest the flops' mean arrival plus the
+# offset (ps).
 set macro_clock_levels 4
 set macro_clock_offset 0
-set macro_clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+# A feed is taken only where the clock edge at the gate stays within this
+# slew at the slow corner on estimated wires (ps); sign-off bounds clock pins
+# at 60 ps at the typical corner.
+set macro_gate_slew 60
 # The fast corner reads hold with estimated wires, so a little is kept in hand.
 set hold_margin 0
 # hold buffers at most, in percent of the cells
@@ -218,7 +222,7 @@ set eco_setup_margin 5
 set shift_hold_margin -0.1
 # delay cell on a reset input that keeps less than the ECO's margin in shift mode
 set reset_hold_buffer BUFx2_ASAP7_75t_R
-# The derivative's SRAM clock buffers are resized on the extracted wires
+# The derivative's SRAM clock gates are resized on the extracted wires
 # where their pins end more than this from the port registers' mean (ps).
 # The clock tree check allows 33.9 ps at the functional period.
 if {$revision eq "DEEP"} {

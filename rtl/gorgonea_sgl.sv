@@ -222,10 +222,13 @@ module gorgonea_sgl #(
     for (genvar b = 0; b < 4; b++) begin : g_bank
       sgl_mem_elem u_bank (
         .clock         (clk),
+        .scan_en       (scan_en),
         .read_enable   (elem_read_enable[g]),
+        .read_gate     (elem_read_enable[g]),
         .read_address  (elem_read_address[g]),
         .read_data     (elem_read_data[g][64*b +: 64]),
         .write_enable  (b < 2 ? elem_write_even[g] : elem_write_odd[g]),
+        .write_gate    (b < 2 ? elem_write_even[g] : elem_write_odd[g]),
         .write_address (b < 2 ? elem_even_row[g] : elem_odd_row[g]),
         .write_data    (elem_write_data[g][64*b +: 64])
       );
@@ -233,10 +236,13 @@ module gorgonea_sgl #(
 
     sgl_mem_ctx u_context (
       .clock         (clk),
+      .scan_en       (scan_en),
       .read_enable   (context_read_enable[g]),
+      .read_gate     (context_read_enable[g]),
       .read_address  (context_read_address[g]),
       .read_data     (context_read_data[g]),
       .write_enable  (context_write_enable[g]),
+      .write_gate    (context_write_enable[g]),
       .write_address (context_write_address[g]),
       .write_data    (context_write_data[g])
     );

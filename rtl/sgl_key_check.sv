@@ -1,6 +1,7 @@
 module sgl_key_check (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         accept_enable,
   input  logic         elem_valid,
@@ -100,7 +101,9 @@ module sgl_key_check (
   for (genvar i = 0; i < 4; i++) begin : g_region
     sgl_mem_region u_mem (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (ram_enable),
+      .gate         (ram_enable),
       .write_enable (ram_write),
       .address      (key[5:0]),
       .write_data   (write_entry[28*i +: 28]),

@@ -185,6 +185,7 @@ module sgl_lane #(
   sgl_key_check u_key_check (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .accept_enable     (!keys_pending && !pages_pending),
     .elem_valid        (elem_valid),
     .elem_ready        (elem_ready),
@@ -259,6 +260,7 @@ module sgl_lane #(
   sgl_xlate u_xlate (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .clear_pages           (apply && pages_pending),
     .idle                  (xlate_idle),
     .element_write_pointer (queue_write_pointer),

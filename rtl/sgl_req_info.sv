@@ -206,10 +206,13 @@ module sgl_req_info #(
     for (genvar k = 0; k < BANKS; k++) begin : g_bank
       sgl_mem_elem u_bank (
         .clock         (clk),
+        .scan_en       (scan_en),
         .read_enable   (read_issue && fetch_pointer[AW-1:7] == (AW-7)'(k)),
+        .read_gate     (read_issue && fetch_pointer[AW-1:7] == (AW-7)'(k)),
         .read_address  (fetch_pointer[6:0]),
         .read_data     (read_data[k]),
         .write_enable  (write_valid && write_index[AW-1:7] == (AW-7)'(k)),
+        .write_gate    (write_valid && write_index[AW-1:7] == (AW-7)'(k)),
         .write_address (write_index[6:0]),
         .write_data    (64'(write_data))
       );

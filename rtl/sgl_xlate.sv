@@ -1,6 +1,7 @@
 module sgl_xlate (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        clear_pages,
   output logic        idle,
@@ -89,7 +90,9 @@ module sgl_xlate (
 
   sgl_mem_page u_mem (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (issue || ram_write),
+    .gate         (issue || ram_write),
     .write_enable (ram_write),
     .address      (page[7:0]),
     .write_data   ({page[35:8], fill_data[47:12]}),

@@ -4,6 +4,8 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set skew_pct 5.0
 set skew_floor 30.0
+# sign-off's sharp-edge bound on clock pins, ps
+set clock_slew_limit 60.0
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -121,28 +123,84 @@ foreach clock [all_clocks] {
     $verdict $clock_name [llength $arrivals] $mean $early $late [expr {$late - $early}] $worst $limit]
 
   # SRAM clock pins against the same mean
+  # Every SRAM clock pin is driven by a clock gate of its own. Where the mode
+  # lets the gate pass the clock (func), the pin's arrival keeps the port
+  # registers' bound; where scan_en holds the gate closed (shift), the pin must
+  # be a constant 0 and the gate's own clock pin must take the tree's clock.
+  # In either mode each clock pin of a gate or macro keeps the clock slew limit.
   if {$clock_name ne "core_clk"} continue
+  set macro_pins 0
   foreach inst [get_cells -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
       if {![string match *clk [get_property $pin lib_pin_name]]} continue
-      set value [arrival $pin]
-      if {$value eq ""} {
-        puts "FAIL: [get_full_name $pin] has no clock arrival"
+      incr macro_pins
+      set pin_name [get_full_name $pin]
+      set gate ""
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} { set gate $cell }
+      }
+      if {$gate eq ""} {
+        puts "FAIL: $pin_name is not driven by a clock gate"
         incr failures
         continue
       }
-      set offset [expr {$value - $mean}]
-      if {abs($offset) > $limit} {
-        puts [format "FAIL: %s at %.1f ps, %.1f ps from the port registers' mean, limit %.1f ps" [get_full_name $pin] $value $offset $limit]
-        incr failures
+      set gate_clock [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+      set held [expr {[sta::pin_sim_logic_value $pin] eq "0"}]
+      set value [arrival $pin]
+      if {$held} {
+        if {$value ne ""} {
+          puts "FAIL: $pin_name is held at 0 and still has a clock arrival"
+          incr failures
+          continue
+        }
+        if {[arrival $gate_clock] eq ""} {
+          puts "FAIL: [get_full_name $gate_clock] has no clock arrival"
+          incr failures
+          continue
+        }
+        lappend held_pins $pin_name
+        set slew_pins [list $gate_clock]
       } else {
+        if {$value eq ""} {
+          puts "FAIL: $pin_name has no clock arrival"
+          incr failures
+          continue
+        }
+        set offset [expr {$value - $mean}]
+        if {abs($offset) > $limit} {
+          puts [format "FAIL: %s at %.1f ps, %.1f ps from the port registers' mean, limit %.1f ps" $pin_name $value $offset $limit]
+          incr failures
+          continue
+        }
         lappend macro_offsets $offset
+        set slew_pins [list $gate_clock $pin]
+      }
+      foreach slew_pin $slew_pins {
+        set slew [get_property $slew_pin slew_max_rise]
+        if {![string is double -strict $slew] || $slew > $clock_slew_limit} {
+          puts [format "FAIL: %s has a clock slew of %s ps, limit %.1f ps" [get_full_name $slew_pin] $slew $clock_slew_limit]
+          incr failures
+        } else {
+          lappend macro_slews $slew
+        }
       }
     }
   }
+  if {!$macro_pins} {
+    puts "FAIL: no SRAM clock pin found"
+    incr failures
+  }
   if {[info exists macro_offsets]} {
-    puts [format "pass: %d SRAM clock pins within %.1f to %.1f ps of the port registers' mean" \
+    puts [format "pass: %d gated SRAM clock pins within %.1f to %.1f ps of the port registers' mean" \
       [llength $macro_offsets] [tcl::mathfunc::min {*}$macro_offsets] [tcl::mathfunc::max {*}$macro_offsets]]
+  }
+  if {[info exists held_pins]} {
+    puts "pass: [llength $held_pins] SRAM clock pins held at 0 by their gates, each gate clocked by the tree"
+  }
+  if {[info exists macro_slews]} {
+    puts [format "pass: clock slew at the SRAM clock pins and their gates at most %.1f ps, limit %.1f ps" \
+      [tcl::mathfunc::max {*}$macro_slews] $clock_slew_limit]
   }
 }
 
