@@ -17,19 +17,23 @@ module sgl_mem_elem (
 
   logic read_clock;
   logic write_clock;
+  logic read_open;
+  logic write_open;
 
   sgl_mem_gate u_read_gate (
     .clock       (clock),
     .enable      (read_gate),
     .scan_en     (scan_en),
-    .gated_clock (read_clock)
+    .gated_clock (read_clock),
+    .gate_on     (read_open)
   );
 
   sgl_mem_gate u_write_gate (
     .clock       (clock),
     .enable      (write_gate),
     .scan_en     (scan_en),
-    .gated_clock (write_clock)
+    .gated_clock (write_clock),
+    .gate_on     (write_open)
   );
 
   fakeregfile_128x64 u_macro (
@@ -47,9 +51,9 @@ module sgl_mem_elem (
 `ifndef SYNTHESIS
   // an access whose clock edge is gated off is lost
   always @(posedge clock) begin
-    if (!scan_en && read_enable && !read_gate)
+    if (!scan_en && read_enable && !read_open)
       $error("sgl_mem_elem %m: read enable high with its clock gate closed");
-    if (!scan_en && write_enable && !write_gate)
+    if (!scan_en && write_enable && !write_open)
       $error("sgl_mem_elem %m: write enable high with its clock gate closed");
   end
 `endif

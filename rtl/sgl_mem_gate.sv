@@ -6,12 +6,15 @@ module sgl_mem_gate (
   input  logic clock,
   input  logic enable,
   input  logic scan_en,
-  output logic gated_clock
+  output logic gated_clock,
+  output logic gate_on
 );
+
+  assign gate_on = enable & ~scan_en;
 
   ICGx1_ASAP7_75t_R u_cell (
     .CLK  (clock),
-    .ENA  (enable & ~scan_en),
+    .ENA  (gate_on),
     .SE   (1'b0),
     .GCLK (gated_clock)
   );

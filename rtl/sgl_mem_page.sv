@@ -12,12 +12,14 @@ module sgl_mem_page (
 );
 
   logic ram_clock;
+  logic ram_open;
 
   sgl_mem_gate u_gate (
     .clock       (clk),
     .enable      (gate),
     .scan_en     (scan_en),
-    .gated_clock (ram_clock)
+    .gated_clock (ram_clock),
+    .gate_on     (ram_open)
   );
 
   fakeram_256x64 u_ram (
@@ -32,7 +34,7 @@ module sgl_mem_page (
 `ifndef SYNTHESIS
   // an access whose clock edge is gated off is lost
   always @(posedge clk) begin
-    if (!scan_en && enable && !gate)
+    if (!scan_en && enable && !ram_open)
       $error("sgl_mem_page %m: chip select high with its clock gate closed");
   end
 `endif

@@ -12,12 +12,14 @@ module sgl_mem_region (
 );
 
   logic ram_clock;
+  logic ram_open;
 
   sgl_mem_gate u_gate (
     .clock       (clk),
     .enable      (gate),
     .scan_en     (scan_en),
-    .gated_clock (ram_clock)
+    .gated_clock (ram_clock),
+    .gate_on     (ram_open)
   );
 
   fakeram7_64x28 u_ram (
@@ -32,7 +34,7 @@ module sgl_mem_region (
 `ifndef SYNTHESIS
   // an access whose clock edge is gated off is lost
   always @(posedge clk) begin
-    if (!scan_en && enable && !gate)
+    if (!scan_en && enable && !ram_open)
       $error("sgl_mem_region %m: chip select high with its clock gate closed");
   end
 `endif
