@@ -51,6 +51,16 @@ KINDS = (
 )
 OTHER_KIND = "other"
 
+MACRO_GROUPS = (
+    (r"g_group\[\d+\]\.g_bank\[\d+\]\.", "element banks"),
+    (r"g_group\[\d+\]\.u_context\.", "context memories"),
+    (r"g_lane\[\d+\]\.u_lane\.u_key_check\.", "region caches"),
+    (r"g_lane\[\d+\]\.u_lane\.u_xlate\.", "page caches"),
+    (r"g_lane\[\d+\]\.u_lane\.u_req_info\.", "request-info banks"),
+)
+OTHER_MACRO = "other macros"
+MACRO_GATE = r"(.*)\.u_(read_|write_)?gate\.u_cell"
+
 
 class Fault(Exception):
     pass
@@ -192,8 +202,9 @@ def read_level(name, folder):
         "name": name, "run": run[1], "mode": run[2], "corner": run[3], "clocks": clocks, "pins": pins,
         "workload_ns": figures["workload_ns"], "energy_nj": figures["workload_energy_nj"],
         "parts": dict.fromkeys(PARTS + ("allowance",) + GROUPS, 0.0),
-        "units": {}, "lane": {}, "kinds": {}, "macros": {},
+        "units": {}, "lane": {}, "kinds": {}, "macros": {}, "macro_instances": {},
     }
+    gates = []
     for instance, cell, internal, switching, leakage, total in rows:
         watts = total * 1e3
         for part, value in zip(PARTS, (internal, switching, leakage)):
@@ -204,9 +215,12 @@ def read_level(name, folder):
             level["parts"]["allowance"] += added
             count, summed = level["macros"].get(cell, (0, 0.0))
             level["macros"][cell] = (count + 1, summed + watts)
+            level["macro_instances"][instance] = (cell, internal * 1e3, switching * 1e3, leakage * 1e3, added)
             group = "macro"
         else:
             group = groups.get(instance, "combinational")
+            if match := re.fullmatch(MACRO_GATE, instance):
+                gates.append((match[1], watts))
         level["parts"][group] += watts
         unit = classify(instance, UNITS) or OTHER
         level["units"][unit] = level["units"].get(unit, 0.0) + watts
@@ -218,6 +232,11 @@ def read_level(name, folder):
             kind = classify(instance, KINDS) or OTHER_KIND
             level["kinds"][kind] = level["kinds"].get(kind, 0.0) + watts
     level["parts"]["total"] = sum(level["parts"][part] for part in PARTS + ("allowance",))
+
+    # gates beside a macro, in its memory wrapper
+    wrappers = {instance.rpartition(".")[0] for instance in level["macro_instances"]}
+    beside = [watts for wrapper, watts in gates if wrapper in wrappers]
+    level["macro_gates"] = (len(beside), sum(beside))
 
     # totals against sign-off's
     for part in ("total",) + PARTS + GROUPS:
@@ -240,9 +259,9 @@ def table(header, rows):
     return "\n".join(lines + [rule])
 
 
-def breakdown(levels, pending):
-    names = [level["name"] for level in levels] + pending
-    first = levels[0]
+def breakdown(levels, pending, labels=None):
+    names = (labels or [level["name"] for level in levels]) + pending
+    first = dict(levels[0], name=names[0])
     later = names[1:]
     header = ["item"] + names + [f"{name}, change" for name in later]
     empty = ["pending"] * len(pending)
@@ -317,26 +336,91 @@ def breakdown(levels, pending):
     return "\n\n".join(part if part.startswith("=") else textwrap.fill(part, 100) for part in out) + "\n"
 
 
+def macro_liberty(level):
+    groups = {}
+    for instance, (cell, internal, switching, leakage, allowance) in level["macro_instances"].items():
+        group = classify(instance, MACRO_GROUPS) or OTHER_MACRO
+        count, summed = groups.get(group, (0, 0.0))
+        groups[group] = (count + 1, summed + internal + switching + leakage)
+    return groups
+
+
+def comparison(before, after, labels):
+    out = []
+
+    def change(new, old):
+        if old and abs(new - old) >= 0.005:
+            return f"{signed(new - old)} ({(new - old) / old:+.1%})"
+        return signed(new - old)
+
+    out.append("SRAM macros by group, as count and Liberty power in mW without the allowance, and the clock "
+               "gates beside the macros in their memory wrappers (u_gate, u_read_gate and u_write_gate):")
+    groups = [macro_liberty(before), macro_liberty(after)]
+    order = [label for _, label in MACRO_GROUPS] + [OTHER_MACRO]
+    rows = []
+    for group in [label for label in order if label in groups[0] or label in groups[1]]:
+        (count_before, old), (count_after, new) = (side.get(group, (0, 0.0)) for side in groups)
+        rows.append([group, f"{count_before}, {old:,.2f}", f"{count_after}, {new:,.2f}",
+                     f"{count_after - count_before:+d}, {change(new, old)}"])
+    totals = [(sum(count for count, _ in side.values()), sum(watts for _, watts in side.values())) for side in groups]
+    rows.append(["every macro", f"{totals[0][0]}, {totals[0][1]:,.2f}", f"{totals[1][0]}, {totals[1][1]:,.2f}",
+                 f"{totals[1][0] - totals[0][0]:+d}, {change(totals[1][1], totals[0][1])}"])
+    (gates_before, old), (gates_after, new) = before["macro_gates"], after["macro_gates"]
+    rows.append(["macro clock gates", f"{gates_before}, {old:,.2f}", f"{gates_after}, {new:,.2f}",
+                 f"{gates_after - gates_before:+d}, {change(new, old)}"])
+    out.append(table(["group", labels[0], labels[1], "change"], rows))
+
+    out.append("SRAM macros by instance, Liberty power in mW (internal, switching and leakage) without the "
+               "allowance. An instance that one run does not hold is marked absent:")
+    rows = []
+    instances = [before["macro_instances"], after["macro_instances"]]
+    for instance in sorted(set(instances[0]) | set(instances[1])):
+        cells = {side[instance][0] for side in instances if instance in side}
+        watts = [sum(side[instance][1:4]) if instance in side else None for side in instances]
+        shown = [f"{value:,.3f}" if value is not None else "absent" for value in watts]
+        moved = change(watts[1], watts[0]) if None not in watts else ""
+        rows.append([instance, "/".join(sorted(cells))] + shown + [moved])
+    out.append(table(["instance", "cell", labels[0], labels[1], "change"], rows))
+    return breakdown([before, after], [], labels) + "\n" + "\n\n".join(
+        part if part.startswith("=") else textwrap.fill(part, 100) for part in out) + "\n"
+
+
+def level_spec(option, spec):
+    name, equals, folder = spec.partition("=")
+    if not equals or not name or not folder:
+        raise Fault(f"{option} {spec}: give NAME=FOLDER")
+    return read_level(name, folder)
+
+
 def main():
     parser = argparse.ArgumentParser(description="power of sign-off levels by component and unit, as RST tables")
-    parser.add_argument("--level", nargs="+", action="extend", required=True, metavar="NAME=FOLDER",
+    parser.add_argument("--level", nargs="+", action="extend", default=[], metavar="NAME=FOLDER",
                         help="a sign-off level and its folder; the first is the base of every change")
     parser.add_argument("--pending", nargs="+", action="extend", default=[], metavar="NAME",
                         help="a level without a run yet, shown as a column marked pending")
+    parser.add_argument("--before", metavar="NAME=FOLDER", help="the earlier run of a level, compared with --after")
+    parser.add_argument("--after", metavar="NAME=FOLDER", help="the later run, with its change against --before")
+    parser.add_argument("--labels", nargs=2, default=["before", "after"], metavar=("BEFORE", "AFTER"),
+                        help="column headings of the two runs")
     parser.add_argument("--out", help="write the tables here instead of stdout")
     arguments = parser.parse_args()
 
-    levels = []
+    pair = arguments.before or arguments.after
+    if pair and (arguments.level or arguments.pending or not (arguments.before and arguments.after)):
+        parser.error("--before and --after go together, and without --level or --pending")
+    if not pair and not arguments.level:
+        parser.error("give --level, or --before and --after")
+    if arguments.labels[0] == arguments.labels[1]:
+        parser.error("--labels must differ")
+
     try:
-        for spec in arguments.level:
-            name, equals, folder = spec.partition("=")
-            if not equals or not name or not folder:
-                raise Fault(f"--level {spec}: give NAME=FOLDER")
-            levels.append(read_level(name, folder))
+        if pair:
+            text = comparison(level_spec("--before", arguments.before), level_spec("--after", arguments.after),
+                              arguments.labels)
+        else:
+            text = breakdown([level_spec("--level", spec) for spec in arguments.level], arguments.pending)
     except Fault as fault:
         sys.exit(f"power_breakdown: FAIL: {fault}")
-
-    text = breakdown(levels, arguments.pending)
     if arguments.out:
         Path(arguments.out).write_text(text)
     else:
