@@ -14,20 +14,26 @@ module bank_address_miter (
 
   sgl_mem_elem gold (
     .clock         (clock),
+    .scan_en       (1'b0),
     .read_enable   (read_enable),
+    .read_gate     (read_enable),
     .read_address  (read_address),
     .read_data     (gold_data),
     .write_enable  (write_enable),
+    .write_gate    (write_enable),
     .write_address (gold_write_address),
     .write_data    (gold_write_data)
   );
 
   sgl_mem_elem mutant (
     .clock         (clock),
+    .scan_en       (1'b0),
     .read_enable   (read_enable),
+    .read_gate     (read_enable),
     .read_address  (read_address),
     .read_data     (mutant_data),
     .write_enable  (write_enable),
+    .write_gate    (write_enable),
     .write_address (mutant_write_address),
     .write_data    (mutant_write_data)
   );

@@ -41,6 +41,7 @@ module key_check_miter (
   sgl_key_check gold (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .accept_enable     (accept_enable),
     .elem_valid        (elem_valid),
     .elem_ready        (gold_out.elem_ready),
@@ -75,6 +76,7 @@ module key_check_miter (
   sgl_key_check_mutant #(.MUTANT(1)) mutant (
     .clk               (clk),
     .rst               (rst),
+    .scan_en           (1'b0),
     .accept_enable     (accept_enable),
     .elem_valid        (elem_valid),
     .elem_ready        (mutant_out.elem_ready),
@@ -169,6 +171,7 @@ module key_check_miter (
       assume (mutant.g_region[i].u_mem.read_data == gold.g_region[i].u_mem.read_data);
 
       assert (mutant.g_region[i].u_mem.enable == gold.g_region[i].u_mem.enable);
+      assert (mutant.g_region[i].u_mem.gate == gold.g_region[i].u_mem.gate);
       assert (mutant.g_region[i].u_mem.write_enable == gold.g_region[i].u_mem.write_enable);
       assert (mutant.g_region[i].u_mem.address == gold.g_region[i].u_mem.address);
       assert (mutant.g_region[i].u_mem.write_data == gold.g_region[i].u_mem.write_data);

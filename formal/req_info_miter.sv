@@ -111,8 +111,10 @@ module req_info_miter #(
       assume (mutant.g_sram.g_bank[k].u_bank.read_data == gold.g_sram.g_bank[k].u_bank.read_data);
 
       assert (mutant.g_sram.g_bank[k].u_bank.read_enable == gold.g_sram.g_bank[k].u_bank.read_enable);
+      assert (mutant.g_sram.g_bank[k].u_bank.read_gate == gold.g_sram.g_bank[k].u_bank.read_gate);
       assert (mutant.g_sram.g_bank[k].u_bank.read_address == gold.g_sram.g_bank[k].u_bank.read_address);
       assert (mutant.g_sram.g_bank[k].u_bank.write_enable == gold.g_sram.g_bank[k].u_bank.write_enable);
+      assert (mutant.g_sram.g_bank[k].u_bank.write_gate == gold.g_sram.g_bank[k].u_bank.write_gate);
 `ifdef EVERY_CYCLE
       assert (mutant.g_sram.g_bank[k].u_bank.write_address == gold.g_sram.g_bank[k].u_bank.write_address);
 `endif

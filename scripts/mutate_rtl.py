@@ -22,14 +22,14 @@ MUTANTS = {
          "sgl_key_check u_key_check (",
          "sgl_key_check #(.MUTANT(LANE == 1)) u_key_check ("),
     ],
-    # g_group[3].u_context.u_macro: write clock inverted
+    # g_group[3].u_context.u_macro: write clock inverted at pin wclk, behind its clock gate
     19: [
         ("rtl/sgl_mem_ctx.sv",
          "module sgl_mem_ctx (",
          "module sgl_mem_ctx #(\n  parameter bit MUTANT = 0\n) ("),
         ("rtl/sgl_mem_ctx.sv",
-         ".wclk      (clock),",
-         ".wclk      (MUTANT ? ~clock : clock),"),
+         ".wclk      (write_clock),",
+         ".wclk      (MUTANT ? ~write_clock : write_clock),"),
         ("rtl/gorgonea_sgl.sv",
          "sgl_mem_ctx u_context (",
          "sgl_mem_ctx #(.MUTANT(g == 3)) u_context ("),
