@@ -39,49 +39,23 @@ PICTURE_OPTIONS :=
 DESIGN := designs/gorgonea_sgl_deep.json
 endif
 
-# ECO 1 is a patch on the routed databases of revisions A and B: the RTL and
-# bench of eco/ applied to a copy, and stages of its own in a folder of its own.
-ECO1_SOURCE := $(BUILD)/eco1/source
-ifeq ($(REVISION),ECO1)
-FLOW := $(BUILD)/flow_eco1
-START_REVISION := A
-START := $(BUILD)/flow
-SIGNOFF_CONFIG := signoff/gorgonea_sgl_eco1.toml
-PICTURE := doc/layout_eco1.png
-endif
-ifeq ($(REVISION),ECO1B)
-FLOW := $(BUILD)/flow_b_eco1
-START_REVISION := B
-START := $(BUILD)/flow_b
-SIGNOFF_CONFIG := signoff/gorgonea_sgl_b_eco1.toml
-PICTURE := doc/layout_b_eco1.png
-endif
-ifeq ($(REVISION),ECO1DEEP)
-FLOW := $(BUILD)/flow_deep_eco1
-START_REVISION := DEEP
-START := $(BUILD)/flow_deep
-SIGNOFF_CONFIG := signoff/gorgonea_sgl_deep_eco1.toml
-PICTURE := doc/layout_deep_eco1.png
-PICTURE_OPTIONS :=
-endif
-ifneq ($(START),)
-DESIGN := $(if $(filter DEEP,$(START_REVISION)),designs/gorgonea_sgl_deep_eco1.json,designs/gorgonea_sgl_eco1.json)
-STAGES := eco1_patch:eco1_netlist eco_hold:eco1_patch eco:eco_hold eco_shift:eco finish:eco_shift
-export FLOW_START := $(START)
-endif
+# Release 1.3 (6061fae) also built ECO 1 as three levels of its own, on the
+# routed databases of A, B and the derivative. Stepping 2 holds ECO 1 in its
+# RTL; the ECO stage scripts (flow/eco1_patch.tcl, flow/eco_route.tcl,
+# scripts/eco_netlist.py) stay for the metal-only change on the spare cells.
 
-# revision B keeps A's outline record, and an ECO level its start's
-OUTLINE := $(if $(filter B ECO1 ECO1B,$(REVISION)),$(BUILD)/flow,$(if $(filter ECO1DEEP,$(REVISION)),$(BUILD)/flow_deep,$(FLOW)))/outline.txt
+# revision B keeps A's outline record
+OUTLINE := $(if $(filter B,$(REVISION)),$(BUILD)/flow,$(FLOW))/outline.txt
 
-# An ECO level's stages run with its start revision's settings and repair rules.
-FLOW_REVISION := $(if $(START_REVISION),$(START_REVISION),$(REVISION))
-EARLY_DEF := $(if $(START),$(FLOW)/eco1_patch.def,$(FLOW)/detail_place.def)
+FLOW_REVISION := $(REVISION)
+EARLY_DEF := $(FLOW)/detail_place.def
 
 export FLOW_BUILD := $(FLOW)
 
 include tools/tools.mk
 include tools/eco.mk
 -include model/model.mk
+include tests/mem_gate/mem_gate.mk
 
 # the design description gives the RTL files and defines
 DESIGN_FILES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
@@ -114,18 +88,8 @@ define run_stage
 	fi
 endef
 
-# the patched RTL and bench, copied again when the patch or the sources change,
-# so that runs reading the copy are never left without it
-.PHONY: eco1-source
-eco1-source:
-	@hash=$$(find rtl tb eco/eco1.patch -type f | sort | xargs cat | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(ECO1_SOURCE).stamp 2>/dev/null)" != "$$hash" ]; then \
-	  rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb $(ECO1_SOURCE)/ && \
-	  patch -s -p1 -d $(ECO1_SOURCE) < eco/eco1.patch && echo $$hash > $(ECO1_SOURCE).stamp; \
-	fi
-
 # synthesis
-synth: $(if $(START),eco1-source)
+synth:
 	$(call run_stage,synth,$(wildcard $(DESIGN)) $(DESIGN_FILES) $(SYNTH_SCRIPT) constraints/func.sdc,$(SYNTH) $(FLOW) $(THREADS) constraints/func.sdc $(DESIGN_FILES))
 
 # revision B's start: A's stitched netlist, whose hash is its stamp
@@ -135,17 +99,6 @@ netlist_a:
 	@mkdir -p $(FLOW)
 	@cp $(BUILD)/flow/scan_chains.txt $(FLOW)/scan_chains.txt
 	@sha256sum < $(BUILD)/flow/scan_stitch.v | cut -d' ' -f1 > $(FLOW)/netlist_a.stamp
-
-# ECO 1's netlist: the patched RTL synthesized, with the start layout's scan
-# chains and a place in them for each new register
-.PHONY: start-layout eco1_netlist
-start-layout:
-	@$(MAKE) --no-print-directory REVISION=$(START_REVISION) finish
-
-eco1_netlist: synth start-layout
-	$(call run_stage,eco1_netlist,$(FLOW)/synth.stamp $(START)/final.def $(START)/final.v $(START)/scan_chains.txt scripts/eco_netlist.py,\
-	  python3 scripts/eco_netlist.py --start $(START)/final.v --start-chains $(START)/scan_chains.txt \
-	    --new $(FLOW)/synth.v --out $(FLOW)/eco1_netlist.v --chains $(FLOW)/scan_chains.txt)
 
 # layout stages, each on the database of the one before it
 LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
@@ -196,7 +149,7 @@ picture: $(LAST_STAGE)
 	    $(foreach macro,fakeregfile_128x64 fakeregfile_32x46 fakeram7_64x28 fakeram_256x64,$(PLATFORM_LEF)/$(macro).lef)
 
 # four-state check: no control output unknown after reset
-xcheck: $(if $(START),eco1-source)
+xcheck:
 	@mkdir -p $(BUILD)/xcheck
 	@printf '%s\n' $(sort $(wildcard tb/models/*.sv)) $(DESIGN_FILES) tests/xcheck/x_after_reset_tb.sv > $(BUILD)/xcheck/files.f
 	$(SIM) --seed $(SEED) -f $(BUILD)/xcheck/files.f $(addprefix +define+,$(SYNTH_DEFINES)) --top x_after_reset_tb > $(BUILD)/xcheck/run.log 2>&1 || { tail -n 5 $(BUILD)/xcheck/run.log; exit 1; }
@@ -204,54 +157,26 @@ xcheck: $(if $(START),eco1-source)
 
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
-sim: $(if $(START),eco1-source)
+sim:
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --seeds $(SEED) \
 	  --out $(BUILD)/sim/$(REVISION)_lanes$(LANES)
 
 # workload and tables runs at more bench seeds, with misses listed in signoff/pending,
 # and the derivative's runs at a 1 us host
-SEED_TESTS = workload tables $(if $(filter DEEP ECO1DEEP,$(REVISION)),workload_1us miss_1us)
+SEED_TESTS = workload tables $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
 # The derivative's seed 14 misses the tables run's bar; it stays in as a listed miss.
-BENCH_SEEDS ?= 5 8 12 $(if $(filter DEEP ECO1DEEP,$(REVISION)),14)
-bench-seeds: $(if $(START),eco1-source)
+BENCH_SEEDS ?= 5 8 12 $(if $(filter DEEP,$(REVISION)),14)
+bench-seeds:
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
 	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
 
-# ECO 1's bench on release 1.1's RTL: the phase of G1's case must fail at two
-# lanes and on the derivative, whose RTL keeps release 1.1's hold, and the
-# derivative's core-reset run at 1 us, with WQEs that need no read in its
-# quiet period, must pass
-ECO1_BEFORE = $(BUILD)/eco1/before
-.PHONY: eco1-before
-eco1-before: eco1-source
-	@mkdir -p $(ECO1_BEFORE)
-	@python3 scripts/eco_bench_design.py --design design.json --bench $(ECO1_SOURCE) --out $(ECO1_BEFORE)/release.json
-	@python3 scripts/eco_bench_design.py --design designs/gorgonea_sgl_deep.json --bench $(ECO1_SOURCE) --run +test=grant_latency \
-	  --out $(ECO1_BEFORE)/deep.json
-	@status=0; for design in release deep; do \
-	  out=$(ECO1_BEFORE)/$${design}_grant; log="$$out/test=grant_latency,seed=$(SEED).log"; \
-	  if python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(ECO1_BEFORE)/$$design.json --lanes 2 \
-	      --seeds $(SEED) --tests grant_latency --out $$out > $$out.txt 2>&1; then \
-	    echo "$$design: the phase of G1's case passed on release 1.1's RTL, where it must fail"; status=1; \
-	  elif grep -q 'bus idle for' "$$log"; then \
-	    echo "$$design: the phase of G1's case fails on release 1.1's RTL, as it must: $$(grep -m1 '^FIGURE grant_idle_cycles' "$$log")"; \
-	  else echo "$$design: grant_latency failed for another reason, log in $$log"; status=1; fi; \
-	done; \
-	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(ECO1_BEFORE)/deep.json --lanes 2 \
-	  --seeds $(SEED) --tests core_reset_1us --out $(ECO1_BEFORE)/deep_reset || status=1; \
-	python3 scripts/eco_bench_design.py --design designs/gorgonea_sgl_deep.json --bench $(ECO1_SOURCE) --rtl $(ECO1_SOURCE) \
-	  --run +test=grant_latency --out $(ECO1_BEFORE)/deep_patched.json; \
-	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(ECO1_BEFORE)/deep_patched.json --lanes 2 \
-	  --seeds $(SEED) --tests grant_latency --out $(ECO1_BEFORE)/deep_patched_grant || status=1; \
-	exit $$status
-
-# out_loaded of every lane against half its window, on ECO 1 and on the derivative, at four
+# out_loaded of every lane against half its window, on revision A and on the derivative, at four
 # lanes; it probes inside the design, so it runs outside the sign-off bench
 LOADED_OUT = $(BUILD)/loaded
-LOADED_RUNS = "designs/gorgonea_sgl_eco1.json grant_latency eco1" "designs/gorgonea_sgl_deep.json window_1us deep"
+LOADED_RUNS = "design.json grant_latency a" "designs/gorgonea_sgl_deep.json window_1us deep"
 
 .PHONY: loaded-check
-loaded-check: eco1-source
+loaded-check:
 	@mkdir -p $(LOADED_OUT)
 	@status=0; for run in $(LOADED_RUNS); do \
 	  set -- $$run; \
@@ -272,7 +197,7 @@ loaded-check: eco1-source
 REQ_INFO_SOURCE ?= rtl/sgl_req_info.sv
 req-info-test:
 	@mkdir -p $(BUILD)/req_info
-	@printf '%s\n' tb/models/fakeregfile_128x64.sv rtl/sgl_icg.sv rtl/sgl_mem_elem.sv $(REQ_INFO_SOURCE) \
+	@printf '%s\n' tb/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/sgl_icg.sv rtl/sgl_mem_gate.sv rtl/sgl_mem_elem.sv $(REQ_INFO_SOURCE) \
 	  tests/req_info/req_info_tb.sv > $(BUILD)/req_info/files.f
 	@status=0; for seed in 1 2 3; do \
 	  log=$(BUILD)/req_info/seed$$seed.log; \
@@ -282,7 +207,7 @@ req-info-test:
 	done; exit $$status
 
 # sequential equivalence of each surviving mutant's RTL, synthesized, to the RTL as written
-MUTANTS ?= 4 19
+MUTANTS ?= 4
 MUTANT_DIR = $(realpath $(BUILD))/mutant_proof
 mutant-proof:
 	@status=0; for mutant in $(MUTANTS); do \
@@ -296,22 +221,20 @@ mutant-proof:
 	  grep -m1 -i 'verdict' $$dir/run.log; \
 	done; exit $$status
 
-# compositional proofs that mutants 4, 19 and 101 reach no port, with the open model checker
+# compositional proofs that mutants 4 and 101 reach no port, with the open model checker
 # a job is an sby file and task, or the ready equivalence at a lane count
 FORMAL_DIR = $(realpath $(BUILD))/formal
 FORMAL_PROOFS := element_spacing:lanes2 element_spacing:lanes4 prefetch_ready:2 prefetch_ready:4 \
-  key_check_miter:proof context_access:lanes2 context_access:lanes4 context_edge_miter:proof \
+  key_check_miter:proof context_access:lanes2 context_access:lanes4 \
   req_info_miter:proof bank_address_miter:proof
 FORMAL_BAD := element_spacing:spacing4 prefetch_ready:other_lane key_check_miter:unassumed \
-  context_access:any_address context_edge_miter:unassumed context_edge_miter:unregistered \
+  context_access:any_address \
   req_info_miter:every_cycle req_info_miter:register bank_address_miter:any_address
 
 formal-sources:
-	@rm -rf $(FORMAL_DIR)/src $(FORMAL_DIR)/mutant_4 $(FORMAL_DIR)/mutant_19 && mkdir -p $(FORMAL_DIR)/src
+	@rm -rf $(FORMAL_DIR)/src $(FORMAL_DIR)/mutant_4 && mkdir -p $(FORMAL_DIR)/src
 	@python3 scripts/mutate_rtl.py 4 --out $(FORMAL_DIR)/mutant_4
-	@python3 scripts/mutate_rtl.py 19 --out $(FORMAL_DIR)/mutant_19
 	@sed 's/^module sgl_key_check /module sgl_key_check_mutant /' $(FORMAL_DIR)/mutant_4/rtl/sgl_key_check.sv > $(FORMAL_DIR)/src/sgl_key_check_mutant.sv
-	@sed 's/^module sgl_mem_ctx /module sgl_mem_ctx_mutant /' $(FORMAL_DIR)/mutant_19/rtl/sgl_mem_ctx.sv > $(FORMAL_DIR)/src/sgl_mem_ctx_mutant.sv
 	@sed -f formal/write_index_mutant.sed rtl/sgl_req_info.sv > $(FORMAL_DIR)/src/sgl_req_info_mutant.sv
 	@sed -f formal/write_register_mutant.sed rtl/sgl_req_info.sv > $(FORMAL_DIR)/src/sgl_req_info_register_mutant.sv
 	@test $$(diff rtl/sgl_req_info.sv $(FORMAL_DIR)/src/sgl_req_info_mutant.sv | grep -c '^[<>]') = 4 || { echo "formal-sources: mutant 101's edit did not apply"; exit 1; }
@@ -353,14 +276,14 @@ equivalence: report
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml
 
 # sign-off
-early: $(if $(START),eco1_patch,detail_place)
+early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 check-floorplan: detail_place
 	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt --revision $(REVISION)
 
 # own checks on the final layout, each failing on its own
-OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan $(if $(filter ECO1DEEP,$(REVISION)),check-congestion)
+OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan check-spares
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -371,9 +294,9 @@ check-slvt: finish
 check-utilization: finish
 	python3 scripts/check_utilization.py --def $(FLOW)/final.def --outline $(OUTLINE) --settings $(SETTINGS) --revision $(FLOW_REVISION)
 
-# every mode at the slow and the fast corner, on the ECO's extracted parasitics
+# every mode at every corner, on the final extracted parasitics
 check-clock-tree: finish
-	@status=0; for mode in func shift; do for corner in SS FF; do \
+	@status=0; for mode in func shift; do for corner in SS TT FF; do \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DEF=$(FLOW)/final.def CHECK_SPEF=$(FLOW)/eco_shift.spef \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock_tree.tcl > $(FLOW)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|clock tree)' $(FLOW)/clock_tree_$${mode}_$${corner}.log; \
@@ -382,57 +305,38 @@ check-clock-tree: finish
 check-scan: finish
 	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(FLOW)/scan_shift --simulator "$(SIM) --seed $(SEED)"
 
-# The derivative's start overflows in its bank channels at global route, so its
-# ECO keeps new cells and rerouted nets out of them. Both layouts are routed
-# globally from scratch alike for the overflow figures.
-CONGESTION = $(FLOW)/congestion
-.PHONY: check-congestion
-check-congestion: finish
-	@mkdir -p $(CONGESTION)
-	@for layout in start:$(START) eco:$(FLOW); do \
-	  name=$${layout%%:*}; folder=$${layout#*:}; \
-	  CONGESTION_DB=$$folder/final.odb CONGESTION_REPORT=$(CONGESTION)/$$name.rpt REVISION=$(FLOW_REVISION) \
-	    $(PNR) flow/eco_congestion.tcl > $(CONGESTION)/$$name.log 2>&1 || { tail -n 20 $(CONGESTION)/$$name.log; exit 1; }; \
-	done
-	python3 scripts/eco_congestion.py --start-def $(START)/final.def --eco-def $(FLOW)/final.def \
-	  --channels $(START)/route_congestion.rpt --start-route $(CONGESTION)/start.rpt --eco-route $(CONGESTION)/eco.rpt
-
 # every level with its own configuration and own checks, then B against A
 .PHONY: signoff-revision
 signoff-revision: flow
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-# B's pins and its proofs against A are part of the verdict, and fail it.
-# Every layout is built first: A and then B beside the derivative, then the
-# ECO levels on the databases of A, B and the derivative. Two branches of
-# sign-off runs then go side by side, A, B and B's ECO beside the derivative
-# and the ECOs of A and the derivative, since a third whole run at once ran
-# this machine out of memory. The output of each branch is printed whole when
-# it ends.
+# B's pins, its proof against A and every level's pins against release 1.3
+# are part of the verdict, and fail it. A and then B are built beside the
+# derivative; then two branches of sign-off runs go side by side, A and B
+# beside the derivative, since a third whole run at once ran this machine out
+# of memory. The output of each branch is printed whole when it ends.
 .PHONY: layouts layouts-ab signoff-branch-ab signoff-branch-deep
 layouts-ab:
 	@for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
 
 layouts:
 	@$(MAKE) --no-print-directory --output-sync=recurse -j 2 layouts-ab REVISION=DEEP finish
-	@for revision in ECO1 ECO1B ECO1DEEP; do $(MAKE) --no-print-directory REVISION=$$revision finish || exit 1; done
 
 signoff-branch-ab:
-	@status=0; for revision in A B ECO1B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+	@status=0; for revision in A B; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
 
 signoff-branch-deep:
-	@status=0; for revision in DEEP ECO1 ECO1DEEP; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; exit $$status
+	@$(MAKE) --no-print-directory REVISION=DEEP signoff-revision
 
 signoff:
 	@status=0; $(MAKE) --no-print-directory layouts || status=1; \
 	  $(MAKE) --no-print-directory --output-sync=recurse -k -j 2 signoff-branch-ab signoff-branch-deep || status=1; \
 	  $(MAKE) --no-print-directory compare-pins || status=1; \
+	  $(MAKE) --no-print-directory compare-pins-release || status=1; \
 	  $(MAKE) --no-print-directory equivalence-b || status=1; \
-	  $(MAKE) --no-print-directory compare-pins-eco1 || status=1; \
-	  $(MAKE) --no-print-directory equivalence-b-eco1 || status=1; \
-	  $(MAKE) --no-print-directory eco1-before || status=1; \
-	  for revision in A DEEP ECO1 ECO1DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
-	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, both pin comparisons and both proofs of B pass"; \
+	  $(MAKE) --no-print-directory mem-gate-test mem-gate-test-bad || status=1; \
+	  for revision in A DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
+	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, the pin comparisons and B's proof pass"; \
 	  else echo "make signoff: FAIL"; fi; exit $$status
 
 # Sign-off's source checks, the simulations and the derivative's layout run
@@ -444,15 +348,11 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory mutant-formal req-info-test
+	$(MAKE) --no-print-directory mutant-formal req-info-test mem-gate-test mem-gate-test-bad
 	signoff run signoff/gorgonea_sgl.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_a
 	signoff run signoff/gorgonea_sgl_deep.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep
 	$(MAKE) --no-print-directory sim LANES=4
 	$(MAKE) --no-print-directory REVISION=DEEP sim
-	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/gorgonea_sgl_eco1.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco1
-	$(MAKE) --no-print-directory REVISION=ECO1 sim LANES=4
-	$(MAKE) --no-print-directory eco1-before
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory REVISION=DEEP xcheck
 	$(MAKE) --no-print-directory ci-layout-deep
@@ -462,27 +362,14 @@ ci-layout:
 	$(MAKE) --no-print-directory early check-floorplan equivalence
 	$(MAKE) --no-print-directory REVISION=B flow
 	$(MAKE) --no-print-directory compare-pins equivalence-b
-	$(MAKE) --no-print-directory ci-layout-eco1
+	$(MAKE) --no-print-directory compare-pins-release LEVELS="A B"
 
-# ECO 1 on A's and B's routed databases through detailed routing and the gate,
-# the early run on each patched database, the proofs against the patched RTL
-# and of B's ECO against A's
-.PHONY: ci-layout-eco1
-ci-layout-eco1:
-	$(MAKE) --no-print-directory REVISION=ECO1 flow
-	$(MAKE) --no-print-directory REVISION=ECO1 early equivalence
-	$(MAKE) --no-print-directory REVISION=ECO1B flow
-	$(MAKE) --no-print-directory REVISION=ECO1B early equivalence
-	$(MAKE) --no-print-directory compare-pins-eco1 equivalence-b-eco1
-
-# the derivative, then ECO 1 on its routed database through detailed routing
-# and the gate, the early run on the patched database and the proof against
-# the patched RTL at the derivative's defines
+# the derivative through detailed routing and the gate, its early run, floorplan
+# check and proof against the RTL at its defines
 ci-layout-deep:
 	$(MAKE) --no-print-directory REVISION=DEEP flow
 	$(MAKE) --no-print-directory REVISION=DEEP early check-floorplan equivalence
-	$(MAKE) --no-print-directory REVISION=ECO1DEEP flow
-	$(MAKE) --no-print-directory REVISION=ECO1DEEP early equivalence
+	$(MAKE) --no-print-directory compare-pins-release LEVELS=DEEP
 
 # hand-off views of every level: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, SPEF, the SDC of each mode, pin order and scan chains
@@ -515,19 +402,13 @@ endef
 $(eval $(call views_of,A,$(FLOW_A)))
 $(eval $(call views_of,B,$(FLOW_B)))
 $(eval $(call views_of,DEEP,$(FLOW_DEEP)))
-$(eval $(call views_of,ECO1,$(BUILD)/flow_eco1))
-$(eval $(call views_of,ECO1B,$(BUILD)/flow_b_eco1))
-$(eval $(call views_of,ECO1DEEP,$(BUILD)/flow_deep_eco1))
 
 # each level's layout is brought up to date first
 views:
 	$(MAKE) --no-print-directory REVISION=A finish
 	$(MAKE) --no-print-directory REVISION=B finish
 	$(MAKE) --no-print-directory REVISION=DEEP finish
-	$(MAKE) --no-print-directory REVISION=ECO1 finish
-	$(MAKE) --no-print-directory REVISION=ECO1B finish
-	$(MAKE) --no-print-directory REVISION=ECO1DEEP finish
-	$(MAKE) --no-print-directory views-A views-B views-DEEP views-ECO1 views-ECO1B views-ECO1DEEP
+	$(MAKE) --no-print-directory views-A views-B views-DEEP
 
 # south, east and west pins of B exactly as in A, north pins in A's order on B's edge
 PIN_REPORT = $(VIEWS)/pin_comparison.txt
@@ -535,6 +416,17 @@ compare-pins:
 	@mkdir -p $(VIEWS)
 	@python3 scripts/compare_pins.py --a $(FLOW_A)/final.def --b $(FLOW_B)/final.def > $(PIN_REPORT); \
 	  status=$$?; cat $(PIN_REPORT); exit $$status
+
+# every pin of each level where release 1.3 placed it, against the lists in
+# signoff/pins written from release 1.3's final DEFs by scripts/pin_reference.py
+LEVELS ?= A B DEEP
+PIN_LEVELS := $(patsubst A,$(FLOW_A):gorgonea_sgl,$(patsubst B,$(FLOW_B):gorgonea_sgl_b,$(patsubst DEEP,$(FLOW_DEEP):gorgonea_sgl_deep,$(LEVELS))))
+.PHONY: compare-pins-release
+compare-pins-release:
+	@status=0; for level in $(PIN_LEVELS); do \
+	  python3 scripts/pin_reference.py compare --def $${level%%:*}/final.def \
+	    --reference signoff/pins/release_1_3_$${level#*:}.txt || status=1; \
+	done; exit $$status
 
 # B's final netlist against A's, register by register, scan included
 EQUIV_B_DIR = $(realpath $(BUILD))/equivalence_b
@@ -549,20 +441,25 @@ equivalence-b:
 clean:
 	rm -rf $(FLOW)
 
-# power by component and unit of revision A, the derivative and the derivative
-# after ECO 1, from their whole sign-off runs
-.PHONY: power-breakdown
+# power by component and unit of every level, from its whole sign-off run
+.PHONY: power-breakdown power-compare macro-duty
 power-breakdown:
 	python3 scripts/power_breakdown.py --level gorgonea_sgl=$(BUILD)/signoff/gorgonea_sgl \
-	  gorgonea_sgl_deep=$(BUILD)/signoff/gorgonea_sgl_deep \
-	  gorgonea_sgl_deep_eco1=$(BUILD)/signoff/gorgonea_sgl_deep_eco1 --out $(BUILD)/signoff/power_breakdown.rst
+	  gorgonea_sgl_b=$(BUILD)/signoff/gorgonea_sgl_b \
+	  gorgonea_sgl_deep=$(BUILD)/signoff/gorgonea_sgl_deep --out $(BUILD)/signoff/power_breakdown.rst
 
-# the same two checks on the ECO 1 pair
-.PHONY: compare-pins-eco1 equivalence-b-eco1
-compare-pins-eco1:
-	@$(MAKE) --no-print-directory compare-pins FLOW_A=$(BUILD)/flow_eco1 FLOW_B=$(BUILD)/flow_b_eco1 \
-	  PIN_REPORT=$(VIEWS)/pin_comparison_eco1.txt
+# stepping 2's sign-off runs against an earlier release's, level by level
+COMPARE_LEVELS = gorgonea_sgl gorgonea_sgl_b gorgonea_sgl_deep
+power-compare:
+	@test -n "$(POWER_BEFORE)" || { echo "power-compare: give POWER_BEFORE, the earlier release's signoff folder"; exit 1; }
+	@status=0; for level in $(COMPARE_LEVELS); do \
+	  python3 scripts/power_breakdown.py --before $$level=$(POWER_BEFORE)/$$level --after $$level=$(BUILD)/signoff/$$level \
+	    --labels "release 1.3" "stepping 2" --out $(BUILD)/signoff/power_compare_$$level.rst || status=1; \
+	done; exit $$status
 
-equivalence-b-eco1:
-	@$(MAKE) --no-print-directory equivalence-b FLOW_A=$(BUILD)/flow_eco1 FLOW_B=$(BUILD)/flow_b_eco1 \
-	  EQUIV_B_DIR=$(realpath $(BUILD))/equivalence_b_eco1
+# gated duty of every macro clock pin in the workload run, at sign-off's seed
+DUTY_DESIGNS = design.json designs/gorgonea_sgl_deep.json
+macro-duty:
+	@status=0; for design in $(DUTY_DESIGNS); do \
+	  python3 tests/duty/macro_duty.py --simulator "$(SIM) --seed 1" --design $$design --out $(BUILD)/duty || status=1; \
+	done; exit $$status
