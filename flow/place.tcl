@@ -43,6 +43,10 @@ if {[info exists write_data_registers]} {
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# spare groups beside their units, before the blockages go
+source flow/spares.tcl
+spare_place
+
 odb::dbBlockage_destroy $band
 odb::dbBlockage_destroy $gap
 

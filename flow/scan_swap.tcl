@@ -36,6 +36,10 @@ foreach inst [$block getInsts] {
   [$scan findITerm SE] connect $scan_enable
   incr swapped
 }
+
+# spare groups
+source flow/spares.tcl
+spare_insert
 global_connect
 puts "scan_swap: $swapped flops"
 
