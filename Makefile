@@ -104,6 +104,8 @@ netlist_a:
 LAST_STAGE := $(firstword $(subst :, ,$(lastword $(STAGES))))
 
 # inputs of a stage beyond its script, the settings and the constraints
+scan_swap_inputs := flow/spares.tcl
+place_inputs := flow/spares.tcl
 detail_place_inputs := flow/port_buffers.tcl
 cts_inputs := tools/tools.mk flow/port_buffers.tcl
 route_inputs := flow/port_buffers.tcl
@@ -301,6 +303,11 @@ check-clock-tree: finish
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_clock_tree.tcl > $(FLOW)/clock_tree_$${mode}_$${corner}.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|clock tree)' $(FLOW)/clock_tree_$${mode}_$${corner}.log; \
 	done; done; exit $$status
+
+# spare groups by region, each unit's nearest group, ECO 1's cells remade from
+# the spares within reach, and the area of gates and spares against 80 um2
+check-spares: finish
+	python3 scripts/spare_inventory.py --def $(FLOW)/final.def --level $(REVISION)
 
 check-scan: finish
 	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(FLOW)/scan_shift --simulator "$(SIM) --seed $(SEED)"

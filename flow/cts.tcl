@@ -155,10 +155,11 @@ foreach entry $macro_candidates {
       [$gate findITerm CLK] connect $net
       estimate_parasitics -placement
       set arrival [clock_arrival $pin]
-      set slew [get_property [get_pins $gate_clock] slew_max_rise]
-      # a feed whose edge at the gate is slower than the limit ranks behind
-      # every feed within it
-      set error [expr {abs($arrival - $macro_target) + ($slew > $macro_gate_slew ? 1000 + $slew : 0)}]
+      set slew [tcl::mathfunc::max [get_property [get_pins $gate_clock] slew_max_rise] [get_property [get_pins $pin] slew_max_rise]]
+      # each ps of edge beyond the limit at the gate or the macro pin counts
+      # as two of arrival error: a long feed wire that is slow on estimated
+      # wires comes out early once routed
+      set error [expr {abs($arrival - $macro_target) + 2.0 * max(0.0, $slew - $macro_gate_slew)}]
       if {$best eq "" || $error < $best_error} {
         set best [list $net $level $arrival $master $slew]
         set best_error $error
@@ -170,8 +171,36 @@ foreach entry $macro_candidates {
   $gate swapMaster [[ord::get_db] findMaster $master]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $net
-  puts [format "cts: %s gated by %s, fed %d levels above its leaf, arrives at %.1f ps, slew at the gate %.1f ps" $pin $master $level $arrival $slew]
+  puts [format "cts: %s gated by %s, fed %d levels above its leaf, arrives at %.1f ps, slew at most %.1f ps" $pin $master $level $arrival $slew]
+
+  # A pin that no feed brings within the margin ahead of the target takes a
+  # delay buffer beside its gate, where the steps between tree levels and
+  # gate sizes left it early (up to 43 ps once routed).
+  if {$arrival < $macro_target - $macro_gate_early} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_gate_delays 0]] clkdelay_[$gate getId]]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block clkdelay_net_[$gate getId]]
+    $delayed setSigType CLOCK
+    [$gate findITerm CLK] disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    [$gate findITerm CLK] connect $delayed
+    set best_delay ""
+    foreach delay_master $macro_gate_delays {
+      $buffer swapMaster [[ord::get_db] findMaster $delay_master]
+      estimate_parasitics -placement
+      set delayed_arrival [clock_arrival $pin]
+      set error [expr {abs($delayed_arrival - $macro_target)}]
+      if {$best_delay eq "" || $error < [lindex $best_delay 0]} { set best_delay [list $error $delay_master $delayed_arrival] }
+    }
+    lassign $best_delay error delay_master delayed_arrival
+    $buffer swapMaster [[ord::get_db] findMaster $delay_master]
+    puts [format "cts: %s delayed by %s, arrives at %.1f ps" $pin $delay_master $delayed_arrival]
+  }
 }
+global_connect
 
 # scan enable
 # A buffer tree feeds scan_en, so its slew stays inside the limits in shift.

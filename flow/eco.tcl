@@ -170,7 +170,7 @@ proc resize_late_leaves {block leaves} {
   }
 }
 
-# SRAM clock pins of the derivative
+# SRAM clock pins
 # Each macro clock gate was sized at the clock tree stage on estimated wires.
 # On the extracted wires a gate whose macro pin ends more than the margin
 # from the port registers' mean takes the size that brings it nearest to that
@@ -187,12 +187,12 @@ proc is_macro_gate {inst} {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} { return 0 }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] isBlock} { return 1 }
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
   }
   return 0
 }
 proc resize_macro_clocks {block gates} {
-  global macro_gate_cells
+  global macro_gate_cells macro_gate_routed_slew
   foreach gate $gates {
     set pins [macro_clock_pins $gate]
     set original [[$gate getMaster] getName]
@@ -201,6 +201,10 @@ proc resize_macro_clocks {block gates} {
     foreach master $macro_gate_cells {
       $gate swapMaster [[ord::get_db] findMaster $master]
       set spread [arrival_spread $pins]
+      # a size whose edge at the macro pin is slower than the bound on
+      # extracted wires is not taken
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]]
+      if {$slew > $macro_gate_routed_slew} continue
       if {$spread < [lindex $best 0]} { set best [list $spread $master] }
     }
     lassign $best spread master

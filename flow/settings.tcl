@@ -158,15 +158,22 @@ set clock_cluster_size 32
 set clock_cluster_diameter 40
 # Each SRAM clock pin hangs on a clock gate of its own, fed from up to this
 # many levels above the leaf of its nearest flop. The level and the gate's
-# size are those that bring the pin nearest the flops' mean arrival plus the
-# offset (ps).
+# size and threshold are those that bring the pin nearest the flops' mean
+# arrival plus the offset (ps); the RVT gates fill the steps of about 50 ps
+# between tree levels that the LVT sizes alone left, which put pins up to
+# 40 ps early once routed.
 set macro_clock_levels 4
 set macro_clock_offset 0
-set macro_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
-# A feed is taken only where the clock edge at the gate stays within this
-# slew at the slow corner on estimated wires (ps); sign-off bounds clock pins
-# at 60 ps at the typical corner.
+set macro_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+# A feed and size whose clock edge at the gate or at the macro pin is slower
+# than this at the slow corner on estimated wires (ps) rank behind those
+# within it. The own clock tree check bounds these edges at 80 ps at the slow
+# corner and 60 ps at the typical one, as sign-off bounds register clock pins.
 set macro_gate_slew 60
+# A pin that still arrives more than this ahead of the target (ps) takes a
+# delay buffer in front of its gate, of the size that brings it nearest.
+set macro_gate_early 20
+set macro_gate_delays {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 # The fast corner reads hold with estimated wires, so a little is kept in hand.
 set hold_margin 0
 # hold buffers at most, in percent of the cells
@@ -189,11 +196,12 @@ set route_setup_limit 80
 # the mouths of the bank channels, and the router cleared routes of 47 tracks
 # (revision A) and of 106 (revision B, 7% less area) there to no violation.
 set route_overflow_limit 150
-# The derivative's global route should end without overflow. Its best plan
-# ends with 5 tracks under the bank row and at two bank pin edges, an open
-# item, so its detailed routing starts within 10.
+# The derivative's global route should end without overflow. Release 1.x's
+# plan ended with 5 to 8 tracks under the bank row and at bank pin edges, and
+# stepping 2's gates at the bank clock pins and its spare groups add nets
+# there, an open item, so its detailed routing starts within 20.
 if {$revision eq "DEEP"} {
-  set route_overflow_limit 10
+  set route_overflow_limit 20
   # No pin stands on M5 (the banks' pins are on M4), and over the banks it
   # is the one vertical layer beside M7, so the derivative holds back less of
   # it. The M6 and M7 straps already take more than 10% of those layers.
@@ -222,12 +230,13 @@ set eco_setup_margin 5
 set shift_hold_margin -0.1
 # delay cell on a reset input that keeps less than the ECO's margin in shift mode
 set reset_hold_buffer BUFx2_ASAP7_75t_R
-# The derivative's SRAM clock gates are resized on the extracted wires
-# where their pins end more than this from the port registers' mean (ps).
-# The clock tree check allows 33.9 ps at the functional period.
-if {$revision eq "DEEP"} {
-  set macro_clock_margin 28.0
-}
+# SRAM clock gates are resized on the extracted wires where their pins end
+# more than this from the port registers' mean (ps). The clock tree check
+# allows 33.9 ps at the functional period. A gate takes only a size whose
+# edge at its macro pin stays within the second bound at the slow corner,
+# against the clock tree check's 80 ps there.
+set macro_clock_margin 28.0
+set macro_gate_routed_slew 75
 # A new register of a functional ECO joins the nearest clock leaf that
 # already drives registers of its own lane, taken from the first index in its
 # name. Revisions A and B take the nearest leaf of the same clock, as released.

@@ -4,8 +4,11 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set skew_pct 5.0
 set skew_floor 30.0
-# sign-off's sharp-edge bound on clock pins, ps
-set clock_slew_limit 60.0
+# clock slew bound at the SRAM clock pins and their gates, ps: sign-off's
+# sharp-edge bound on clock pins at the typical corner (60 ps), held at the
+# fast corner too, and a third more at the slow corner, whose edges are about
+# that much slower in this kit
+set clock_slew_limit [dict get {SS 80.0 TT 60.0 FF 60.0} $corner]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
