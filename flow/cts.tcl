@@ -155,7 +155,8 @@ foreach entry $macro_candidates {
       [$gate findITerm CLK] connect $net
       estimate_parasitics -placement
       set arrival [clock_arrival $pin]
-      set slew [tcl::mathfunc::max [get_property [get_pins $gate_clock] slew_max_rise] [get_property [get_pins $pin] slew_max_rise]]
+      set slew [get_property [get_pins $pin] slew_max_rise]
+      if {$macro_gate_input_slew} { set slew [tcl::mathfunc::max $slew [get_property [get_pins $gate_clock] slew_max_rise]] }
       # each ps of edge beyond the limit at the gate or the macro pin counts
       # as two of arrival error: a long feed wire that is slow on estimated
       # wires comes out early once routed

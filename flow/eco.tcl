@@ -225,7 +225,7 @@ if {[info exists macro_clock_margin]} {
 # covers the difference between this extraction and sign-off's. It follows
 # the fast-corner hold stage, so that setup that the padding cost is mended
 # with both corners in view.
-if {![llength $late_leaves] && ![llength $late_macros] && $setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+if {![info exists eco_slew_margin] && ![llength $late_leaves] && ![llength $late_macros] && $setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
   puts "eco: nothing to mend"
   write_db $build_dir/eco.odb
   write_def $build_dir/eco.def
@@ -240,6 +240,11 @@ if {![llength $late_leaves] && ![llength $late_macros] && $setup_before >= $eco_
   resize_macro_clocks $block $late_macros
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  # hold buffers that drive a bank's address pins across its row can leave
+  # a slow edge at the slow corner
+  if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+  }
   buffer_logic_ports
   detailed_placement
   check_placement

@@ -170,6 +170,10 @@ set macro_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx
 # within it. The own clock tree check bounds these edges at 80 ps at the slow
 # corner and 60 ps at the typical one, as sign-off bounds register clock pins.
 set macro_gate_slew 60
+# Revisions A and B count the edge at the gate's clock pin too. The
+# derivative's bank row stands far from the leaves, where that took feeds up
+# to 70 ps late, so it counts the edge at the macro pin alone.
+set macro_gate_input_slew [expr {$revision ne "DEEP"}]
 # A pin that still arrives more than this ahead of the target (ps) takes a
 # delay buffer in front of its gate, of the size that brings it nearest.
 set macro_gate_early 20
@@ -224,6 +228,16 @@ set scan_master_prefix SDFH
 # corner 7 ps better. The hold margin is sign-off's 3 ps plus that spread.
 set eco_hold_margin 6
 set eco_setup_margin 5
+# The derivative's sign-off read a hold buffer at 364 ps of slew at SS, over
+# the library's 320 ps, where the ECO's hold repair had put a BUFx2 on a bank
+# row's read address, and a scan input path 11 ps short in func at SS, where
+# the flow read 1 ps to spare. Its ECO repairs slew after the hold repair, with
+# no margin (percent; a margin of 20 rerouted 1,891 nets and cost 6 ps of setup
+# at SS), and keeps more setup in hand (ps).
+if {$revision eq "DEEP"} {
+  set eco_slew_margin 0
+  set eco_setup_margin 15
+}
 # Shift-mode repair pads every endpoint below its margin, and those that meet
 # hold narrowly there are shared with functional paths, whose setup the
 # padding costs. A margin just below zero repairs only the endpoints that fail.

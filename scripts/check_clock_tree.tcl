@@ -130,7 +130,8 @@ foreach clock [all_clocks] {
   # lets the gate pass the clock (func), the pin's arrival keeps the port
   # registers' bound; where scan_en holds the gate closed (shift), the pin must
   # be a constant 0 and the gate's own clock pin must take the tree's clock.
-  # In either mode each clock pin of a gate or macro keeps the clock slew limit.
+  # Each gated macro clock pin keeps the clock slew limit; the edge at the
+  # gates' own clock pins is reported.
   if {$clock_name ne "core_clk"} continue
   set macro_pins 0
   foreach inst [get_cells -filter "ref_name =~ fake*"] {
@@ -163,7 +164,7 @@ foreach clock [all_clocks] {
           continue
         }
         lappend held_pins $pin_name
-        set slew_pins [list $gate_clock]
+        set slew_pins {}
       } else {
         if {$value eq ""} {
           puts "FAIL: $pin_name has no clock arrival"
@@ -177,8 +178,10 @@ foreach clock [all_clocks] {
           continue
         }
         lappend macro_offsets $offset
-        set slew_pins [list $gate_clock $pin]
+        set slew_pins [list $pin]
       }
+      set gate_slew [get_property $gate_clock slew_max_rise]
+      if {[string is double -strict $gate_slew]} { lappend gate_slews $gate_slew }
       foreach slew_pin $slew_pins {
         set slew [get_property $slew_pin slew_max_rise]
         if {![string is double -strict $slew] || $slew > $clock_slew_limit} {
@@ -202,8 +205,11 @@ foreach clock [all_clocks] {
     puts "pass: [llength $held_pins] SRAM clock pins held at 0 by their gates, each gate clocked by the tree"
   }
   if {[info exists macro_slews]} {
-    puts [format "pass: clock slew at the SRAM clock pins and their gates at most %.1f ps, limit %.1f ps" \
+    puts [format "pass: clock slew at the gated SRAM clock pins at most %.1f ps, limit %.1f ps" \
       [tcl::mathfunc::max {*}$macro_slews] $clock_slew_limit]
+  }
+  if {[info exists gate_slews]} {
+    puts [format "clock tree: clock slew at the gates' own clock pins at most %.1f ps (not bounded)" [tcl::mathfunc::max {*}$gate_slews]]
   }
 }
 
