@@ -75,3 +75,16 @@ eco1_deep_nearest_leaf,e5b9050 (ECO level uncommitted),ECO and finish (GDS),7.9,
 eco1_deep,135a711,ECO and finish (GDS),12.3,0.0,5.7,8,0,13979.3,66.3
 tables_seeds_deep,e5b9050,simulation (tables run at bench seeds 1 to 16 and 1 to 12),,,,,,,
 power_breakdown,6b18daf,sign-off power (revision A and the derivative),,,,,,,
+s2_a_gates_no_spares,88e6a70,ECO and finish (GDS),5.1,0.0,1.7,12,0,15107.1,69.4
+s2_a_gate_slew_at_gate,88e6a70 (flow uncommitted),ECO and finish (GDS),5.5,0.0,6.3,,0,15107.1,69.4
+s2_a_gate_slew_macro_pin,88e6a70 (flow uncommitted),ECO and finish (GDS),5.3,0.0,7.5,,0,,
+s2_a_gate_slew_soft,44637ab (flow uncommitted),ECO and finish (GDS),-5.8,,6.5,,0,,
+s2_a_gate_rvt_sizes,44637ab (flow uncommitted),ECO and finish (GDS),9.8,0.0,6.1,,0,,
+s2_a_spares_delay_buffers,35b3515,ECO and finish (GDS),5.8,0.0,6.1,110,0,15376.0,
+s2_a_spares_placed_again,35b3515 (flow uncommitted),ECO and finish (GDS),,,,101,0,,
+s2_deep_no_spares,35b3515 (flow uncommitted),ECO and finish (GDS),5.1,0.0,6.1,18,0,,
+s2_deep_spares_placed_again,35b3515 (flow uncommitted),ECO and finish (GDS),,,,16,0,,
+s2_deep_spares,35b3515,ECO and finish (GDS),0.8,0.0,4.7,16,0,,
+s2_deep_slew_margin_20,79892af (flow uncommitted),ECO and finish (GDS),-5.3,,6.7,16,0,,
+s2_deep_slew_after_hold,79892af,ECO and finish (GDS),8.9,0.0,0.1,17,0,,
+s2_b_spares,35b3515,ECO and finish (GDS),3.1,0.0,7.0,39,0,,
