@@ -199,8 +199,9 @@ The grant rule change of commit a9cff53 was reviewed by reading the requirements
 specification, the port contract, the change and the arbiter's RTL. The review found no
 deadlock, no loss of line rate with elements of 256 B or more at two or four lanes, no change
 to the 8-cycle bound, and resets and ``GRANT_AGE`` writes handled. It found three minor faults
-and two open points. G1 is fixed by ECO 1 on revisions A and B (gorgonea-SGL specification,
-section ECO 1), and the others by the text of the specification.
+and two open points. G1 is fixed by ECO 1, which releases 1.2 and 1.3 made as ECO levels of
+their own and which release 2.0 holds in the RTL of every level (gorgonea-SGL specification,
+section ECO 1). The others are fixed by the text of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +222,14 @@ section ECO 1), and the others by the text of the specification.
      - minor
      - ECO 1. The segmenter gives the two causes of age apart (``out_age_aged``), and a packet
        that is not aged waits only behind a packet aged by its age or a full window's packet
-       whose first beat is ready, registered a cycle later. The R1 case is still granted at its lane's first boundary. Levels
-       ``gorgonea_sgl_eco1`` and ``gorgonea_sgl_b_eco1``; the derivative keeps release 1.1's
-       rule.
+       whose first beat is ready, registered a cycle later. The R1 case is still granted at its
+       lane's first boundary. Releases 1.2 and 1.3 made it as ECO levels on A and B and then on
+       the derivative, and from release 2.0 it is in the RTL of A, B and the derivative.
      - grant_latency, a directed phase of this case that prints ``FIGURE grant_idle_cycles``,
-       measured at the ports, fails on release 1.1's RTL (29 cycles; 451 on the derivative)
-       and passes on ECO 1 (0), ``make eco1-before``; sgl_msg with the two causes
-       (``GRANT_HOLD`` = 1 fails, 2 passes)
+       measured at the ports, and fails above 2 cycles (a goal of every level of release 2.0):
+       0 at A and at the derivative (``make sim`` and ``make sim REVISION=DEEP`` on 44637ab),
+       against 29 cycles on release 1.1's RTL and 451 on the derivative's (release 1.3's
+       ``make eco1-before``); sgl_msg with the two causes (``GRANT_HOLD`` = 1 fails, 2 passes)
    * - G2
      - Four lanes. Lanes 1 to 3 each have 32 reads outstanding and an aged 4 KB packet ready,
        and lane 0 is the R1 case. From lane 1's end of packet the round robin takes lanes 2
@@ -237,8 +239,8 @@ section ECO 1), and the others by the text of the specification.
      - The specification states that the R1 case is granted after at most one packet of each
        other lane that is loaded or has waited. The general bound of one packet of each other
        lane holds.
-     - the four-lane simulation (``make sim REVISION=ECO1 LANES=4``) with this case, checked
-       against that bound
+     - the four-lane simulation with this case, checked against that bound (``make sim
+       LANES=4``, which builds ECO 1's rule from release 2.0 on; all 12 runs pass on 44637ab)
    * - G3
      - Lane 0 is parked with a ready packet that is not aged. Lane 1's next packet, one 4 KB
        read, is aged from S+99 and its first beat is ready at S+107. The bus idles from S+99
@@ -259,8 +261,8 @@ section ECO 1), and the others by the text of the specification.
      - The specification states the RTL's threshold, half the window (16 of 32 reads, 256 of
        512). The RTL is unchanged.
      - ``make loaded-check``, a probe bench outside sign-off that holds every lane's
-       ``out_loaded`` to half the window in every cycle, at four lanes on ECO 1 (16) and at the
-       derivative's window (256)
+       ``out_loaded`` to half the window in every cycle, at four lanes on revision A's RTL (16)
+       and at the derivative's window (256)
    * - G5
      - A malformed WQE taken in the quiet period after a core reset issues no read, so the
        specification's reason why no payload beat and no status leave in that period does not
@@ -277,7 +279,86 @@ section ECO 1), and the others by the text of the specification.
        rest of a WQE begun before the flush, never ``pl_`` or ``sts_``, and a WQE that it
        begins in the quiet period is taken (section Host-DMA block). The item is closed and no
        longer listed in ``signoff/pending``.
-     - core_reset_1us of the patched bench at the derivative's configuration, with WQEs
-       without reads in each quiet period and packet builder and status models that follow
-       ``pl_flush`` alone (``make eco1-before``: ``reset_malformed_status_cycles`` 26,
-       ``reset_quiet_cycles`` 2,053)
+     - core_reset_1us at the derivative's configuration, with WQEs without reads in each quiet
+       period and packet builder and status models that follow ``pl_flush`` alone
+       (``reset_malformed_status_cycles`` 26 and ``reset_quiet_cycles`` 2,053, in
+       ``make sim REVISION=DEEP`` on 44637ab as in release 1.3's ``make eco1-before``)
+
+Stepping 2
+----------
+
+The stepping 2 part of the plan (gorgonea-SGL specification, section Stepping 2) was reviewed
+by reading it with the requirements and the whole plan, for ordinary operation, limits, mode
+changes and budgets. The review found one serious and three minor faults. It recomputed the
+power estimate (A about 106 mW, and about 126 mW at three times the duty, against 140 mW; the
+derivative 122 to 126 mW, and up to about 158 mW if every bank port of a lane were clocked on
+each of its reads, against 160 mW) and the enable setup, and both hold. Its cases are named S1
+to S4 with "(stepping 2)" to tell them from S1 to S6 of the second reading of the plan above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1 (stepping 2)
+     - The plan let a gate enable that comes through logic be registered. The intake writes a
+       new WQE's context word 0 in cycle t, and a registered enable is still 0 at the edge that
+       ends t, so the write clock gets no edge and the word is lost, as is every single access.
+       A page-cache fill is always lost, and the lane misses again forever. Registering the
+       whole command instead makes a write land a cycle after the producer's count moves, so a
+       lane that reads the new element in cycle t+1 gets the row's old contents, and costs about
+       1,900 flops.
+     - serious
+     - Each gate enable is the port's access in the same cycle, the same expression as the
+       macro's own enable. On every level each one meets the gate's setup in sign-off's timing of
+       the record runs (worst at SS: A +59.6 ps, B +61.0 ps, the derivative +44.1 ps), so there
+       are no enable registers. An enable that cannot meet
+       it in a later change may only take the one-cycle-early form, the next cycle's access or a
+       superset computed and registered. The macro's enables, address and data stay as in
+       release 1.3, so an extra edge costs only power, and each memory wrapper checks in every
+       cycle that no port enable is high under a closed gate.
+     - the wrapper check, in every bench run; ``make mem-gate-test``, 11 directed cases at the
+       four wrappers and the translation unit, all passing; ``make mem-gate-test-bad``, the same
+       cases with the enable registered a cycle late, all 11 failing with the wrapper check
+       firing (both on 44637ab)
+   * - S2 (stepping 2)
+     - ``sgl_icg`` ties the test enable to ``scan_en``, and the register gates' enable is ORed
+       with reset, so a macro gate built from it passes every shift clock, and the shifting
+       flops' random enables write the memories.
+     - minor
+     - The macro gates have a wrapper of their own, ``sgl_mem_gate``, with the test enable tied
+       low. The enable is the access alone, forced low by ``scan_en``, and no reset opens it.
+     - ``make check-scan``, which fails on any edge or unknown value at a macro clock pin during
+       the shift (79,400 edges on the 50 pins of release 1.3's netlist, none on stepping 2's A at
+       bd59b5e); ``make check-clock-tree`` in ``shift`` at SS, TT and FF, which requires every
+       macro clock pin to be a constant 0 while its gate is clocked by the tree
+   * - S3 (stepping 2)
+     - The outline was sized so that release 1.x's scan-inserted cells fill 57% of B's free
+       area. Stepping 2 adds gates, enable registers and spare groups (about 45 um2 estimated,
+       more with command registers), which moves B to about 57.2%, and past the floorplan
+       check's band of half a point if the additions grow.
+     - minor
+     - The additions are budgeted at 80 um2 (0.35 points of B's free area, 0.37 of the
+       derivative's), of which the spares may take 45 um2. The scan-inserted cells stay within
+       half a point of 57% in the outline that the neighbours fix. No enable registers were
+       needed (S1 (stepping 2)).
+     - ``make check-floorplan`` at each level's RTL freeze: 13,070.1 um2 of scan-inserted cells
+       on A, 56.9% of B's free area of 22,979.5 um2, before the spares (A's floorplan stage on
+       the RTL of 44637ab). The floorplan stage counts the cells before the scan swap stage adds
+       the spare groups, so ``make check-spares`` holds the spares to 45 um2 and the spares and
+       gates to 80 um2: 41.0 um2 of spares and 60.7 um2 with the gates on A and B, 67.0 um2 on
+       the derivative (record runs' layouts, ``runs/stepping2.rst``).
+   * - S4 (stepping 2)
+     - The derivative's global route overflows by 8 tracks by its bank row, and gates at the
+       bank clock pins that face that channel add enable and gated clock nets there.
+     - minor
+     - The gates take the sites of the per-macro clock buffers at the bank clock pins, there are
+       no enable registers to place, and a global-route trial with the gates in place runs before
+       the derivative's RTL freeze.
+     - the derivative's global route with the gates in place (``make route-trial
+       REVISION=DEEP`` and the route stage's global route):
+       17 tracks of overflow, against release 1.3's 8

@@ -16,7 +16,12 @@ supplies and views come from its own layout and are not yet part of these notes.
 
 Figures are revision A's unless a table gives both. They come from the whole sign-off runs
 of both revisions on commit c5463cf (``runs/signoff_release.rst``) and from the views of
-the final layouts of that commit (``make views``).
+the final layouts of that commit (``make views``), unless they name another run.
+
+Release 2.0, stepping 2, implements A, B and the derivative again from one RTL. It keeps every
+pin where release 1.3 placed it, and the outline, clocks, port budgets and the neighbours'
+duties of these notes. It differs in its power, since every SRAM clock pin is gated (section Power), and in the
+spare cells that it holds for metal-only changes (section Spare cells).
 
 Outline
 -------
@@ -113,8 +118,10 @@ clock port  edge      ``func``     ``shift``    uncertainty          relation
 =========== ========= ============ ============ ==================== ======================
 
 Each clock is built as one balanced tree from its pin. The SRAM clock pins hang on the
-register tree. The timing models give the insertion delay from the clock pin to the
-registers, at an input transition of 0 and without OCV derates:
+register tree, and from release 2.0 on each of them through a clock gate of its own that passes
+an edge only in a cycle in which its port is accessed. The timing models give the insertion
+delay from the clock pin to the registers, at an input transition of 0 and without OCV derates
+(release 1.0's views):
 
 ====== ==================== ====================
 corner ``clk``, ps          ``apb_clk``, ps
@@ -303,10 +310,72 @@ every supply wire with its net.
 
 The whole sign-off run read a static drop of 2.63% on ``VDD`` (18.4 mV, at a context macro)
 and 2.38% on ``VSS``, with the block fed over its M9 straps, at 298.8 mW on the workload run
-at TT. The statement of work allows 3% per rail. The drops of the block and the chip grid
-add, so the chip must share the limit between its levels. If 3% is to hold from the chip's
+at TT. Stepping 2's A read 2.48% on ``VDD`` (17.4 mV, at a port buffer of the south edge) and
+1.30% on ``VSS`` at 100.8 mW (the whole sign-off run of 88e6a70's RTL before the spare cells,
+``build/signoff/gorgonea_sgl``). The statement of work allows 3% per rail. The drops of the
+block and the chip grid add, so the chip must share the limit between its levels. If 3% is to hold from the chip's
 bumps, the chip grid may drop no more than 0.37% on ``VDD`` and 0.62% on ``VSS`` at the
-block's M9 straps.
+block's M9 straps of release 1.0. Release 2.0's record runs read 2.05% and 1.36% on A, 2.52% and
+1.41% on B and 2.38% and 1.90% on the derivative (``VDD`` and ``VSS``), so the chip grid may drop
+no more than 0.48% on ``VDD`` and 1.10% on ``VSS`` at the block's straps for the worst level.
+
+Power
+-----
+
+Power is sign-off's figure for the workload run at TT in ``func`` mode, averaged over the run
+with reset included, with each SRAM macro's Liberty power and the 2 mW that the IR-drop target
+takes for each macro, all active. In release 1.x every macro clock pin took every clock edge,
+and each edge costs the macro's Liberty power whether the port is accessed or not. Release 2.0
+gates each macro clock pin with the port's access, so the macros draw little beyond leakage and
+their allowance (specification, section Power).
+
+=============== ============ =========================== ========
+level           release 1.3  release 2.0                 goal
+=============== ============ =========================== ========
+revision A      298.6 mW     101.5 mW                    140 mW
+revision B      298.8 mW     100.6 mW                    140 mW
+derivative      376.9 mW     115.7 mW                    160 mW
+=============== ============ =========================== ========
+
+Release 1.3's figures come from its sign-off run on 6061fae (``runs/signoff_release_1_3.rst``),
+and release 2.0's from the record runs of its final layouts (``runs/stepping2.rst``,
+``runs/power_stepping2.rst``). Revision A by part, in mW, from the whole sign-off run of
+88e6a70's RTL on A's layout before the spare cells (100.8 mW in all):
+
+======================================== ============ ============
+part                                     release 1.3  release 2.0
+======================================== ============ ============
+SRAM macros, allowance                   60.00        60.00
+SRAM macros, Liberty power               202.25       5.24
+standard cells                           36.31        35.58
+total                                    298.56       100.82
+======================================== ============ ============
+
+Spare cells
+-----------
+
+From release 2.0 on each layout holds groups of spare cells for metal-only changes: scan flops,
+NAND2, NOR2, inverters, AOI and OAI gates, a multiplexer and buffers, with every input tied and
+every output open, and each group beside the unit that it serves (specification, section Spare
+cells). A change made on them moves no cell and changes only the metal layers and their vias,
+so the base layers of the block stay as they are. The spare cells are part of the netlist and
+the GDS. The spare flops are on the scan chains, clocked by ``clk``, with their data input tied
+low until a change uses them, so they shift like every other flop.
+
+Free spares by region in each level's final layout (``make check-spares``):
+
+============== ====== ====== ====== ======================================
+region         groups cells  flops  free
+============== ====== ====== ====== ======================================
+intake         1      26     2      all 26
+prefetch       1      26     2      all 26
+req_arb        1      26     2      all 26
+pl_arb         3      98     6      all 98
+segmenter0     3      98     6      all 98
+segmenter1     3      98     6      all 98
+align0         1      26     2      all 26
+align1         1      26     2      all 26
+============== ====== ====== ====== ======================================
 
 Test
 ----
@@ -319,7 +388,8 @@ logic directly, bypassing the synchronizers.
 The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, one clock domain each.
 Every scan flop has only an inverting output, so a chain with an odd number of flops delivers
 the complement of what was shifted in. The SRAM macros are not scanned, but their inputs and
-the registers after them are.
+the registers after them are. From release 2.0 on the macros' clock pins stay at 0 while
+``scan_en`` is 1, so the memories take no write during the shift.
 
 ========== =========== =================== ======================== =========================
 chains     clock       flops per chain     inverting                shift time at 100 MHz
@@ -334,7 +404,9 @@ Each revision's views hold the chain list (``gorgonea_sgl_scan_chains.txt``) wit
 chain's length, inversion and first and last flop. Revision B's netlist is proved equal to
 A's with registers paired one to one and with ``scan_en`` and ``test_mode`` left free, which
 covers the chains in both modes. The own scan shift simulation passed all 32 chains of both revisions (2,762 bits
-each, none wrong) on the layouts of c5463cf.
+each, none wrong) on the layouts of c5463cf. In release 2.0 the chains also hold the spare
+flops: 22,710 flops in 32 chains of up to 731 on A and B, 20,587 in chains of up to 662 on the
+derivative, and the scan shift simulation passed every chain of A (2,762 bits, none wrong).
 
 Hand-off views
 --------------
@@ -375,6 +447,6 @@ Estimates
 
 The SRAM macros have a typical timing view only, which sign-off derates by 10%. Every figure
 that rests on them is an estimate: setup and hold slack at SS and FF on paths through an SRAM,
-the clock insertion delays of the timing models, the power of 298.8 mW and the IR drop. The
+the clock insertion delays of the timing models, every power figure and the IR drop. The
 payload rates and cycle counts come from the simulator on behavioural SRAM models and do not
 depend on the SRAMs' timing.

@@ -11,10 +11,11 @@ can be built from it alone.
 It holds for two configurations, release 1.0 (revisions A and B) and the deep read window
 derivative ``gorgonea_sgl_deep``. They differ only in the values of this table, and where the text
 gives a value of release 1.0 that the derivative changes, the derivative's value follows it.
-Release 1.1 is revisions A and B as released and the derivative. The ECO 1 levels
-``gorgonea_sgl_eco1`` and ``gorgonea_sgl_b_eco1`` are revisions A and B with release 1.0's
-values and one change to the payload grant rule, which the grant rule gives beside release
-1.1's.
+Release 1.1 is revisions A and B and the derivative as first released. ECO 1 changes the
+payload grant rule, which the grant rule gives beside release 1.1's. Releases 1.2 and 1.3 built
+it as levels of their own (``gorgonea_sgl_eco1``, ``gorgonea_sgl_b_eco1`` and
+``gorgonea_sgl_deep_eco1``), and from release 2.0 on A, B and the derivative all have it.
+Release 2.0 changes nothing else that this document gives.
 
 =================================================== ================ ================
 item                                                release 1.0      derivative
@@ -305,11 +306,11 @@ packet of the lane that sent the last one:
 rule                                another lane's next packet holds it  builds
                                     back while it is
 =================================== ==================================== =========================
-release 1.1                         preferred, even if its first         revisions A and B as
-                                    completion beat has not yet arrived  released, the derivative
-ECO 1                               preferred by its age, or preferred   ``gorgonea_sgl_eco1``,
-                                    by a full window with its first      ``gorgonea_sgl_b_eco1``
-                                    payload beat ready in the lane in
+release 1.1                         preferred, even if its first         A, B and the derivative
+                                    completion beat has not yet arrived  of releases 1.1 to 1.3
+ECO 1                               preferred by its age, or preferred   every level of release
+                                    by a full window with its first      2.0, and the ECO levels
+                                    payload beat ready in the lane in    of releases 1.2 and 1.3
                                     the cycle before
 =================================== ==================================== =========================
 

@@ -110,11 +110,11 @@ derivative of 79892af; the flow files of the later commits leave A and B unchang
 ====================== ============= ============================================================
 level                  run           verdict
 ====================== ============= ============================================================
-``gorgonea_sgl``       09:37 to 10:16 SIGNOFF PASS, 27 passed; setup +10.5 ps, hold +6.8 ps,
+``gorgonea_sgl``       09:37 to 10:19 SIGNOFF PASS, 27 passed; setup +10.5 ps, hold +6.8 ps,
                                      power 101.49 mW
-``gorgonea_sgl_b``     10:07 to 10:52 SIGNOFF FAIL on ``clocks`` alone (port skew 34.06 ps at SS);
+``gorgonea_sgl_b``     10:07 to 10:51 SIGNOFF FAIL on ``clocks`` alone (port skew 34.06 ps at SS);
                                      setup +10.6 ps, hold +4.7 ps, power 100.6 mW
-``gorgonea_sgl_deep``  10:45 to 11:33 SIGNOFF FAIL on ``clocks`` alone (port skew 42.6, 40.7 and
+``gorgonea_sgl_deep``  10:45 to 11:31 SIGNOFF FAIL on ``clocks`` alone (port skew 42.6, 40.7 and
                                      41.0 ps at SS, TT and FF); setup +6.9 ps, hold +2.7 ps,
                                      power 115.7 mW
 ====================== ============= ============================================================
