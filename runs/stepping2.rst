@@ -124,3 +124,24 @@ from their mean at SS by the flow's extraction, and at SS five element-bank pins
 54 ps early, at TT six pins 34 to 35 ps off. Its feeds count only the edge at the macro pin,
 which let the gates of lane 1's request-info banks come within the bound where the first runs
 had them 36 to 38 ps late, but the derivative's tree itself spreads more than release 1.3's.
+
+Hold buffers
+------------
+
+``python3 scripts/hold_buffers.py`` on the final DEFs of release 1.3's run (6061fae) and of the
+record runs' layouts counts every cell named ``hold<N>`` (the hold repair's buffers) and those on
+a chain of hold buffers that ends on a scan input:
+
+============== ========================= =========================
+level          release 1.3               stepping 2
+============== ========================= =========================
+revision A     11,385, 6,497 to a scan   14,635, 8,021 to a scan
+               input                     input
+revision B     11,237, 6,880             12,545, 6,830
+derivative     9,474, 5,075              12,244, 5,392
+============== ========================= =========================
+
+By this count release 1.3's A has 11,385 and 6,497, not 11,018 and 6,266, which another count
+gave; the same count is used on both sides here. Stepping 2's A takes 3,250 more, 1,524 of them on
+scan paths; the gates' and spares' placement moved registers and leaves, and the SRAM inputs
+take their hold buffers as before. Hold buffers are not a target of this job.
