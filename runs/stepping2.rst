@@ -143,5 +143,4 @@ derivative     9,474, 5,075              12,244, 5,392
 
 By this count release 1.3's A has 11,385 and 6,497, not 11,018 and 6,266, which another count
 gave; the same count is used on both sides here. Stepping 2's A takes 3,250 more, 1,524 of them on
-scan paths; the gates' and spares' placement moved registers and leaves, and the SRAM inputs
-take their hold buffers as before. Hold buffers are not a target of this job.
+scan paths; where they stand was not analysed. Hold buffers are not a target of this job.
