@@ -3,21 +3,23 @@ gorgonea_sgl,bench_cpl_to_pl_max_cycles,6
 gorgonea_sgl,bench_cpl_use_pct,99.46
 gorgonea_sgl,bench_cycles,9245
 gorgonea_sgl,bench_eligible_to_pl_max_cycles,7
+gorgonea_sgl,bench_grant_idle_cycles,0
+gorgonea_sgl,bench_grant_parked_gap_cycles,6
 gorgonea_sgl,bench_payload_gbps,755.27
 gorgonea_sgl,bench_payload_gbps_latency400,625.36
-gorgonea_sgl,cell_area_um2,14953.9
+gorgonea_sgl,cell_area_um2,15376
 gorgonea_sgl,core_area_um2,31851
 gorgonea_sgl,die_area_um2,32245.7
-gorgonea_sgl,excepted_endpoints,322
+gorgonea_sgl,excepted_endpoints,320
 gorgonea_sgl,exceptions,12
-gorgonea_sgl,hold_slack_ns,0.007044
+gorgonea_sgl,hold_slack_ns,0.006822
 gorgonea_sgl,max_delays_ns,0.6779
 gorgonea_sgl,period_ns,0.6779
-gorgonea_sgl,power_mw,298.806
-gorgonea_sgl,setup_slack_ns,0.012502
-gorgonea_sgl,synth_cells,66763
-gorgonea_sgl,timed_endpoints,96407
-gorgonea_sgl,wire_length_um,872010
+gorgonea_sgl,power_mw,101.489
+gorgonea_sgl,setup_slack_ns,0.010511
+gorgonea_sgl,synth_cells,67173
+gorgonea_sgl,timed_endpoints,93220
+gorgonea_sgl,wire_length_um,910500
 gorgonea_sgl_b,bench_cpl_to_pl_max_cycles,6
 gorgonea_sgl_b,bench_cpl_use_pct,99.46
 gorgonea_sgl_b,bench_cycles,9245
