@@ -60,9 +60,10 @@ other cells placed again around the held groups  101 tracks,       16 tracks,   
 
 The derivative's overflow before the spare groups was already 12 to 18 tracks against release
 1.3's 8: the new netlist (ECO 1's logic, the gates and their enable nets at the bank clock pins)
-placed differently, and the overflow moved from the bank pin edges at 97 and 172 um to the
-band above the bank row by the north pins (119 to 125 um, 136 to 142 um) and to a bank pin
-edge at 124 um. The route stage now starts detailed routing within 20 tracks on the
+placed differently. In the first runs without spares it stood in the band above the bank row by
+the north pins (119 to 125 um, 136 to 142 um) and at a bank pin edge at 124 um; in the final
+layout its 17 tracks lie in 17 gcells at bank pin edges and channels of the bank rows (x = 40 to
+149 um, y = 88 to 133 um). The route stage now starts detailed routing within 20 tracks on the
 derivative; detailed routing cleared every overflow with no violation in every run here.
 A placement again around the held groups moved the figures by a few tracks either way and
 was left out.
@@ -107,17 +108,17 @@ Record runs
 the working build of the layouts that the release commit rebuilds (A and B of 35b3515, the
 derivative of 79892af; the flow files of the later commits leave A and B unchanged):
 
-====================== ============= ============================================================
-level                  run           verdict
-====================== ============= ============================================================
+====================== ============== ============================================================
+level                  run            verdict
+====================== ============== ============================================================
 ``gorgonea_sgl``       09:37 to 10:19 SIGNOFF PASS, 27 passed; setup +10.5 ps, hold +6.8 ps,
-                                     power 101.49 mW
+                                      power 101.49 mW
 ``gorgonea_sgl_b``     10:07 to 10:51 SIGNOFF FAIL on ``clocks`` alone (port skew 34.06 ps at SS);
-                                     setup +10.6 ps, hold +4.7 ps, power 100.6 mW
+                                      setup +10.6 ps, hold +4.7 ps, power 100.6 mW
 ``gorgonea_sgl_deep``  10:45 to 11:31 SIGNOFF FAIL on ``clocks`` alone (port skew 42.6, 40.7 and
-                                     41.0 ps at SS, TT and FF); setup +6.9 ps, hold +2.7 ps,
-                                     power 115.7 mW
-====================== ============= ============================================================
+                                      41.0 ps at SS, TT and FF); setup +6.9 ps, hold +2.7 ps,
+                                      power 115.7 mW
+====================== ============== ============================================================
 
 The derivative's own clock tree check on the same layout failed too: the port registers 46.0 ps
 from their mean at SS by the flow's extraction, and at SS five element-bank pins of group 2 50 to
@@ -144,3 +145,9 @@ derivative     9,474, 5,075              12,244, 5,392
 By this count release 1.3's A has 11,385 and 6,497, not 11,018 and 6,266, which another count
 gave; the same count is used on both sides here. Stepping 2's A takes 3,250 more, 1,524 of them on
 scan paths; where they stand was not analysed. Hold buffers are not a target of this job.
+
+The first A record run's rows were overwritten in the working build (a copy of the committed
+``runs/signoff.csv`` over it) before they were committed, so release 2.0's run on 4531483 failed
+A's record check against release 1.3's rows. A second whole record run of the same layout (final
+DEF 92237ce2, 12:44 to 13:33, SIGNOFF PASS, 27 passed, the same figures) renewed them in commit
+922239d.
