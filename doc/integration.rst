@@ -249,8 +249,9 @@ RDMA transport block
 ~~~~~~~~~~~~~~~~~~~~
 
 The transport block takes WQE statuses on ``sts_`` (valid/ready). Statuses of one lane come
-in that lane's WQE order. Each lane holds two statuses, and while both are held it sends no
-further eom beat, so a transport block that holds ``sts_ready`` low for long stops the payload
+in that lane's WQE order. The status port holds two statuses and each lane two more, so while
+``sts_ready`` is low up to four statuses of one lane wait, and then that lane sends no further
+eom beat. A transport block that holds ``sts_ready`` low for long therefore stops the payload
 bus. In revision B the transport block takes the 10.26 um strip, and the north pins move with
 the edge.
 

@@ -78,6 +78,8 @@ A core reset alone:
   keeps ``cpl_credit`` at 0 and ``req_valid`` low to the end of the quiet period;
 * makes every APB access to a core register end with ``apb_pslverr`` = 1 and
   ``apb_prdata`` = 0, including one that was waiting for the core when the reset came.
+  This holds while ``APB_STATUS`` bit 0 reads 1, up to four ``apb_clk`` cycles after
+  ``rst_n`` rises.
 
 An APB reset alone resets the APB bridge, ``apb_irq`` and the APB-domain registers. The
 datapath keeps running with its last configuration. An access that was in flight may or may
@@ -133,7 +135,8 @@ bits      field        meaning
 23:16     ``qp``       queue pair; the WQE goes to lane ``qp`` mod ``NUM_LANES``
 26:24     ``mtu``      packet size 256 B << ``mtu``; codes 5 to 7 are malformed
 27        ``table``    1: bits 255:128 are a table pointer; 0: inline elements
-30:28     ``count``    inline element count, 1 to 4; 0 or over 4 is malformed
+30:28     ``count``    inline element count, 1 to 4; 0 or over 4 is malformed;
+                       ignored when ``table`` is 1
 127:31    reserved     ignored
 ========= ============ ===========================================================
 
@@ -143,9 +146,11 @@ Scatter-gather element (128 bits, in a WQE or in a table):
 bits      field        meaning
 ========= ============ ===========================================================
 63:0      ``va``       virtual address of the first byte; bits 63:48 must be 0
-95:64     ``len``      length in bytes, 1 to 2\ :sup:`32` - 1; 0 is malformed
+95:64     ``len``      length in bytes, 1 to 2\ :sup:`32` - 1; 0 ends the WQE at this
+                       element with code 4, after the elements before it
 119:96    ``key``      memory key of the region that holds the bytes
-120       ``chain``    in a table only: this entry points to the next table
+120       ``chain``    in a table only: this entry points to the next table; ignored
+                       in an inline element
 127:121   reserved     ignored
 ========= ============ ===========================================================
 
@@ -155,7 +160,8 @@ entries in it, 1 to 65,535 (0 is malformed). Table addresses are host bus addres
 not translated. A table read that returns with ``cpl_err`` ends the WQE before
 the first entry that the read holds, with code 3, as a fault does on the payload bus. A chain entry must be the last entry of its table; entries after it may be fetched
 but are never used. A table reached through three chain entries below the WQE's own table (a fourth level)
-is malformed at that chain entry.
+is malformed at that chain entry. Bits 127:80 of a table pointer, and the bits of a chain entry
+other than its address, count and ``chain``, are ignored.
 
 A message is the concatenation of the WQE's element bytes in order. Its length is the sum of
 the element lengths and must be below 2\ :sup:`32`.
@@ -287,10 +293,13 @@ and no later packet of that message is sent. If no byte of that packet is left t
 closing beat has ``pl_bytes`` = 0. A zero-byte beat appears only there. A host read error
 (``cpl_err``) does not end the message: the packet that holds the failed read's bytes is sent
 in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
+After a key or translation fault the lane still takes the WQE's remaining elements and drops
+them, the prefetcher reads the rest of its tables, and the WQE's slot frees once its last
+element has been taken.
 
 Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the arbiter
-grants a lane whose next packet has the first completion beat in the lane and either has every
-read request issued or has a full request window (32 reads outstanding, or 512 in the
+grants a lane whose next packet is ready, with its first completion beat in the lane and either
+every read request issued or a full request window (32 reads outstanding, or 512 in the
 derivative, a full request-info FIFO or a spent allowance). A packet is preferred by its age
 once its last read request was issued at least ``4P`` cycles earlier, and preferred by a full
 window while it has read requests still to issue and a full request window. It may count as
@@ -314,10 +323,14 @@ ECO 1                               preferred by its age, or preferred   every l
                                     the cycle before
 =================================== ==================================== =========================
 
-Among preferred packets the arbiter takes the next lane round robin. With more than two
-lanes it takes first, round robin, the lanes with half their window or more outstanding (16
-read requests, 256 in the derivative) and the lanes whose packet has waited 65 to 96 cycles at
-a boundary. A lane returns completion credits only while its next packet has every read
+As the last beat of a packet is sent, the grant moves round robin to another lane whose next
+packet is preferred and ready. With more than two lanes, loaded lanes (half their window or
+more outstanding, 16 read requests or 256 in the derivative) and lanes whose packet has waited
+65 to 96 cycles at a boundary go first among those. If there is no such lane the grant stays
+with the last lane, whose next packet goes once it is ready and not held back. While the last
+lane has no ready packet or is held back, the grant moves to a lane whose next packet is
+preferred and ready, chosen in the same order, or else to the next lane round robin that has a
+ready packet. A lane returns completion credits only while its next packet has every read
 request issued or a full request window.
 
 Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
@@ -352,10 +365,10 @@ raises ``xlt_req_ready``. Each lane has at most one miss outstanding, so at most
 four. The agent answers every request with one fill, in any order between lanes. A key fill
 is two beats: beat 0 carries the region's base virtual address (bits 47:0) and beat 1 its
 length in bytes (bits 39:0); ``xlt_fill_last`` is set on beat 1. A page fill is one beat with
-the host address of the 4 KB page in bits 47:12. A fill with ``xlt_fill_err`` is one beat
-whatever its kind. The engine takes fill beats whenever it is out of reset. While
-``xlt_flush`` is high the agent drops every request of this engine and every fill it holds
-for it.
+the host address of the 4 KB page in bits 47:12. The other bits of a fill beat are ignored. A
+fill with ``xlt_fill_err`` is one beat whatever its kind. The engine takes fill beats whenever
+it is out of reset. While ``xlt_flush`` is high the agent drops every request of this engine
+and every fill it holds for it.
 
 A key is valid for an element when ``base <= va`` and ``va + len <= base + length``; a fill
 with an error, or an element outside its region, is a key fault (code 1). A page fill with an
@@ -364,9 +377,10 @@ the engine: a page's translation does not depend on the key.
 
 Each lane keeps its own region cache (64 keys, direct mapped on ``key[5:0]``) and page cache
 (256 pages, direct mapped on ``va[19:12]``). A fill replaces the entry that its key or page
-maps to. Two lanes that miss on one key or page each send their own request and each take
-their own fill. A lookup that meets the fill of its own entry is replayed after the fill, so
-the lookup always sees the filled entry.
+maps to. A fill with ``xlt_fill_err`` writes nothing, so the entry keeps what it held and the
+next lookup of that key or page misses again. Two lanes that miss on one key or page each send
+their own request and each take their own fill. A lookup that meets the fill of its own entry
+is replayed after the fill, so the lookup always sees the filled entry.
 
 APB slave (``apb_``, east)
 --------------------------
@@ -392,7 +406,9 @@ access if that is later. It ends with ``apb_pready`` at the fifth edge after it 
 takes effect in the core at the fourth rising edge of ``clk`` after the access starts, or at the
 fifth when the first ``clk`` edge follows the ``apb_clk`` edge too closely for the core's
 synchronizer to take it. An address that is not in the table reads 0, ignores writes and takes
-no wait state.
+no wait state. Bits that the table does not give read 0 and ignore writes. A write to a
+read-only register is ignored and ends as a read of it does, without ``apb_pslverr`` outside a
+core reset.
 
 ======== ============== ====== ======== ======= =================================================
 address  name           domain access   reset   contents
@@ -407,10 +423,15 @@ address  name           domain access   reset   contents
                                                 every cached page; read bit 31: busy
 0x024    ``GRANT_AGE``  core   RW       0x20    derivative only: bits 11:0, the grant age
                                                 period ``P`` in ``clk`` cycles (0 counts as
-                                                4,096); bits 31:12 read 0
+                                                4,096)
 0x030    ``WQE_DONE``   core   RO       0x0     WQEs completed, modulo 2\ :sup:`32`
 0x034    ``WQE_ERRORS`` core   RO       0x0     WQEs completed with an error, modulo 2\ :sup:`32`
 ======== ============== ====== ======== ======= =================================================
+
+A WQE is counted, in ``WQE_DONE`` and with an error also in ``WQE_ERRORS``, at the ``clk``
+edge at which its status leaves its lane. That edge comes after its eom beat and no later than
+the one from which ``sts_`` offers the status. A WQE with an error sets ``IRQ_STATUS`` bit 0
+one ``clk`` cycle later.
 
 ``GRANT_AGE`` exists only in the derivative. In release 1.0 the address 0x024 is not in the
 table, so it reads 0, ignores writes and takes no wait state. A write changes the periods of
@@ -451,7 +472,9 @@ port            width direction meaning
 Valid/ready as for ``req_``. A WQE's status is offered after the last beat of its message
 (the beat with ``pl_eom``) has been sent. Statuses of one lane leave in that lane's WQE order;
 between lanes the order is free. The first fault of a WQE gives its code; a host read error
-is reported only if no other fault ended the WQE.
+is reported only if no other fault ended the WQE. The port holds two statuses in addition to
+the two that each lane holds, so while ``sts_ready`` is low up to four statuses of one lane
+wait before that lane stops its next eom beat.
 
 Where requests meet
 -------------------
@@ -463,10 +486,8 @@ two lanes and the prefetcher on ``req_``   prefetcher first, then lanes round ro
                                            between destinations is free
 completions of two destinations            beat by beat interleaving is allowed; each
                                            destination's beats stay in request order
-two lanes ready for the payload bus        at packet boundaries, lanes whose packet is
-                                           preferred first, round robin, then the others;
-                                           with more than two lanes, those with half their
-                                           window outstanding or a long wait first
+two lanes ready for the payload bus        at packet boundaries, by the grant rule
+                                           (section Payload bus)
 a write to ``GRANT_AGE`` while packets     the new period begins at the first copy after
 wait for the bus                           the write takes effect; a packet already
                                            preferred by its age stays so
