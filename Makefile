@@ -282,7 +282,8 @@ early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
 
 check-floorplan: detail_place
-	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --chains $(FLOW)/scan_chains.txt --revision $(REVISION)
+	python3 scripts/check_floorplan.py --def $(FLOW)/detail_place.def --settings $(SETTINGS) --outline $(OUTLINE) \
+	  --chains $(FLOW)/scan_chains.txt --revision $(REVISION)
 
 # own checks on the final layout, each failing on its own
 OWN_CHECKS := check-slvt check-utilization check-clock-tree check-scan check-spares
@@ -312,10 +313,11 @@ check-spares: finish
 check-scan: finish
 	python3 scripts/scan_shift.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt --out $(FLOW)/scan_shift --simulator "$(SIM) --seed $(SEED)"
 
-# every level with its own configuration and own checks, then B against A
+# every level with its own configuration, early run, floorplan check and own checks, then B against A
 .PHONY: signoff-revision
 signoff-revision: flow
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	  for check in early check-floorplan own-checks; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # B's pins, its proof against A and every level's pins against release 1.3
 # are part of the verdict, and fail it. A and then B are built beside the
@@ -343,7 +345,7 @@ signoff:
 	  $(MAKE) --no-print-directory equivalence-b || status=1; \
 	  $(MAKE) --no-print-directory mem-gate-test mem-gate-test-bad || status=1; \
 	  for revision in A DEEP; do $(MAKE) --no-print-directory REVISION=$$revision bench-seeds || status=1; done; \
-	  if [ $$status = 0 ]; then echo "make signoff: every level, the own checks, the pin comparisons and B's proof pass"; \
+	  if [ $$status = 0 ]; then echo "make signoff: every level, its early run, the floorplan and own checks, the pin comparisons and B's proof pass"; \
 	  else echo "make signoff: FAIL"; fi; exit $$status
 
 # Sign-off's source checks, the simulations and the derivative's layout run
@@ -368,6 +370,7 @@ ci-layout:
 	$(MAKE) --no-print-directory flow
 	$(MAKE) --no-print-directory early check-floorplan equivalence
 	$(MAKE) --no-print-directory REVISION=B flow
+	$(MAKE) --no-print-directory REVISION=B early check-floorplan
 	$(MAKE) --no-print-directory compare-pins equivalence-b
 	$(MAKE) --no-print-directory compare-pins-release LEVELS="A B"
 

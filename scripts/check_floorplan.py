@@ -276,16 +276,25 @@ def main():
     outline = {key: float(value) for key, value in (line.split() for line in open(outline_path))}
 
     # outline
+    # The settings give each level's outline, and the floorplan's record must agree with them.
     _, _, width, height = layout.die
     aspect = ASPECT
     # the derivative has an outline of its own, without a strip
     strip = 0.0 if deep else STRIP_SHARE
-    own = "the derivative" if deep else "revision A"
-    height_a = outline["height_a"]
-    height_b = outline["height_b"]
-    check.expect(abs(width - outline["width"]) < TOLERANCE and abs(height - height_a) < TOLERANCE,
-                 f"die {width:.3f} x {height:.3f} um is {own}'s outline")
-    check.expect(abs(width / height_a - aspect) < 0.005, f"{own} is {width / height_a:.4f} to 1, target {aspect}")
+    own = {"A": "revision A", "B": "revision B", "DEEP": "the derivative"}[args.revision]
+    planned_width = float(settings["die_width"])
+    height_a = float(settings["die_height_a"])
+    height_b = float(settings["die_height_b"])
+    own_height = height_b if args.revision == "B" else height_a
+    recorded = (outline["width"], outline["height_a"], outline["height_b"])
+    check.expect(all(abs(value - planned) < TOLERANCE for value, planned in zip(recorded, (planned_width, height_a, height_b))),
+                 f"outline record {outline_path}: {recorded[0]:.3f} um wide, {recorded[1]:.3f} and {recorded[2]:.3f} um high, "
+                 f"settings {planned_width:.3f}, {height_a:.3f} and {height_b:.3f}")
+    check.expect(abs(width - planned_width) < TOLERANCE and abs(height - own_height) < TOLERANCE,
+                 f"die {width:.3f} x {height:.3f} um is {own}'s outline {planned_width:.3f} x {own_height:.3f} um")
+    outline_a = "the derivative" if deep else "revision A"
+    check.expect(abs(planned_width / height_a - aspect) < 0.005,
+                 f"{outline_a} is {planned_width / height_a:.4f} to 1, target {aspect}")
     check.expect(abs((height_a - height_b) / height_a - strip) < 0.005,
                  f"{'the north band' if deep else 'revision B'} loses {100 * (height_a - height_b) / height_a:.2f}% "
                  f"of the height, target {100 * strip:.0f}%")
@@ -293,7 +302,7 @@ def main():
     # utilization
     macros = {name: entry for name, entry in layout.components.items() if entry[0] in MACROS}
     macro_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in macros.values())
-    free_b = width * height_b - macro_area
+    free_b = planned_width * height_b - macro_area
     target = float(settings["utilization"])
     frozen = outline["scan_cell_area"] / free_b
     lanes = sum(1 for entry in macros.values() if entry[0] == "fakeram_256x64")
@@ -306,7 +315,7 @@ def main():
                  f"{free_b:.0f} um2, target {100 * target:.0f}%")
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in layout.components.values()
                     if master not in MACROS and master in sizes)
-    placed = cell_area / (width * height - macro_area)
+    placed = cell_area / (planned_width * own_height - macro_area)
     ceiling = float(settings["max_placed_utilization"])
     check.expect(placed <= ceiling, f"placed cells and taps fill {100 * placed:.1f}% of {own}'s free area, ceiling {100 * ceiling:.0f}%")
 
@@ -357,7 +366,7 @@ def main():
                      f"{master}: west half MY, east half R0, pins toward the lane logic")
     info_channels = []
     if deep:
-        info_channels = check_request_info(check, settings, outline, layout, boxes, channels, width, height)
+        info_channels = check_request_info(check, settings, outline, layout, boxes, channels, width, own_height)
 
     # keep-outs
     halo = float(settings["macro_halo"])
@@ -397,8 +406,10 @@ def main():
         x, y = pin["place"]
         if y < 1.0:
             return "south"
-        if y > height - 1.0:
+        if abs(y - own_height) < 1.0:
             return "north"
+        if y > own_height:
+            return "outside"
         if x < 1.0:
             return "west"
         if x > width - 1.0:

@@ -3,6 +3,9 @@
 
 The runs are the description's bench plusargs and the lines of tests/cases/NAME.runs, one run's
 plusargs a line, where NAME is the level (gorgonea_sgl for design.json, else the file's stem).
+A failed run is a listed miss where signoff/pending has a row bench_run/LEVEL/lanes=N/RUN for
+it. LEVEL may hold * and N may be *, and design.json's runs stand for both gorgonea_sgl and
+gorgonea_sgl_b.
 """
 
 import argparse
@@ -15,14 +18,28 @@ import sys
 from pathlib import Path
 
 
-def pending_runs(path, levels):
-    runs = {}
+def pending_runs(path):
+    rows = []
     if path.exists():
         for line in path.read_text().splitlines():
-            match = re.match(r"\s*(?:([\w*-]+):bench:run|bench_run)/(\S+)\s+(.*)", line)
-            if match and (match[1] is None or any(fnmatch.fnmatchcase(level, match[1]) for level in levels)):
-                runs[match[2]] = match[3]
-    return runs
+            match = re.match(r"\s*bench_run/(\S+)\s+(.*)", line)
+            if not match:
+                continue
+            key = re.match(r"([\w*-]+)/lanes=([\d*]+)/(\S+)$", match[1])
+            # A row that names no level and lane count would cover every one of them.
+            if not key:
+                sys.exit(f"{path}: bench_run/{match[1]} names no level and lane count, "
+                         f"as in bench_run/LEVEL/lanes=N/test=NAME")
+            rows.append((key[1], key[2], key[3], match[2]))
+    return rows
+
+
+def listed(rows, levels, lanes, name):
+    for level, count, run, reason in rows:
+        if run == name and fnmatch.fnmatchcase(str(lanes), count) and \
+                any(fnmatch.fnmatchcase(own, level) for own in levels):
+            return reason
+    return None
 
 
 def extra_runs(path):
@@ -49,7 +66,7 @@ def main():
 
     design = json.loads(args.design.read_text())
     levels = ["gorgonea_sgl", "gorgonea_sgl_b"] if args.design.name == "design.json" else [args.design.stem]
-    pending = pending_runs(Path("signoff/pending"), levels)
+    pending = pending_runs(Path("signoff/pending"))
     defines = [f"+define+{define}" for define in design.get("defines") or []
                if define.split("=")[0] != "SGL_NUM_LANES"]
     args.out.mkdir(parents=True, exist_ok=True)
@@ -72,6 +89,8 @@ def main():
     passed, failed, open_runs = 0, 0, 0
     for plusargs in runs:
         name = run_name(plusargs)
+        full_name = f"{levels[0]}/lanes={args.lanes}/{name}"
+        reason = listed(pending, levels, args.lanes, name)
         log = args.out / (re.sub(r"[^\w=,.+-]", "_", name) + ".log")
         command = [*shlex.split(args.simulator), "-f", str(files), "--top", design["bench"]["top"],
                    f"+define+SGL_NUM_LANES={args.lanes}", *defines, *plusargs.split(), f"+period_ns={args.period_ns}"]
@@ -82,16 +101,16 @@ def main():
         figures = " ".join(f"{m[1]}={m[2]}" for m in re.finditer(r"^FIGURE (\S+) (\S+)", done.stdout, re.M))
         if good:
             passed += 1
-            print(f"PASS  {name}  {figures}".rstrip())
-            if name in pending:
+            print(f"PASS  {full_name}  {figures}".rstrip())
+            if reason is not None:
                 print(f"      note: signoff/pending lists this run, and it passed")
-        elif name in pending:
+        elif reason is not None:
             open_runs += 1
-            print(f"OPEN  {name}  (listed miss: {pending[name]}); see {log}")
+            print(f"OPEN  {full_name}  (listed miss: {reason}); see {log}")
         else:
             failed += 1
             first = next((line for line in lines if "BENCH FAIL" in line or "rror" in line), lines[-1] if lines else "no output")
-            print(f"FAIL  {name}  {first[:200]}; see {log}")
+            print(f"FAIL  {full_name}  {first[:200]}; see {log}")
 
     print(f"{passed} passed, {failed} failed")
     if open_runs:
