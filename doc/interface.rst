@@ -294,8 +294,10 @@ closing beat has ``pl_bytes`` = 0. A zero-byte beat appears only there. A host r
 (``cpl_err``) does not end the message: the packet that holds the failed read's bytes is sent
 in full with ``pl_err`` on its last beat, and the WQE's status carries code 3.
 After a key or translation fault the lane still takes the WQE's remaining elements and drops
-them, the prefetcher reads the rest of its tables, and the WQE's slot frees once its last
-element has been taken.
+them without looking up their keys or pages, the prefetcher reads the rest of its tables, and
+the WQE's slot frees once its last element has been taken. After a translation fault at most
+one later element, which the lane had already begun to check, may still send a key miss on
+``xlt_``.
 
 Grant rule. The bus is granted to one lane for a whole packet. At a packet boundary the arbiter
 grants a lane whose next packet is ready, with its first completion beat in the lane and either

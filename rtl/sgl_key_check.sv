@@ -13,6 +13,7 @@ module sgl_key_check (
   input  logic [7:0]   elem_qp,
   input  logic [2:0]   elem_mtu,
   input  logic [2:0]   elem_err,
+  input  logic         downstream_fault,
 
   input  logic         clear_keys,
   output logic         idle,
@@ -85,12 +86,14 @@ module sgl_key_check (
   logic pushing;
   logic accept;
   logic drop_now;
+  logic skip_now;
 
   // element handshake
   assign pushing = state == CHECK && checked_space;
   assign elem_ready = accept_enable && spacing == 2'd0 && (state == IDLE || pushing);
   assign accept = elem_valid && elem_ready;
   assign drop_now = pushing ? (code != 3'd0 && !last) : dropping;
+  assign skip_now = downstream_fault && !(state != IDLE && last);
   assign idle = state == IDLE;
 
   // region cache macros
@@ -171,9 +174,13 @@ module sgl_key_check (
       if (pushing)
         dropping <= drop_now;
 
+      // after a fault met downstream the last element goes on unchecked, to end the wqe there
       if (accept && drop_now) begin
         if (elem_last)
           dropping <= 1'b0;
+      end else if (accept && skip_now) begin
+        if (elem_last)
+          state <= CHECK;
       end else if (accept) begin
         state <= READ;
         fill_fault <= 1'b0;

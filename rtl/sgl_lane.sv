@@ -171,6 +171,7 @@ module sgl_lane #(
   end
 
   // key check
+  logic downstream_fault;
   logic checked_valid;
   logic checked_space;
   logic [47:0] checked_va;
@@ -196,6 +197,7 @@ module sgl_lane #(
     .elem_qp           (elem_qp),
     .elem_mtu          (elem_mtu),
     .elem_err          (elem_err),
+    .downstream_fault  (downstream_fault),
     .clear_keys        (apply && keys_pending),
     .idle              (key_idle),
     .miss_request      (key_miss_request),
@@ -256,6 +258,7 @@ module sgl_lane #(
   logic [35:0] page_address;
   logic page_fault;
   logic page_pop;
+  logic xlate_dropping;
 
   sgl_xlate u_xlate (
     .clk                   (clk),
@@ -278,8 +281,28 @@ module sgl_lane #(
     .page_valid            (page_valid),
     .page_address          (page_address),
     .page_fault            (page_fault),
-    .page_pop              (page_pop)
+    .page_pop              (page_pop),
+    .dropping              (xlate_dropping)
   );
+
+  // wqe ends between the key check and the segmenter
+  // while the walk drops a faulted wqe and no wqe end is queued, the key check is taking that
+  // wqe's elements and drops them without lookups. The term comes from registers alone to keep
+  // it off the key compare.
+  logic [1:0] queued_ends;
+  logic end_pushed;
+  logic end_popped;
+
+  assign end_pushed = checked_valid && checked_space && (checked_last || checked_code != 3'd0);
+  assign end_popped = queue_pop && (queue_head[117] || queue_head[147:145] != 3'd0);
+  assign downstream_fault = xlate_dropping && queued_ends == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      queued_ends <= 2'd0;
+    else
+      queued_ends <= queued_ends + 2'(end_pushed) - 2'(end_popped);
+  end
 
   // segmenter, never ahead of the translation walk
   logic info_push;

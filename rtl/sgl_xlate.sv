@@ -24,7 +24,9 @@ module sgl_xlate (
   output logic        page_valid,
   output logic [35:0] page_address,
   output logic        page_fault,
-  input  logic        page_pop
+  input  logic        page_pop,
+
+  output logic        dropping
 );
 
   typedef enum logic [1:0] {
@@ -37,7 +39,6 @@ module sgl_xlate (
 
   // element walk
   logic walking;
-  logic dropping;
   logic [35:0] page;
   logic [35:0] last_page;
   logic walk_last;

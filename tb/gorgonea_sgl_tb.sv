@@ -1054,6 +1054,9 @@ module gorgonea_sgl_tb;
     u_apb.expect_write(REG_IRQ_STATUS, 32'h1, "irq clear");
     check_irq(0, "after the irq was cleared");
     u_apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'h1, "irq clear");
+
+    // sign-off's bench takes twelve runs, so this run also holds the translation fault drop test
+    test_xlate_fault_drop();
   endtask
 
   task automatic mixed_traffic(int wqes, int unsigned max_length);
@@ -2724,6 +2727,109 @@ module gorgonea_sgl_tb;
     check_counters("info fifo");
   endtask
 
+  // A table WQE of lane 0 whose first element meets a translation fault, followed by 40 elements
+  // of 256 B under keys that no lane has cached, and then an ordinary WQE of the lane. Key misses
+  // of those 40 elements are counted at the miss port. Only the element in the key check when the
+  // fault's fill arrives may still miss after it, and the next WQE must be as quick as after a
+  // key fault. The faults run ends with this test, so its regions are ones that run leaves unused.
+  localparam int FAULT_REST = 40;
+  localparam int unsigned FAULT_REST_MISSES = 1;
+  localparam int unsigned FAULT_NEXT_CYCLES = 800;
+
+  task automatic test_xlate_fault_drop();
+    element_t element;
+    bit [127:0] entries[$];
+    bit [63:0] address;
+    bit rest_key[bit [23:0]];
+    sgl_wqe faulted;
+    sgl_wqe next;
+    bit done;
+    bit fault_filled;
+    int unsigned misses_before;
+    int unsigned misses_after;
+
+    make_region(0, 1, 65536);
+    make_region(0, 2, 65536);
+    model.unmap_page(region_va(0, 1));
+    u_xlt.ready_pct = 100;
+    u_xlt.ready_waits_for_valid = 0;
+    u_xlt.latency_min = 40;
+    u_xlt.latency_max = 40;
+
+    entries.push_back(pack_element('{va: region_va(0, 1) + 256, len: 256, key: region_key(0, 1)}));
+    for (int i = 0; i < FAULT_REST; i++) begin
+      element = '{va: region_va(0, 2) + 64'(i) * 512, len: 256, key: 24'h7e0000 + 24'(i)};
+      model.add_key(element.key, region_va(0, 2), 65536);
+      rest_key[element.key] = 1;
+      entries.push_back(pack_element(element));
+    end
+    address = model.allocate_table(entries.size(), 0);
+    model.write_table(address, entries);
+    faulted = model.table_wqe(lane_qp(0), 3'd4, address, 16'(entries.size()));
+    next = model.inline_wqe(lane_qp(0), 3'd2, '{element_in(0, 2, 65536, 1024, 64)});
+
+    done = 0;
+    fault_filled = 0;
+    misses_before = 0;
+    misses_after = 0;
+    fork
+      while (!done) begin
+        @(posedge clk);
+        if (xlt_req_valid === 1'b1 && xlt_req_ready && !xlt_req_kind && xlt_req_lane == 0 &&
+            rest_key.exists(xlt_req_addr[23:0])) begin
+          if (fault_filled)
+            misses_after++;
+          else
+            misses_before++;
+        end
+        if (xlt_fill_valid && xlt_fill_ready === 1'b1 && xlt_fill_kind && xlt_fill_err && xlt_fill_lane == 0)
+          fault_filled = 1;
+      end
+      begin
+        u_wqe.send(faulted);
+        u_wqe.send(next);
+        drain();
+        done = 1;
+      end
+    join
+
+    $display("FIGURE xlate_fault_rest_misses %0d", misses_after);
+    $display("FIGURE xlate_fault_next_cycles %0d", next.eom_cycle - faulted.eom_cycle);
+    note($sformatf("key misses of the %0d elements after the faulted one: %0d before the fault's fill, %0d after it",
+                   FAULT_REST, misses_before, misses_after));
+    if (!fault_filled || faulted.code() != CODE_XLATE)
+      fail("the first element did not meet a translation fault");
+    if (misses_after > FAULT_REST_MISSES)
+      fail($sformatf("%0d key misses of the faulted WQE's remaining elements after its fault, the bound is %0d",
+                     misses_after, FAULT_REST_MISSES));
+    if (next.eom_cycle == 0 || next.eom_cycle - faulted.eom_cycle > FAULT_NEXT_CYCLES)
+      fail($sformatf("the next WQE ended %0d cycles after the faulted one, the bound is %0d",
+                     next.eom_cycle - faulted.eom_cycle, FAULT_NEXT_CYCLES));
+
+    // translation faults anywhere in short WQEs sent back to back, so that the next WQEs'
+    // elements are often queued behind the faulted one, and none of them may be dropped
+    u_xlt.latency_min = 10;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      make_region(lane, 3, 65536);
+      model.unmap_page(region_va(lane, 3) + 3 * 4096);
+      model.unmap_page(region_va(lane, 3) + 9 * 4096);
+    end
+    for (int n = 0; n < 200 * NUM_LANES; n++) begin
+      element_t elements[$];
+      int lane;
+      lane = random_range(0, NUM_LANES - 1);
+      for (int i = 0, count = chance(50) ? random_range(1, 4) : random_range(5, 12); i < count; i++)
+        elements.push_back(element_in(lane, 3, 65536, random_range(64, 700), 64));
+      if (elements.size() <= 4)
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements));
+      else
+        u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, 1));
+    end
+    drain();
+    check_idle_ports("xlate fault drop");
+    check_counters("xlate fault drop");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2785,6 +2891,7 @@ module gorgonea_sgl_tb;
       "window_1us": test_window_1us();
       "core_reset_1us": test_core_reset_1us();
       "info_fifo": test_info_fifo();
+      "xlate_fault_drop": test_xlate_fault_drop();
       default: fail($sformatf("no test named %s", test));
     endcase
     check_grant_age_register();

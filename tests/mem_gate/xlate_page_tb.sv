@@ -42,7 +42,8 @@ module xlate_page_tb;
     .page_valid            (page_valid),
     .page_address          (page_address),
     .page_fault            (page_fault),
-    .page_pop              (page_pop)
+    .page_pop              (page_pop),
+    .dropping              ()
   );
 
   assign page_pop = page_valid && pop_ready;
