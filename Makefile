@@ -159,9 +159,10 @@ xcheck:
 
 # every testbench run in the simulator, at LANES lanes
 LANES ?= 2
+SIM_TESTS ?=
 sim:
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --seeds $(SEED) \
-	  --out $(BUILD)/sim/$(REVISION)_lanes$(LANES)
+	  $(if $(SIM_TESTS),--tests $(SIM_TESTS)) --out $(BUILD)/sim/$(REVISION)_lanes$(LANES)
 
 # workload and tables runs at more bench seeds, with misses listed in signoff/pending,
 # and the derivative's runs at a 1 us host
@@ -356,10 +357,13 @@ ci:
 	python3 -m pytest -q tests
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
+# the runs of tests/cases/gorgonea_sgl.runs, which sign-off's bench leaves out
+OWN_RUNS := flush_credit apb_reset_access xlate_fault_drop
 ci-function:
 	$(MAKE) --no-print-directory mutant-formal req-info-test mem-gate-test mem-gate-test-bad
 	signoff run signoff/gorgonea_sgl.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_a
 	signoff run signoff/gorgonea_sgl_deep.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_deep
+	$(MAKE) --no-print-directory sim SIM_TESTS="$(OWN_RUNS)"
 	$(MAKE) --no-print-directory sim LANES=4
 	$(MAKE) --no-print-directory REVISION=DEEP sim
 	$(MAKE) --no-print-directory xcheck

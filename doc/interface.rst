@@ -85,7 +85,11 @@ An APB reset alone resets the APB bridge, ``apb_irq`` and the APB-domain registe
 datapath keeps running with its last configuration. An access that was in flight may or may
 not have reached the core register (the order is free), and it is never performed twice.
 
-While ``apb_rst_n`` is asserted the APB outputs are 0 and the bridge takes no access.
+While ``apb_rst_n`` is asserted the APB outputs are 0 and the bridge takes no access. Through
+its synchronizer the bridge sees the reset from the third rising edge of ``apb_clk`` at which
+``apb_rst_n`` is low (``apb_irq`` falls at the fourth), and it leaves its reset at the fourth
+edge at which ``apb_rst_n`` is high. An access whose access phase comes before that edge waits
+for it.
 Both resets together clear everything. After either reset ends, every port accepts a
 transfer in the first cycle in which its ready or credit rule allows it.
 
@@ -249,8 +253,8 @@ destination apart and never hold one destination's beats behind another's.
 Flush. While ``cpl_flush`` is high the host-DMA block drops every request of this engine
 that it has taken, every completion beat it holds for it and the rest of a WQE that it had
 begun to send on ``wqe_`` before the flush rose, and sets all five credit counts to zero. All
-of this is done by the cycle after the flush falls. After ``cpl_flush`` falls the engine grants
-its credits afresh.
+of this is done by the cycle after the flush falls. The engine ignores ``cpl_valid`` while
+``cpl_flush`` is high. After ``cpl_flush`` falls the engine grants its credits afresh.
 
 In the derivative the host-DMA block also drops every completion for the engine that comes
 from host memory while the flush is high, and after the flush has fallen it returns no

@@ -323,6 +323,7 @@ module gorgonea_sgl #(
   );
 
   // lanes
+  logic                        credit_hold;
   logic [NUM_LANES-1:0]        lreq_valid;
   logic [NUM_LANES-1:0]        lreq_ready;
   logic [NUM_LANES-1:0][63:0]  lreq_addr;
@@ -388,6 +389,7 @@ module gorgonea_sgl #(
       .cpl_beat_last  (beat_last),
       .cpl_beat_err   (beat_err),
       .cpl_credit     (lane_credit[l]),
+      .credit_hold    (credit_hold),
       .miss_valid     (miss_valid[l]),
       .miss_ready     (miss_ready[l]),
       .miss_kind      (miss_kind[l]),
@@ -465,6 +467,7 @@ module gorgonea_sgl #(
     .cpl_credit       (cpl_credit),
     .cpl_flush        (cpl_flush),
     .request_hold     (request_hold),
+    .credit_hold      (credit_hold),
     .lane_beat_valid  (lane_beat_valid),
     .table_beat_valid (table_beat_valid),
     .beat_data        (beat_data),

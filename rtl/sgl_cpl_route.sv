@@ -14,6 +14,7 @@ module sgl_cpl_route #(
   output logic [4:0]           cpl_credit,
   output logic                 cpl_flush,
   output logic                 request_hold,
+  output logic                 credit_hold,
 
   output logic [NUM_LANES-1:0] lane_beat_valid,
   output logic                 table_beat_valid,
@@ -33,7 +34,9 @@ module sgl_cpl_route #(
       beat_valid       <= 1'b0;
       beat_destination <= '0;
     end else begin
-      beat_valid       <= cpl_valid;
+      // cpl_flush is rst a cycle late, so the first edge out of reset still sees a beat
+      // that the host-DMA block sent during the flush
+      beat_valid       <= cpl_valid && !cpl_flush;
       beat_destination <= cpl_tag[TAG_WIDTH-1 -: 3];
     end
   end
@@ -43,13 +46,16 @@ module sgl_cpl_route #(
 
     logic [QUIET_BITS-1:0] quiet_remaining;
     logic                  quiet;
-    logic [4:0]            credit_in;
-    logic [4:0]            credit_out;
-    logic [4:0][2:0]       credit_deferred;
+    logic                  table_out;
+    logic [1:0]            table_deferred;
 
     // quiet period after the core reset
     assign quiet = quiet_remaining != '0;
     assign request_hold = quiet;
+
+    // The lanes keep owing their credits while the flush is high, because a credit paid
+    // then would leave after the flush without the grant rule.
+    assign credit_hold = cpl_flush;
 
     always_ff @(posedge clk) begin
       if (rst)
@@ -58,28 +64,19 @@ module sgl_cpl_route #(
         quiet_remaining <= quiet_remaining - 1'b1;
     end
 
-    // credits that the lanes and the prefetcher grant meanwhile are held back until the
-    // cycle after the flush falls, because the host-DMA block zeroes its counts until then
-    assign credit_in = {table_credit, 4'(lane_credit)};
-
-    always_comb begin
-      for (int d = 0; d < 5; d++)
-        credit_out[d] = !cpl_flush && !quiet && (credit_in[d] || credit_deferred[d] != 3'd0);
-    end
+    // the prefetcher's credits granted meanwhile are held back until the cycle after the
+    // flush falls, because the host-DMA block zeroes its counts until then
+    assign table_out = !cpl_flush && !quiet && (table_credit || table_deferred != 2'd0);
 
     // written so that the late credit only enables a precomputed count
     always_ff @(posedge clk) begin
       if (rst) begin
-        credit_deferred <= '0;
-      end else begin
-        for (int d = 0; d < 5; d++) begin
-          if (cpl_flush || quiet) begin
-            if (credit_in[d])
-              credit_deferred[d] <= credit_deferred[d] + 3'd1;
-          end else if (!credit_in[d] && credit_deferred[d] != 3'd0) begin
-            credit_deferred[d] <= credit_deferred[d] - 3'd1;
-          end
-        end
+        table_deferred <= '0;
+      end else if (cpl_flush || quiet) begin
+        if (table_credit)
+          table_deferred <= table_deferred + 2'd1;
+      end else if (!table_credit && table_deferred != 2'd0) begin
+        table_deferred <= table_deferred - 2'd1;
       end
     end
 
@@ -87,11 +84,12 @@ module sgl_cpl_route #(
       if (rst)
         cpl_credit <= '0;
       else
-        cpl_credit <= credit_out;
+        cpl_credit <= {table_out, 4'(lane_credit)};
       cpl_flush <= rst || quiet;
     end
   end else begin : g_flush
     assign request_hold = 1'b0;
+    assign credit_hold  = 1'b0;
 
     always_ff @(posedge clk) begin
       if (rst)

@@ -30,6 +30,7 @@ module sgl_lane #(
   input  logic         cpl_beat_last,
   input  logic         cpl_beat_err,
   output logic         cpl_credit,
+  input  logic         credit_hold,
 
   output logic         miss_valid,
   input  logic         miss_ready,
@@ -393,7 +394,7 @@ module sgl_lane #(
     .cpl_beat_last  (cpl_beat_last),
     .cpl_beat_err   (cpl_beat_err),
     .cpl_credit     (cpl_credit),
-    .credit_enable  (packet_ready),
+    .credit_enable  (packet_ready && !credit_hold),
     .head_valid     (beat_valid),
     .head_data      (beat_data),
     .head_last      (beat_last),

@@ -45,7 +45,9 @@ module sgl_pl_arb #(
       credit_in <= 1'b0;
       credits   <= '0;
     end else begin
-      credit_in <= pl_credit;
+      // pl_flush is rst a cycle late, so the first edge out of reset still sees a credit
+      // that the builder sent during the flush
+      credit_in <= pl_credit && !pl_flush;
       credits   <= credits + {7'd0, credit_in} - {7'd0, send};
     end
   end

@@ -162,11 +162,11 @@ module sgl_regs #(
     apb_pready  = 1'b0;
     apb_pslverr = 1'b0;
     apb_prdata  = '0;
-    if (bridge_state == BRIDGE_DONE) begin
+    if (bridge_state == BRIDGE_DONE && !apb_rst) begin
       apb_pready  = 1'b1;
       apb_pslverr = response_error;
       apb_prdata  = response_data;
-    end else if (bridge_state == BRIDGE_IDLE && access) begin
+    end else if (bridge_state == BRIDGE_IDLE && access && !apb_rst) begin
       if (!core_word) begin
         apb_pready = 1'b1;
         apb_prdata = local_data;

@@ -374,9 +374,16 @@ module gorgonea_sgl_tb;
     apb_rst_n = 0;
     clocks(10);
     arm();
-    clocks(150);
+    // the bridge leaves its reset before the core, so the first access takes no wait state
+    fork
+      begin
+        clocks(100);
+        @(posedge apb_clk);
+        apb_rst_n <= 1;
+      end
+      clocks(150);
+    join
     @(posedge apb_clk);
-    apb_rst_n <= 1;
     @(posedge clk);
     rst_n <= 1;
     wait (cpl_flush === 1'b0);
@@ -547,7 +554,8 @@ module gorgonea_sgl_tb;
     program_age();
   endtask
 
-  // runs at a 1 us host need the derivative's window, age register and quiet period
+  // runs at a 1 us host need the derivative's window, age register and quiet period, and
+  // quiet_credit needs the quiet period
   function automatic string deep_shortfall(string test);
     int unsigned latency;
     latency = 1475;
@@ -557,6 +565,8 @@ module gorgonea_sgl_tb;
                        AGE_REGISTER);
     if (test == "core_reset_1us" && RESET_QUIET < latency)
       return $sformatf("a quiet period of %0d cycles after a core reset", RESET_QUIET);
+    if (test == "quiet_credit" && RESET_QUIET == 0)
+      return "no quiet period after a core reset";
     return "";
   endfunction
 
@@ -2727,6 +2737,238 @@ module gorgonea_sgl_tb;
     check_counters("info fifo");
   endtask
 
+  // A payload credit in the last cycle of pl_flush after a core reset of 64 cycles, with a buffer of
+  // 4 beats granted afresh after the flush, and then a stray completion beat in the last cycle of
+  // the reset and of the derivative's quiet period. The engine counts neither.
+  task automatic test_flush_credit();
+    sgl_wqe wqe;
+    int unsigned rise;
+    int unsigned first;
+    int unsigned waited;
+    make_region(0, 0, 65536);
+
+    // the pulse in the cycle that ends at the 4th edge with rst_n high
+    u_packet.buffer = 4;
+    @(posedge clk);
+    rst_n <= 0;
+    clocks(64);
+    rst_n <= 1;
+    rise = cycle;
+    u_packet.flush_credit_cycle = rise + RESET_STAGES;
+    clocks(RESET_STAGES + 1);
+    if (pl_credit !== 1'b1 || pl_flush !== 1'b1)
+      fail($sformatf("no credit pulse in the last cycle of pl_flush: pl_credit %b pl_flush %b", pl_credit,
+                     pl_flush));
+    @(posedge clk);
+    if (pl_flush !== 1'b0)
+      fail("pl_flush still high after the 4th edge with rst_n high");
+    u_packet.flush_credit_cycle = 0;
+    clocks(8);
+    u_packet.hold_credits = 1;
+    if (u_packet.available != 4)
+      fail($sformatf("the builder granted %0d credits after the flush, not its buffer of 4", u_packet.available));
+
+    // one 1 KB element at MTU 4 KB, of which 4 beats may leave
+    wqe = model.inline_wqe(lane_qp(0), 3'd4, '{element_in(0, 0, 65536, 1024, 64)});
+    first = u_packet.beats;
+    u_wqe.send(wqe);
+    waited = 0;
+    while (u_packet.beats < first + 4 && waited < RESET_QUIET + 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    clocks(300);
+    note($sformatf("%0d payload beats against the 4 credits granted after the flush", u_packet.beats - first));
+    if (u_packet.beats - first != 4)
+      fail($sformatf("%0d payload beats sent against the 4 credits granted after the flush",
+                     u_packet.beats - first));
+    u_packet.hold_credits = 0;
+    drain();
+    u_packet.resize(32);
+    if (wqe.sent != wqe.deliver || wqe.eom_cycle == 0)
+      fail($sformatf("%s after the flush: %0d of %0d bytes sent", wqe.name(), wqe.sent, wqe.deliver));
+
+    // a completion beat for lane 0 in the last cycle of the reset, and of the quiet period
+    @(posedge clk);
+    rst_n <= 0;
+    clocks(64);
+    rst_n <= 1;
+    rise = cycle;
+    u_host.flush_beat_cycles = '{rise + RESET_STAGES};
+    if (RESET_QUIET != 0)
+      u_host.flush_beat_cycles.push_back(rise + RESET_STAGES + RESET_QUIET);
+    clocks(RESET_STAGES + 1);
+    if (cpl_valid !== 1'b1 || cpl_flush !== 1'b1)
+      fail($sformatf("no completion beat in the last cycle of the reset: cpl_valid %b cpl_flush %b", cpl_valid,
+                     cpl_flush));
+    if (RESET_QUIET != 0) begin
+      clocks(RESET_QUIET);
+      if (cpl_valid !== 1'b1 || cpl_flush !== 1'b1)
+        fail($sformatf("no completion beat in the last cycle of the quiet period: cpl_valid %b cpl_flush %b",
+                       cpl_valid, cpl_flush));
+    end
+    @(posedge clk);
+    if (cpl_flush !== 1'b0)
+      fail("cpl_flush still high after its last cycle");
+    u_host.flush_beat_cycles.delete();
+    wqe = model.inline_wqe(lane_qp(0), 3'd4, '{element_in(0, 0, 65536, 1024, 64)});
+    u_wqe.send(wqe);
+    drain();
+    if (wqe.sent != wqe.deliver || wqe.eom_cycle == 0)
+      fail($sformatf("%s after the stray beats: %0d of %0d bytes sent", wqe.name(), wqe.sent, wqe.deliver));
+    check_idle_ports("flush credit");
+    check_counters("flush credit");
+  endtask
+
+  // lane 0's completion credits against its reads on req_, and the prefetcher's credits up to 16
+  // cycles after cpl_flush falls
+  bit credit_watch = 0;
+  int unsigned watch_lane_reads = 0;
+  int unsigned watch_lane_credits = 0;
+  int unsigned watch_first_credit = 0;
+  int unsigned watch_reads_at_credit = 0;
+  int unsigned watch_first_read = 0;
+  int unsigned watch_table_credits = 0;
+
+  always @(posedge clk)
+    if (credit_watch) begin
+      if (req_valid === 1'b1 && req_ready === 1'b1 && req_tag[TAG_WIDTH-1 -: 3] == 3'd0) begin
+        if (watch_lane_reads == 0)
+          watch_first_read = cycle;
+        watch_lane_reads++;
+      end
+      if (cpl_credit[0] === 1'b1) begin
+        if (watch_lane_credits == 0) begin
+          watch_first_credit = cycle;
+          watch_reads_at_credit = watch_lane_reads;
+        end
+        watch_lane_credits++;
+      end
+      if (cpl_credit[PREFETCHER] === 1'b1 && (quiet_end_cycle == 0 || cycle <= quiet_end_cycle + 16))
+        watch_table_credits++;
+    end
+
+  // A malformed wqe of lane 0 ends in the derivative's quiet period after a core reset, and a table
+  // wqe of lane 0 follows, whose table read returns 600 cycles after it leaves. Lane 0 still owes its
+  // 4 credits when the flush falls and returns none before its packet has every read on req_.
+  task automatic test_quiet_credit();
+    sgl_wqe malformed;
+    sgl_wqe fed;
+    element_t elements[$];
+    int unsigned rise;
+    make_region(0, 0, 65536);
+    u_host.table_latency = 600;
+    clear_reset_wqes();
+    malformed = model.inline_wqe(8'd0, 3'd7, '{element_in(0, 0, 65536, 256, 64)});
+    reset_wqes[0] = malformed;
+    reset_codes[0] = CODE_MALFORMED;
+    for (int i = random_range(2, 4); i > 0; i--)
+      elements.push_back(element_in(0, 0, 65536, random_range(64, 1000), 1));
+    fed = chained_wqe(8'd0, 3'd4, elements, 1);
+
+    reset_watch = 1;
+    core_reset_pulse(64);
+    rise = cycle;
+    watch_lane_reads = 0;
+    watch_lane_credits = 0;
+    watch_table_credits = 0;
+    credit_watch = 1;
+    clocks(4);
+    u_wqe.send(malformed);
+    wait (reset_status_cycles[0] != 0 || cpl_flush === 1'b0);
+    if (reset_beat_cycles[0] == 0 || reset_status_cycles[0] == 0 || cpl_flush !== 1'b1)
+      fail($sformatf("%s did not end in the quiet period", malformed.name()));
+    u_wqe.send(fed);
+    drain();
+    credit_watch = 0;
+    reset_watch = 0;
+    u_host.table_latency = 0;
+
+    note($sformatf({"%s ended %0d cycles after rst_n rose, cpl_flush fell after %0d; lane 0's first read ",
+                    "left after %0d cycles and its first credit after %0d, with %0d of the packet's %0d reads on req_"},
+                   malformed.name(), reset_status_cycles[0], quiet_end_cycle - rise, watch_first_read - rise,
+                   watch_first_credit - rise, watch_reads_at_credit, fed.segments.size()));
+    if (watch_lane_credits == 0 || watch_reads_at_credit < fed.segments.size())
+      fail($sformatf("lane 0 returned a credit %0d cycles after rst_n rose with %0d of its packet's %0d reads on req_",
+                     watch_first_credit - rise, watch_reads_at_credit, fed.segments.size()));
+    if (watch_table_credits != PREFETCH_CREDITS)
+      fail($sformatf("the prefetcher returned %0d credits up to 16 cycles after cpl_flush fell, not %0d",
+                     watch_table_credits, PREFETCH_CREDITS));
+    if (fed.sent != fed.deliver || fed.eom_cycle == 0)
+      fail($sformatf("%s: %0d of %0d bytes sent", fed.name(), fed.sent, fed.deliver));
+    check_idle_ports("quiet credit");
+    check_counters("quiet credit");
+  endtask
+
+  // A read held in its access phase through an APB reset of 8 cycles, or begun in the first cycle
+  // after it. The APB outputs stay 0 from the 4th edge with apb_rst_n low to the 3rd with it high,
+  // and the read ends once the bridge leaves its reset at the 4th.
+  task automatic apb_reset_read(bit [11:0] address, bit [31:0] expected, bit held, int unsigned end_edge);
+    string what;
+    int unsigned ended;
+    bit answered;
+    what = $sformatf("%s read of %03h", held ? "held" : "new", address);
+    u_apb.busy = 1;
+    @(posedge apb_clk);
+    if (held)
+      u_apb.drive(1, 0, address);
+    @(posedge apb_clk);
+    if (held)
+      u_apb.drive(1, 1, address);
+    apb_rst_n <= 0;
+    answered = 0;
+    for (int low = 1; low <= 8; low++) begin
+      @(posedge apb_clk);
+      if (low >= 4 && {apb_pready, apb_pslverr, apb_prdata} !== '0 && !answered) begin
+        answered = 1;
+        fail($sformatf("%s: apb_pready %b apb_pslverr %b apb_prdata %08h at edge %0d of the apb reset", what,
+                       apb_pready, apb_pslverr, apb_prdata, low));
+      end
+    end
+    apb_rst_n <= 1;
+    if (!held)
+      u_apb.drive(1, 0, address);
+    ended = 0;
+    for (int high = 1; high <= end_edge + 4 && ended == 0; high++) begin
+      @(posedge apb_clk);
+      if (high == 1 && !held)
+        u_apb.drive(1, 1, address);
+      if (apb_pready === 1'b1) begin
+        ended = high;
+        u_apb.drive(0, 0, '0);
+        if (apb_pslverr !== 1'b0 || apb_prdata !== expected)
+          fail($sformatf("%s: ends with apb_pslverr %b apb_prdata %08h, expected %08h", what, apb_pslverr,
+                         apb_prdata, expected));
+      end else if (high <= RESET_STAGES && {apb_pslverr, apb_prdata} !== '0) begin
+        fail($sformatf("%s: apb_pslverr %b apb_prdata %08h at edge %0d with apb_rst_n high", what, apb_pslverr,
+                       apb_prdata, high));
+      end
+    end
+    if (ended != end_edge)
+      fail($sformatf("%s: ends at edge %0d with apb_rst_n high, expected %0d", what, ended, end_edge));
+    u_apb.drive(0, 0, '0);
+    apb_clocks(4);
+    u_apb.busy = 0;
+  endtask
+
+  task automatic test_apb_reset_access();
+    bit [11:0] addresses[3];
+    bit [31:0] values[3];
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 65536);
+    addresses = '{REG_ID, REG_APB_STATUS, 12'h100};
+    values = '{ID_VALUE, 32'h0, 32'h0};
+    for (int held = 1; held >= 0; held--)
+      for (int i = 0; i < 3; i++)
+        apb_reset_read(addresses[i], values[i], held, RESET_STAGES + 1);
+    apb_reset_read(REG_CTRL, 32'h1, 0, RESET_STAGES + 6);
+    expect_reset_values("after the apb resets");
+    mixed_traffic(4, 1000);
+    drain();
+    check_idle_ports("apb reset access");
+    check_counters("apb reset access");
+  endtask
+
   // A table WQE of lane 0 whose first element meets a translation fault, followed by 40 elements
   // of 256 B under keys that no lane has cached, and then an ordinary WQE of the lane. Key misses
   // of those 40 elements are counted at the miss port. Only the element in the key check when the
@@ -2891,6 +3133,9 @@ module gorgonea_sgl_tb;
       "window_1us": test_window_1us();
       "core_reset_1us": test_core_reset_1us();
       "info_fifo": test_info_fifo();
+      "flush_credit": test_flush_credit();
+      "quiet_credit": test_quiet_credit();
+      "apb_reset_access": test_apb_reset_access();
       "xlate_fault_drop": test_xlate_fault_drop();
       default: fail($sformatf("no test named %s", test));
     endcase

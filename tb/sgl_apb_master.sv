@@ -69,6 +69,14 @@ module sgl_apb_master
     busy = 0;
   endtask
 
+  // the pins of a read, set at the next edge whatever pready does, for accesses that a reset meets
+  task automatic drive(input bit select, input bit enable, input bit [11:0] address);
+    apb_psel <= select;
+    apb_penable <= enable;
+    apb_pwrite <= 0;
+    apb_paddr <= address;
+  endtask
+
   task automatic read(input bit [11:0] address, output bit [31:0] data, output bit error);
     access(0, address, '0, data, error);
   endtask

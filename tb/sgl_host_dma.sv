@@ -40,6 +40,8 @@ module sgl_host_dma
   int unsigned last_table_read = 0;
   bit held = 0;
   bit [76+TAG_WIDTH:0] held_request = '0;
+  // a stray completion beat for lane 0 sent in each of these cycles of a flush
+  int unsigned flush_beat_cycles[$];
 
   // Where the engine keeps the completion flush up for a quiet period after a core reset, the
   // reads taken before the flush rose stay in host memory and are dropped as they come back while
@@ -295,6 +297,13 @@ module sgl_host_dma
       cpl_valid <= 0;
       cpl_err <= 0;
       cpl_last <= 0;
+      foreach (flush_beat_cycles[i])
+        if (flush_beat_cycles[i] == cycle) begin
+          cpl_valid <= 1;
+          cpl_tag <= '0;
+          cpl_data <= {16{32'hdead_beef}};
+          cpl_last <= 1;
+        end
     end else begin
       bit any_ready;
       int chosen;

@@ -30,6 +30,8 @@ module sgl_packet_builder
   int unsigned drain_interval = 1;
   int unsigned starve_period = 0;
   bit hold_credits = 0;
+  // a credit pulse sent in this cycle of a flush, which the builder itself never counts
+  int unsigned flush_credit_cycle = 0;
   bit armed = 0;
   bit trace = 0;
 
@@ -429,7 +431,7 @@ module sgl_packet_builder
       open_lane = -1;
       releases.delete();
       grants_due.delete();
-      pl_credit <= 0;
+      pl_credit <= flush_credit_cycle != 0 && cycle == flush_credit_cycle;
     end else begin
       if (in_flush) begin
         in_flush = 0;
