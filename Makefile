@@ -167,13 +167,13 @@ sim:
 # workload and tables runs at more bench seeds, with misses listed in signoff/pending,
 # and the derivative's runs at a 1 us host
 SEED_TESTS = workload tables $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
-# The derivative's seed 14 misses the tables run's bar; it stays in as a listed miss.
+# the derivative adds seed 14
 BENCH_SEEDS ?= 5 8 12 $(if $(filter DEEP,$(REVISION)),14)
 bench-seeds:
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
 	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
 
-# out_loaded of every lane against half its window, on revision A and on the derivative, at four
+# out_loaded of every lane against 16 reads outstanding, on revision A and on the derivative, at four
 # lanes; it probes inside the design, so it runs outside the sign-off bench
 LOADED_OUT = $(BUILD)/loaded
 LOADED_RUNS = "design.json grant_latency a" "designs/gorgonea_sgl_deep.json window_1us deep"

@@ -330,14 +330,16 @@ ECO 1                               preferred by its age, or preferred   every l
 =================================== ==================================== =========================
 
 As the last beat of a packet is sent, the grant moves round robin to another lane whose next
-packet is preferred and ready. With more than two lanes, loaded lanes (half their window or
-more outstanding, 16 read requests or 256 in the derivative) and lanes whose packet has waited
-65 to 96 cycles at a boundary go first among those. If there is no such lane the grant stays
-with the last lane, whose next packet goes once it is ready and not held back. While the last
-lane has no ready packet or is held back, the grant moves to a lane whose next packet is
-preferred and ready, chosen in the same order, or else to the next lane round robin that has a
-ready packet. A lane returns completion credits only while its next packet has every read
-request issued or a full request window.
+packet is preferred and ready. Loaded lanes (16 read requests or more outstanding), full lanes
+(every WQE slot in use, 16 or 32 at ``NUM_LANES`` = 2, see Lanes and order) and lanes whose
+packet has waited 449 to 480 cycles at a boundary go first among those, and a last lane of
+these kinds keeps the grant while no other lane of these kinds has a preferred, ready packet.
+If no other lane has a preferred, ready packet the grant stays with the last lane, whose next
+packet goes once it is ready and not held back. While the last lane has no ready packet or is
+held back, the grant moves to a lane whose next packet is preferred and ready, chosen in the
+same order, or else to the next lane round robin that has a ready packet. A lane returns
+completion credits only while its next packet has every read request issued or a full request
+window.
 
 Latency. With the bus held and payload credits available, a payload beat appears on ``pl_``
 at most 8 cycles after the completion beat that completes it was on ``cpl_``. A payload beat

@@ -43,6 +43,7 @@ module context_access #(
     .wqe_data        (wqe_data),
     .wqe_last        (wqe_last),
     .slot_free       (slot_free),
+    .slots_full      (),
     .write_select    (intake_write_select),
     .write_even      (intake_write_even),
     .write_odd       (intake_write_odd),

@@ -176,6 +176,7 @@ module gorgonea_sgl #(
   logic [4:0]   intake_close_fill;
   logic         intake_close_malformed;
   logic [NUM_LANES-1:0] slot_free;
+  logic [NUM_LANES-1:0] slots_full;
 
   sgl_wqe_intake #(.NUM_LANES(NUM_LANES)) u_intake (
     .clk              (clk),
@@ -187,6 +188,7 @@ module gorgonea_sgl #(
     .wqe_data         (wqe_data),
     .wqe_last         (wqe_last),
     .slot_free        (slot_free),
+    .slots_full       (slots_full),
     .write_select     (intake_write_select),
     .write_even       (intake_write_even),
     .write_odd        (intake_write_odd),
@@ -486,6 +488,7 @@ module gorgonea_sgl #(
     .out_aged   (out_aged),
     .out_age_aged (out_age_aged),
     .out_loaded (out_loaded),
+    .slots_full (slots_full),
     .out_ready  (out_ready),
     .out_data   (out_data),
     .out_bytes  (out_bytes),

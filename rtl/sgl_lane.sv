@@ -353,8 +353,8 @@ module sgl_lane #(
     .idle              (segmenter_idle)
   );
 
-  // half the sequence numbers or more in use
-  assign out_loaded = reads_outstanding[COUNT_BITS-1:COUNT_BITS-2] != 2'd0;
+  // 16 reads or more outstanding, whatever the window
+  assign out_loaded = reads_outstanding >= COUNT_BITS'(16);
 
   // request information fifo
   logic info_valid;

@@ -9,6 +9,7 @@ module sgl_pl_arb #(
   input  logic [NUM_LANES-1:0]        out_aged,
   input  logic [NUM_LANES-1:0]        out_age_aged,
   input  logic [NUM_LANES-1:0]        out_loaded,
+  input  logic [NUM_LANES-1:0]        slots_full,
   output logic [NUM_LANES-1:0]        out_ready,
   input  logic [NUM_LANES-1:0][511:0] out_data,
   input  logic [NUM_LANES-1:0][6:0]   out_bytes,
@@ -65,38 +66,42 @@ module sgl_pl_arb #(
 
   assign aged_ready = out_valid & out_sop & out_aged;
 
-  // with more than one other lane, loaded lanes and long waiters go first among aged ones
-  if (NUM_LANES > 2) begin : g_preference
-    logic [4:0]                tick;
-    logic [NUM_LANES-1:0][1:0] waited;
-    logic [NUM_LANES-1:0]      preferred;
-    logic [NUM_LANES-1:0]      others;
+  // loaded lanes, lanes with every WQE slot in use and long waiters go first among aged ones
+  logic [4:0]                tick;
+  logic [NUM_LANES-1:0][3:0] waited;
+  logic [NUM_LANES-1:0]      preferred;
+  logic [NUM_LANES-1:0]      others;
+  logic                      others_preferred;
+  logic                      owner_stays;
 
-    // time at a boundary in steps of 32 cycles
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        tick   <= '0;
-        waited <= '0;
-      end else begin
-        tick <= tick + 5'd1;
-        for (int l = 0; l < NUM_LANES; l++) begin
-          if (!out_valid[l] || !out_sop[l] || out_ready[l])
-            waited[l] <= 2'd0;
-          else if (&tick && waited[l] != 2'd3)
-            waited[l] <= waited[l] + 2'd1;
-        end
+  // time at a boundary in steps of 32 cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick   <= '0;
+      waited <= '0;
+    end else begin
+      tick <= tick + 5'd1;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (!out_valid[l] || !out_sop[l] || out_ready[l])
+          waited[l] <= 4'd0;
+        else if (&tick && !(&waited[l]))
+          waited[l] <= waited[l] + 4'd1;
       end
     end
-
-    for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-      assign preferred[l] = out_loaded[l] || waited[l] == 2'd3;
-      assign others[l]    = owner != LANE_BITS'(l);
-    end
-
-    assign candidates = |(aged_ready & preferred & others) ? aged_ready & preferred : aged_ready;
-  end else begin : g_candidates
-    assign candidates = aged_ready;
   end
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    assign preferred[l] = out_loaded[l] || slots_full[l] || &waited[l];
+    assign others[l]    = owner != LANE_BITS'(l);
+  end
+
+  assign others_preferred = |(aged_ready & preferred & others);
+  assign candidates       = others_preferred ? aged_ready & preferred : aged_ready;
+
+  // A preferred owner keeps the bus at its packet end while no other lane's aged packet is
+  // preferred. A lane short of WQEs that took turns with a lane holding up the intake would run
+  // dry on the bus while the other landing FIFOs are full.
+  assign owner_stays = preferred[owner] && !others_preferred;
 
   always_comb begin
     next_found = 1'b0;
@@ -154,7 +159,7 @@ module sgl_pl_arb #(
       pl_valid <= send;
       if (send) begin
         in_packet <= !out_eop[owner];
-        if (out_eop[owner] && aged_found)
+        if (out_eop[owner] && aged_found && !owner_stays)
           owner <= aged_lane;
       end else if (!in_packet && !owner_ready && next_found) begin
         owner <= choice;

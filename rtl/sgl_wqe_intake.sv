@@ -12,6 +12,7 @@ module sgl_wqe_intake #(
   input  logic                 wqe_last,
 
   input  logic [NUM_LANES-1:0] slot_free,
+  output logic [NUM_LANES-1:0] slots_full,
 
   output logic [3:0]           write_select,
   output logic                 write_even,
@@ -238,6 +239,16 @@ module sgl_wqe_intake #(
           slots_used[l]    <= slots_used[l] - slot_free[l];
         end
       end
+    end
+  end
+
+  // every slot of the lane in use, registered for the payload arbiter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slots_full <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++)
+        slots_full[l] <= slots_used[l] == SLOTS[SLOT_BITS:0];
     end
   end
 

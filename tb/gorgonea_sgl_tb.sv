@@ -592,6 +592,14 @@ module gorgonea_sgl_tb;
     return 8'(lane + NUM_LANES * random_range(0, 255 / NUM_LANES - 1));
   endfunction
 
+  // Lane 0 takes 40% of the WQEs at two lanes and 15% at four, and the other lanes share the
+  // rest, so that the intake blocks on a busy lane while lane 0 runs short of WQEs.
+  function automatic int uneven_lane();
+    if (chance(NUM_LANES == 2 ? 40 : 15))
+      return 0;
+    return random_range(1, NUM_LANES - 1);
+  endfunction
+
   function automatic element_t element_in(int lane, int region, int unsigned bytes, int unsigned length,
                                           int unsigned align);
     element_t element;
@@ -685,12 +693,15 @@ module gorgonea_sgl_tb;
 
   // tests
 
+  // rate windows of the workload and tables runs, after a lead-in of traffic
+  localparam int unsigned RATE_LEAD_IN = 3000;
+  localparam int unsigned RATE_WINDOW = 20000;
+
   task automatic test_workload();
     int unsigned bytes;
-    int unsigned window;
     int unsigned traffic_start;
     real gbps;
-    window = 5000;
+    max_cycles = 60000;
     if (!$test$plusargs("host_latency="))
       set_host_latency(100);
     note($sformatf("host read latency %0d cycles", u_host.latency));
@@ -701,11 +712,11 @@ module gorgonea_sgl_tb;
       fail("warm-up caused no translation misses");
 
     bytes = 0;
-    while (bytes < (window + 1600) * 64) begin
+    while (bytes < (RATE_LEAD_IN + RATE_WINDOW + 1600) * 64) begin
       element_t elements[$];
       int lane;
       int count;
-      lane = random_range(0, NUM_LANES - 1);
+      lane = uneven_lane();
       count = random_range(1, 4);
       for (int i = 0; i < count; i++) begin
         elements.push_back(element_in(lane, 0, 65536, 64 * random_range(4, 64), 64));
@@ -715,12 +726,12 @@ module gorgonea_sgl_tb;
     end
     traffic_start = u_packet.beats;
     wait (u_packet.beats > traffic_start);
-    clocks(500);
+    clocks(RATE_LEAD_IN);
     begin
       int unsigned misses;
       misses = u_xlt.misses();
       u_packet.window = 1;
-      clocks(window);
+      clocks(RATE_WINDOW);
       u_packet.window = 0;
       if (u_xlt.misses() != misses)
         note($sformatf("%0d translation misses in the window", u_xlt.misses() - misses));
@@ -739,37 +750,39 @@ module gorgonea_sgl_tb;
   endtask
 
   task automatic test_tables();
-    int unsigned count;
-    count = 0;
+    int unsigned first;
+    bit done;
+    max_cycles = 60000;
     for (int lane = 0; lane < NUM_LANES; lane++)
       make_region(lane, 0, 131072);
     warm_up(0, 131072);
 
-    for (int n = 0; n < 20 * NUM_LANES; n++) begin
-      element_t elements[$];
-      int lane;
-      int depth;
-      lane = n % NUM_LANES;
-      depth = random_range(1, 3);
-      for (int i = 0, total = depth * random_range(1, 4); i < total; i++)
-        elements.push_back(element_in(lane, 0, 131072, random_range(256, 1536), 1));
-      u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, depth));
-    end
-    // steady while every lane still holds a few messages
-    wait (u_host.beats_sent > 0);
-    clocks(1000);
-    u_host.window = 1;
-    forever begin
-      int fewest;
-      fewest = LANE_SLOTS;
-      for (int lane = 0; lane < NUM_LANES; lane++)
-        if (model.lane_wqes[lane].size() < fewest)
-          fewest = model.lane_wqes[lane].size();
-      if (fewest < 3 && u_wqe.idle())
-        break;
-      @(posedge clk);
-    end
-    u_host.window = 0;
+    // WQEs offered back to back until the window closes
+    first = u_host.beats_sent;
+    done = 0;
+    fork
+      while (!done) begin
+        if (u_wqe.queue.size() < 4) begin
+          element_t elements[$];
+          int lane;
+          int depth;
+          lane = uneven_lane();
+          depth = random_range(1, 3);
+          for (int i = 0, total = depth * random_range(1, 4); i < total; i++)
+            elements.push_back(element_in(lane, 0, 131072, random_range(256, 1536), 1));
+          u_wqe.send(chained_wqe(lane_qp(lane), 3'(random_range(0, 4)), elements, depth));
+        end
+        @(posedge clk);
+      end
+      begin
+        wait (u_host.beats_sent > first);
+        clocks(RATE_LEAD_IN);
+        u_host.window = 1;
+        clocks(RATE_WINDOW);
+        u_host.window = 0;
+        done = 1;
+      end
+    join
     note($sformatf("completion port: %0d of %0d cycles with a beat ready carried one, window %0d cycles",
                    u_host.used_cycles, u_host.ready_cycles, u_host.window_cycles));
     $display("FIGURE cpl_use_pct %0.2f", u_host.ready_cycles == 0 ? 0.0 :

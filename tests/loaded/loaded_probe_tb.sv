@@ -6,11 +6,13 @@ module sgl_loaded_probe_tb;
 
   gorgonea_sgl_tb bench ();
 
+  localparam int LOADED_READS = 16;
+
   int unsigned loaded_fewest = '1;
   int unsigned unloaded_most = 0;
   int unsigned mismatches = 0;
 
-  // out_loaded against half the window, every cycle out of reset
+  // out_loaded against 16 reads, every cycle out of reset
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     wire loaded = bench.dut.g_lane[l].u_lane.out_loaded;
     wire [$bits(bench.dut.g_lane[l].u_lane.reads_outstanding)-1:0] reads =
@@ -22,7 +24,7 @@ module sgl_loaded_probe_tb;
           loaded_fewest = reads;
         if (loaded === 1'b0 && reads > unloaded_most)
           unloaded_most = reads;
-        if (loaded !== (reads >= READ_WINDOW / 2)) begin
+        if (loaded !== (reads >= LOADED_READS)) begin
           mismatches++;
           if (mismatches <= 5)
             $display("LOADED MISMATCH cycle %0d: lane %0d out_loaded %b at %0d reads, window %0d", cycle, l, loaded,
@@ -35,11 +37,11 @@ module sgl_loaded_probe_tb;
     $display("FIGURE loaded_threshold_reads %0d", loaded_fewest);
     $display("FIGURE unloaded_most_reads %0d", unloaded_most);
     if (mismatches != 0)
-      $display("LOADED FAIL: %0d cycles where out_loaded differs from half the window of %0d", mismatches,
-               READ_WINDOW);
-    else if (loaded_fewest != READ_WINDOW / 2 || unloaded_most != READ_WINDOW / 2 - 1)
-      $display("LOADED FAIL: the run never reached both sides of half the window of %0d (loaded from %0d, not up to %0d)",
-               READ_WINDOW, loaded_fewest, unloaded_most);
+      $display("LOADED FAIL: %0d cycles where out_loaded differs from %0d reads outstanding", mismatches,
+               LOADED_READS);
+    else if (loaded_fewest != LOADED_READS || unloaded_most != LOADED_READS - 1)
+      $display("LOADED FAIL: the run never reached both sides of %0d reads (loaded from %0d, not up to %0d)",
+               LOADED_READS, loaded_fewest, unloaded_most);
     else
       $display("LOADED PASS: loaded from %0d reads, window %0d", loaded_fewest, READ_WINDOW);
   end
