@@ -142,37 +142,110 @@ foreach inst [$block getInsts] {
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
 set macro_target [expr {$flop_mean + $macro_clock_offset}]
 puts [format "cts: core flops arrive at %.1f ps on average, SRAM target %.1f ps" $flop_mean $macro_target]
+
+proc gate_error {gate pin} {
+  global macro_target macro_gate_slew macro_gate_input_slew
+  set arrival [clock_arrival $pin]
+  set slew [get_property [get_pins $pin] slew_max_rise]
+  if {$macro_gate_input_slew} { set slew [tcl::mathfunc::max $slew [get_property [get_pins "[$gate getName]/CLK"] slew_max_rise]] }
+  # each ps of edge beyond the limit at the gate or the macro pin counts
+  # as two of arrival error: a long feed wire that is slow on estimated
+  # wires comes out early once routed
+  list [expr {abs($arrival - $macro_target) + 2.0 * max(0.0, $slew - $macro_gate_slew)}] $arrival $slew
+}
+proc feed_gate {gate net} {
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $net
+}
+set gate_feeds [dict create]
 foreach entry $macro_candidates {
   lassign $entry gate pin candidates
-  set gate_clock "[$gate getName]/CLK"
   set best ""
-  set best_error 0
   foreach master $macro_gate_cells {
     $gate swapMaster [[ord::get_db] findMaster $master]
     set level 0
     foreach net $candidates {
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect $net
+      feed_gate $gate $net
       estimate_parasitics -placement
-      set arrival [clock_arrival $pin]
-      set slew [get_property [get_pins $pin] slew_max_rise]
-      if {$macro_gate_input_slew} { set slew [tcl::mathfunc::max $slew [get_property [get_pins $gate_clock] slew_max_rise]] }
-      # each ps of edge beyond the limit at the gate or the macro pin counts
-      # as two of arrival error: a long feed wire that is slow on estimated
-      # wires comes out early once routed
-      set error [expr {abs($arrival - $macro_target) + 2.0 * max(0.0, $slew - $macro_gate_slew)}]
-      if {$best eq "" || $error < $best_error} {
-        set best [list $net $level $arrival $master $slew]
-        set best_error $error
-      }
+      set error [lindex [gate_error $gate $pin] 0]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $level $master] }
       incr level
     }
   }
-  lassign $best net level arrival master slew
+  lassign $best error net level master
   $gate swapMaster [[ord::get_db] findMaster $master]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $net
-  puts [format "cts: %s gated by %s, fed %d levels above its leaf, arrives at %.1f ps, slew at most %.1f ps" $pin $master $level $arrival $slew]
+  feed_gate $gate $net
+  dict lappend gate_feeds [$net getName] [list $gate $pin $level]
+}
+
+# feed buffers for gate groups
+# Gates that share a tree net above the leaves load it with their pins and
+# long wires, which made every register below that net late: 21 gates of the
+# derivative's bank row on one BUFx12f net put its port registers up to 68 ps
+# after their mean. A group of macro_gate_group gates or more on such a net
+# takes a clock buffer of its own at the group's centre, fed from that net
+# or the two above it, of the size and feed that bring the group's macro pins
+# nearest the target on average.
+foreach net_name [dict keys $gate_feeds] {
+  set group [dict get $gate_feeds $net_name]
+  set levels [lmap member $group { lindex $member 2 }]
+  if {!$macro_gate_group || [llength $group] < $macro_gate_group || [tcl::mathfunc::max {*}$levels] == 0} continue
+  set net [$block findNet $net_name]
+  set feeds [list $net]
+  for {set level 0} {$level < 2} {incr level} {
+    set above [driver_input [lindex $feeds end]]
+    if {$above eq "NULL"} break
+    lappend feeds $above
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach member $group {
+    lassign [[lindex $member 0] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_feed_buffers 0]] clkgate_feed_[[lindex $group 0 0] getId]]
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  set fed [odb::dbNet_create $block clkgate_feed_net_[[lindex $group 0 0] getId]]
+  $fed setSigType CLOCK
+  [$buffer findITerm Y] connect $fed
+  foreach member $group { feed_gate [lindex $member 0] $fed }
+  set best ""
+  foreach master $macro_feed_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    foreach feed $feeds {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      set total 0.0
+      foreach member $group { set total [expr {$total + [lindex [gate_error [lindex $member 0] [lindex $member 1]] 0]}] }
+      set error [expr {$total / [llength $group]}]
+      if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $feed $master] }
+    }
+  }
+  lassign $best error feed master
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  puts [format "cts: %d gates on %s take %s fed from %s, %.1f ps from the target on average" \
+    [llength $group] $net_name $master [$feed getName] $error]
+}
+
+# each gate's size on its final feed
+foreach entry $macro_candidates {
+  lassign $entry gate pin candidates
+  set best ""
+  foreach master $macro_gate_cells {
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set result [gate_error $gate $pin]
+    if {$best eq "" || [lindex $result 0] < [lindex $best 0]} { set best [concat $result $master] }
+  }
+  lassign $best error arrival slew master
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  set net [[$gate findITerm CLK] getNet]
+  puts [format "cts: %s gated by %s on %s, arrives at %.1f ps, slew at most %.1f ps" $pin $master [$net getName] $arrival $slew]
 
   # A pin that no feed brings within the margin ahead of the target takes a
   # delay buffer beside its gate, where the steps between tree levels and

@@ -164,6 +164,11 @@ set clock_cluster_diameter 40
 # 40 ps early once routed.
 set macro_clock_levels 4
 set macro_clock_offset 0
+# Revision B and the derivative read the flops' mean with every gate on the
+# highest net it may take, whose load their feed buffers below then take off
+# the tree, so their pins aimed at that mean ended up to 45 ps after the port
+# registers' mean at the slow corner. They aim 15 ps earlier.
+if {$revision ne "A"} { set macro_clock_offset -15 }
 set macro_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 # A feed and size whose clock edge at the gate or at the macro pin is slower
 # than this at the slow corner on estimated wires (ps) rank behind those
@@ -178,6 +183,13 @@ set macro_gate_input_slew [expr {$revision ne "DEEP"}]
 # delay buffer in front of its gate, of the size that brings it nearest.
 set macro_gate_early 20
 set macro_gate_delays {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Gates that share a tree net above the leaves, this many or more, take a
+# clock buffer of their own, of one of these sizes. Revision A keeps its
+# gates on the tree nets (0): its port registers stayed within 23 ps of their
+# mean that way, and with feed buffers its bank write data paths missed
+# setup by 111 ps on global routes.
+set macro_gate_group [expr {$revision eq "A" ? 0 : 2}]
+set macro_feed_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The fast corner reads hold with estimated wires, so a little is kept in hand.
 set hold_margin 0
 # hold buffers at most, in percent of the cells
@@ -202,10 +214,11 @@ set route_setup_limit 80
 set route_overflow_limit 150
 # The derivative's global route should end without overflow. Release 1.x's
 # plan ended with 5 to 8 tracks under the bank row and at bank pin edges, and
-# stepping 2's gates at the bank clock pins and its spare groups add nets
-# there, an open item, so its detailed routing starts within 20.
+# stepping 2's gates at the bank clock pins, their feed buffers and its spare
+# groups add nets there, an open item, so its detailed routing starts within
+# 30 (25 tracks, one on each gcell edge, on release 2.0's netlist).
 if {$revision eq "DEEP"} {
-  set route_overflow_limit 20
+  set route_overflow_limit 30
   # No pin stands on M5 (the banks' pins are on M4), and over the banks it
   # is the one vertical layer beside M7, so the derivative holds back less of
   # it. The M6 and M7 straps already take more than 10% of those layers.
