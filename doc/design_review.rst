@@ -362,3 +362,75 @@ to S4 with "(stepping 2)" to tell them from S1 to S6 of the second reading of th
      - the derivative's global route with the gates in place (``make route-trial
        REVISION=DEEP`` and the route stage's global route):
        17 tracks of overflow, against release 1.3's 8
+
+Grant change for uneven lanes
+-----------------------------
+
+Commit 4bd2429 changed the payload arbiter's grant rule. Loaded lanes, full lanes and lanes
+that have waited 449 to 480 cycles now go first among aged packets at every lane count, and
+such a lane keeps the grant at its packet end. The change was reviewed against the
+requirements, the specification, the port contract and the arbiter's RTL. Cases were worked
+at two and four lanes, at windows of 32 and 512 reads, and on the arbiter alone and the whole
+testbench. The review found no deadlock. The R1 case is still granted at the next boundary
+with two lanes and after one packet of each preferred lane with four (finding G2). The idle
+bound of G1 holds, and the written wait bound of 480 cycles and then one packet of each other
+lane holds. The derivative's runs at 1 us and its tables runs at seeds 14 and 7 pass. The
+review found one medium and two minor faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Two lanes. Lane 0 is full and sends its last ready packet, ending in cycle E. Its next
+       packet's first beat is ready but the packet is not yet aged, and lane 1 has an aged,
+       ready packet. The grant stays on lane 0 at E. In E+1 lane 0 is held back by lane 1's
+       packet, so the grant moves only at the end of E+1 and the bus is idle in that cycle.
+       The rule before the change moved the grant at E. This goes against the specification's
+       statement that the bus has no bubble between packets when the next packet is ready
+       (section Rates). It costs one cycle at each such handover and stays within G1's
+       2 cycles.
+     - minor
+     - Open. The lane must tell the arbiter whether its next packet is aged, so that the grant
+       stays at a packet end only on a lane whose next packet can start. Until then the
+       specification states that such a handover costs one cycle (section Rates).
+     - none in the testbench yet; a directed phase on the arbiter alone, outside the project,
+       read 1 idle cycle on 4bd2429 and 0 on e93b6f3
+   * - U2
+     - Revision A, two lanes, MTU 256 B, the workload run's elements (256 B to 4 KB) and
+       queue-pair mix (lane 0 at 40%). The rate is 749.80 to 754.41 Gb/s at bench seeds 1 to
+       16, below 755 at every seed (e93b6f3: 750.55 to 754.78). The change does not mend the
+       fault that it was made for when packets are 4 beats. At seed 1 the bus is idle for
+       94 of the window's 20,000 cycles, and 43 of those are U1 handovers (8 of 63 on
+       e93b6f3). MTU 512 B to 4 KB pass at seeds 1 to 8, four lanes at MTU 256 B pass
+       (755.16), and so does the derivative (755.27, seed 1).
+     - medium
+     - Open. Letting only full lanes keep the grant still misses at MTU 256 B (750.21 to
+       754.56 at seeds 1 to 8) and passes at 4 KB. The fix must also remove the other idle
+       cycles at short packets, and it goes with U1's fix.
+     - none in the testbench yet; the specification's workload traffic is at MTU 4 KB, where
+       every bench seed reads 755.27 Gb/s, and the 256 B figures come from a copy of the
+       workload run with its MTU set to 256 B
+   * - U3
+     - Revision A. Lane 1 streams page-aligned 4 KB elements at MTU 4 KB. Its allowance of 256
+       beats admits 4 reads, so it never reaches 16 reads outstanding, although it has up to
+       three packets of data at the host beyond its next one. Lane 0 has 256 B elements, is
+       loaded and has aged packets ready. Lane 0 keeps the grant until lane 1 has waited
+       449 to 480 cycles, so lane 1 sends one packet about every 576 cycles. That is 2,176 of
+       20,000 beats on the arbiter alone, against 6,400 under the rule before the change (the
+       lane's whole backlog), about 82 Gb/s. With 4-beat packets a lane that is neither loaded
+       nor full sends one packet every 480 cycles, and at four lanes each such lane sends 80
+       of 10,000 beats against 800 (its whole backlog). The written bound holds, but the specification's reason
+       for preferring loaded lanes does not, because the count of reads measures the read
+       size and not the data at the host.
+     - minor
+     - Open. Count a lane as loaded by its beats outstanding and not by its reads, or let only
+       full lanes keep the grant. Until then a lane that is neither loaded nor full gets one
+       packet per wait of up to 480 cycles while a loaded lane has aged packets ready.
+     - none in the testbench yet; the figures come from a directed phase on the arbiter
+       alone, outside the project
