@@ -88,3 +88,12 @@ s2_deep_spares,35b3515,ECO and finish (GDS),0.8,0.0,4.7,16,0,,
 s2_deep_slew_margin_20,79892af (flow uncommitted),ECO and finish (GDS),-5.3,,6.7,16,0,,
 s2_deep_slew_after_hold,79892af,ECO and finish (GDS),8.9,0.0,0.1,17,0,,
 s2_b_spares,35b3515,ECO and finish (GDS),3.1,0.0,7.0,39,0,,
+s2_deep_feed_buffers,f0562b8 (flow uncommitted),ECO and finish (GDS),5.7,,5.8,25,0,,
+s2_a_feed_buffers,f0562b8 (flow uncommitted),global route (stopped),-110.7,,4.8,86,,,
+s2_b_feed_buffers,f0562b8 (flow uncommitted),ECO and finish (GDS),,,,93,0,,
+s2_deep_bare_target,f0562b8 (flow uncommitted),global route (stopped),-24.0,,4.6,167,,,
+s2_b_bare_target,f0562b8 (flow uncommitted),ECO and finish (GDS),-2.5,,8.0,108,0,,
+s2_deep_target_minus15,f0562b8 (flow uncommitted),ECO and finish (GDS),15.6,,6.4,25,0,,
+r21_a,8e08de4,ECO and finish (GDS),6.8,,6.4,26,0,,
+r21_b,8e08de4,ECO and finish (GDS),5.2,,6.1,29,0,,
+r21_deep,8e08de4,ECO and finish (GDS),14.6,,6.1,14,0,,
