@@ -173,28 +173,6 @@ bench-seeds:
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
 	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
 
-# out_loaded of every lane against 16 reads outstanding, on revision A and on the derivative, at four
-# lanes; it probes inside the design, so it runs outside the sign-off bench
-LOADED_OUT = $(BUILD)/loaded
-LOADED_RUNS = "design.json grant_latency a" "designs/gorgonea_sgl_deep.json window_1us deep"
-
-.PHONY: loaded-check
-loaded-check:
-	@mkdir -p $(LOADED_OUT)
-	@status=0; for run in $(LOADED_RUNS); do \
-	  set -- $$run; \
-	  python3 -c 'import glob, json, sys; d = json.load(open(sys.argv[1])); print("\n".join(sorted(glob.glob("tb/models/*.sv")) + d["files"] + d["bench"]["files"] + ["tests/loaded/loaded_probe_tb.sv"]))' \
-	    $$1 > $(LOADED_OUT)/$$3.f; \
-	  defines=$$(python3 -c 'import json, sys; print(" ".join("+define+" + d for d in json.load(open(sys.argv[1]))["defines"] if not d.startswith("SGL_NUM_LANES")))' $$1); \
-	  $(SIM) --seed $(SEED) -f $(LOADED_OUT)/$$3.f --top sgl_loaded_probe_tb +define+SGL_NUM_LANES=4 $$defines \
-	    +test=$$2 +seed=$(SEED) > $(LOADED_OUT)/$$3.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(LOADED_OUT)/$$3.log && grep -q '^LOADED PASS' $(LOADED_OUT)/$$3.log; then \
-	    echo "$$3: $$(grep -m1 '^LOADED PASS' $(LOADED_OUT)/$$3.log)"; \
-	  else \
-	    echo "$$3: out_loaded check failed, log in $(LOADED_OUT)/$$3.log"; status=1; \
-	  fi; \
-	done; exit $$status
-
 # request-info FIFO in SRAM against a reference queue, at three seeds
 .PHONY: req-info-test
 REQ_INFO_SOURCE ?= rtl/sgl_req_info.sv

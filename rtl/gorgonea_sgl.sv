@@ -345,7 +345,9 @@ module gorgonea_sgl #(
   logic [NUM_LANES-1:0]        out_valid;
   logic [NUM_LANES-1:0]        out_aged;
   logic [NUM_LANES-1:0]        out_age_aged;
-  logic [NUM_LANES-1:0]        out_loaded;
+  logic [NUM_LANES-1:0]        out_next_aged;
+  logic [NUM_LANES-1:0]        out_fed;
+  logic [NUM_LANES-1:0]        out_next_beat;
   logic [NUM_LANES-1:0]        out_ready;
   logic [NUM_LANES-1:0][511:0] out_data;
   logic [NUM_LANES-1:0][6:0]   out_bytes;
@@ -404,7 +406,9 @@ module gorgonea_sgl #(
       .out_valid      (out_valid[l]),
       .out_aged       (out_aged[l]),
       .out_age_aged   (out_age_aged[l]),
-      .out_loaded     (out_loaded[l]),
+      .out_next_aged  (out_next_aged[l]),
+      .out_fed        (out_fed[l]),
+      .out_next_beat  (out_next_beat[l]),
       .out_ready      (out_ready[l]),
       .out_data       (out_data[l]),
       .out_bytes      (out_bytes[l]),
@@ -487,7 +491,9 @@ module gorgonea_sgl #(
     .out_valid  (out_valid),
     .out_aged   (out_aged),
     .out_age_aged (out_age_aged),
-    .out_loaded (out_loaded),
+    .out_next_aged (out_next_aged),
+    .out_fed    (out_fed),
+    .out_next_beat (out_next_beat),
     .slots_full (slots_full),
     .out_ready  (out_ready),
     .out_data   (out_data),

@@ -19,6 +19,7 @@ module sgl_align (
   output logic         packet_sent,
 
   output logic         out_valid,
+  output logic         out_next,
   input  logic         out_ready,
   output logic [511:0] out_data,
   output logic [6:0]   out_bytes,
@@ -357,6 +358,9 @@ module sgl_align (
   // first beats wait for the grant rule, message ends for status space
   assign out_valid = out_full && (!out_sop || packet_ready) && !(out_eom && status_full);
   assign packet_sent = out_take && out_eop;
+
+  // a beat in the byte stage follows the output register's beat in the next cycle once that is taken
+  assign out_next = byte_valid && byte_emits;
 
   // message byte count and status fifo
   logic [31:0] message_bytes;

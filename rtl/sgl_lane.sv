@@ -45,7 +45,9 @@ module sgl_lane #(
   output logic         out_valid,
   output logic         out_aged,
   output logic         out_age_aged,
-  output logic         out_loaded,
+  output logic         out_next_aged,
+  output logic         out_fed,
+  output logic         out_next_beat,
   input  logic         out_ready,
   output logic [511:0] out_data,
   output logic [6:0]   out_bytes,
@@ -348,13 +350,12 @@ module sgl_lane #(
     .packet_ready      (packet_ready),
     .packet_aged       (out_aged),
     .packet_age_aged   (out_age_aged),
+    .next_packet_aged  (out_next_aged),
+    .host_fed          (out_fed),
     .grant_age         (grant_age),
     .reads_outstanding (reads_outstanding),
     .idle              (segmenter_idle)
   );
-
-  // 16 reads or more outstanding, whatever the window
-  assign out_loaded = reads_outstanding >= COUNT_BITS'(16);
 
   // request information fifo
   logic info_valid;
@@ -417,6 +418,7 @@ module sgl_lane #(
     .packet_ready (packet_ready),
     .packet_sent  (packet_sent),
     .out_valid    (out_valid),
+    .out_next     (out_next_beat),
     .out_ready    (out_ready),
     .out_data     (out_data),
     .out_bytes    (out_bytes),

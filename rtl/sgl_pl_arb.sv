@@ -8,7 +8,9 @@ module sgl_pl_arb #(
   input  logic [NUM_LANES-1:0]        out_valid,
   input  logic [NUM_LANES-1:0]        out_aged,
   input  logic [NUM_LANES-1:0]        out_age_aged,
-  input  logic [NUM_LANES-1:0]        out_loaded,
+  input  logic [NUM_LANES-1:0]        out_next_aged,
+  input  logic [NUM_LANES-1:0]        out_fed,
+  input  logic [NUM_LANES-1:0]        out_next_beat,
   input  logic [NUM_LANES-1:0]        slots_full,
   output logic [NUM_LANES-1:0]        out_ready,
   input  logic [NUM_LANES-1:0][511:0] out_data,
@@ -66,12 +68,18 @@ module sgl_pl_arb #(
 
   assign aged_ready = out_valid & out_sop & out_aged;
 
-  // loaded lanes, lanes with every WQE slot in use and long waiters go first among aged ones
+  // Other lanes' aged packets rank at a boundary: 3 once the first beat has stood there for 3 ticks
+  // of a 32-cycle counter (65 to 96 cycles), 2 while the lane is fed and every WQE slot is in use,
+  // 1 while it is fed, else 0. A fed lane's host holds data beyond its next packet, so its credits
+  // keep the completion port busy while it has the bus; a full lane holds up the intake.
   logic [4:0]                tick;
-  logic [NUM_LANES-1:0][3:0] waited;
-  logic [NUM_LANES-1:0]      preferred;
+  logic [NUM_LANES-1:0][1:0] waited;
   logic [NUM_LANES-1:0]      others;
-  logic                      others_preferred;
+  logic [NUM_LANES-1:0]      rank_waited;
+  logic [NUM_LANES-1:0]      rank_full;
+  logic [NUM_LANES-1:0]      rank_fed;
+  logic [1:0]                others_rank;
+  logic [1:0]                owner_rank;
   logic                      owner_stays;
 
   // time at a boundary in steps of 32 cycles
@@ -83,25 +91,28 @@ module sgl_pl_arb #(
       tick <= tick + 5'd1;
       for (int l = 0; l < NUM_LANES; l++) begin
         if (!out_valid[l] || !out_sop[l] || out_ready[l])
-          waited[l] <= 4'd0;
+          waited[l] <= 2'd0;
         else if (&tick && !(&waited[l]))
-          waited[l] <= waited[l] + 4'd1;
+          waited[l] <= waited[l] + 2'd1;
       end
     end
   end
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    assign preferred[l] = out_loaded[l] || slots_full[l] || &waited[l];
-    assign others[l]    = owner != LANE_BITS'(l);
+    assign others[l]      = owner != LANE_BITS'(l);
+    assign rank_waited[l] = aged_ready[l] && others[l] && &waited[l];
   end
 
-  assign others_preferred = |(aged_ready & preferred & others);
-  assign candidates       = others_preferred ? aged_ready & preferred : aged_ready;
+  assign rank_full   = aged_ready & others & out_fed & slots_full;
+  assign rank_fed    = aged_ready & others & out_fed;
+  assign others_rank = |rank_waited ? 2'd3 : |rank_full ? 2'd2 : |rank_fed ? 2'd1 : 2'd0;
+  assign candidates  = |rank_waited ? rank_waited : |rank_full ? rank_full : |rank_fed ? rank_fed : aged_ready;
 
-  // A preferred owner keeps the bus at its packet end while no other lane's aged packet is
-  // preferred. A lane short of WQEs that took turns with a lane holding up the intake would run
-  // dry on the bus while the other landing FIFOs are full.
-  assign owner_stays = preferred[owner] && !others_preferred;
+  // At its packet end the owner keeps the bus only while it outranks every other lane's aged packet
+  // and its own next packet is aged with its first beat right behind, so that the grant never waits
+  // a cycle on a packet that is not ready while another lane's is.
+  assign owner_rank  = !out_fed[owner] ? 2'd0 : slots_full[owner] ? 2'd2 : 2'd1;
+  assign owner_stays = owner_rank > others_rank && out_next_aged[owner] && out_next_beat[owner];
 
   always_comb begin
     next_found = 1'b0;

@@ -41,6 +41,8 @@ module sgl_segmenter #(
   output logic        packet_ready,
   output logic        packet_aged,
   output logic        packet_age_aged,
+  output logic        next_packet_aged,
+  output logic        host_fed,
   input  logic [11:0] grant_age,
   output logic [$clog2(READ_WINDOW):0] reads_outstanding,
   output logic        idle
@@ -54,6 +56,12 @@ module sgl_segmenter #(
   // with the age register the period reaches 4,096 cycles, and the counts are wide enough for
   // a packet every cycle over four such periods
   localparam int HISTORY_BITS  = AGE_REGISTER ? 16 : SEQUENCE_BITS + 2;
+
+  // Beats of reads issued at least three copy periods ago that have not landed: the count is wide
+  // enough for the allowance and a beat every cycle over four of the longest periods. A lane is
+  // fed while that is 8 beats or more, about what its landing FIFO and stages hold.
+  localparam int FED_BITS  = $clog2(BEAT_ALLOWANCE + 4 * (AGE_REGISTER ? 4096 : 32)) + 2;
+  localparam int FED_BEATS = 8;
 
   // allowance counting the largest read, with and without a read issued last cycle
   localparam logic [BEAT_BITS-1:0] ALLOWANCE_ISSUED = BEAT_BITS'(BEAT_ALLOWANCE - 128);
@@ -304,6 +312,7 @@ module sgl_segmenter #(
   logic [HISTORY_BITS-1:0] aged_packets;
   logic       aged_one;
   logic       aged_two;
+  logic       aged_three;
 
   // the register's period counts down and is loaded at each copy, so a new value takes
   // effect at the next copy; the count starts at 31 to copy in step with the constant period,
@@ -335,10 +344,37 @@ module sgl_segmenter #(
     end
   end
 
+  logic [FED_BITS-1:0] beats_issued;
+  logic [FED_BITS-1:0] beats_landed;
+  logic [FED_BITS-1:0] issued_history [4];
+  logic [FED_BITS-1:0] issued_old;
+  logic [FED_BITS-1:0] host_beats;
+
+  assign issued_old = copy ? issued_history[2] : issued_history[3];
+  assign host_beats = issued_old - beats_landed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_issued <= '0;
+      beats_landed <= '0;
+      for (int i = 0; i < 4; i++)
+        issued_history[i] <= '0;
+    end else begin
+      beats_issued <= beats_issued + (issued ? FED_BITS'(issued_beats) : '0);
+      beats_landed <= beats_landed + FED_BITS'(beat_arrived);
+      if (copy) begin
+        issued_history[0] <= beats_issued;
+        for (int i = 1; i < 4; i++)
+          issued_history[i] <= issued_history[i-1];
+      end
+    end
+  end
+
   assign history_next = copy ? completed_history[2] : completed_history[3];
   assign aged_packets = history_next - packets_sent;
   assign aged_one = !aged_packets[HISTORY_BITS-1] && aged_packets != '0;
   assign aged_two = !aged_packets[HISTORY_BITS-1] && aged_packets > HISTORY_BITS'(1);
+  assign aged_three = !aged_packets[HISTORY_BITS-1] && aged_packets > HISTORY_BITS'(2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,6 +384,8 @@ module sgl_segmenter #(
         completed_history[i] <= '0;
       packet_aged <= 1'b0;
       packet_age_aged <= 1'b0;
+      next_packet_aged <= 1'b0;
+      host_fed <= 1'b0;
     end else begin
       packets_completed <= packets_completed + HISTORY_BITS'(info_push && info_data[16]);
       packets_sent <= packets_sent + HISTORY_BITS'(packet_sent);
@@ -360,6 +398,12 @@ module sgl_segmenter #(
       // one may still wait a host read latency for its data; the registered count keeps the
       // segmenter's boundary choice off this path, at the cost of a cycle's delay after a push
       packet_age_aged <= packet_sent ? aged_two : aged_one;
+      // the same for the packet after the oldest unsent one, which the arbiter reads at a packet end
+      next_packet_aged <= (packet_sent ? aged_three : aged_two) ||
+                          ((info_full_next || !allowance_ok_next) && complete_packets == COUNT_BITS'(1) && !info_push);
+      // the host holds data beyond the next packet, so the lane keeps the completion port busy
+      host_fed <= !host_beats[FED_BITS-1] && host_beats >= FED_BITS'(FED_BEATS) &&
+                  (packet_sent ? aged_three : aged_two);
       packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == '0 && !info_push);
     end
   end

@@ -697,11 +697,19 @@ module gorgonea_sgl_tb;
   localparam int unsigned RATE_LEAD_IN = 3000;
   localparam int unsigned RATE_WINDOW = 20000;
 
+  // The workload traffic at MTU 4 KB, or at the MTU code that +mtu= gives
   task automatic test_workload();
     int unsigned bytes;
     int unsigned traffic_start;
+    int unsigned mtu;
+    string figure;
     real gbps;
     max_cycles = 60000;
+    mtu = 4;
+    void'($value$plusargs("mtu=%d", mtu));
+    if (mtu > 4)
+      fail($sformatf("no MTU code %0d", mtu));
+    figure = mtu == 4 ? "payload_gbps" : $sformatf("payload_gbps_mtu%0d", 256 << mtu);
     if (!$test$plusargs("host_latency="))
       set_host_latency(100);
     note($sformatf("host read latency %0d cycles", u_host.latency));
@@ -722,7 +730,7 @@ module gorgonea_sgl_tb;
         elements.push_back(element_in(lane, 0, 65536, 64 * random_range(4, 64), 64));
         bytes += elements[i].len;
       end
-      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd4, elements));
+      u_wqe.send(model.inline_wqe(lane_qp(lane), 3'(mtu), elements));
     end
     traffic_start = u_packet.beats;
     wait (u_packet.beats > traffic_start);
@@ -739,9 +747,9 @@ module gorgonea_sgl_tb;
     if (model.pending() < NUM_LANES)
       note("the engine ran out of wqes before the window closed");
     gbps = u_packet.window_bytes * 8.0 / (u_packet.window_cycles * period_ns);
-    $display("FIGURE payload_gbps %0.2f", gbps);
+    $display("FIGURE %s %0.2f", figure, gbps);
     if (gbps < 755.0)
-      fail($sformatf("sustained payload rate %0.2f Gb/s, below the specified 755", gbps));
+      fail($sformatf("sustained payload rate %0.2f Gb/s at MTU code %0d, below the specified 755", gbps, mtu));
     note($sformatf("window %0d cycles, %0d payload bytes", u_packet.window_cycles, u_packet.window_bytes));
     drain();
     check_idle_ports("workload");
@@ -792,6 +800,79 @@ module gorgonea_sgl_tb;
     drain();
     check_idle_ports("tables");
     check_counters("tables");
+  endtask
+
+  // Table-fed 256 B elements, 64-byte aligned: tables of 4 to 16 entries, 30% of them ending in a
+  // chain entry to a further table, at MTU codes 0 to 4. The queue pairs take the uneven mix, or a
+  // uniform one with +mix=uniform.
+  function automatic sgl_wqe short_table_wqe(int lane);
+    bit [127:0] entries[$];
+    bit [127:0] tables[$][$];
+    bit [63:0] next_address;
+    int unsigned next_count;
+    do begin
+      int unsigned count;
+      bit chain;
+      count = random_range(4, 16);
+      chain = chance(30);
+      entries.delete();
+      for (int i = 0; i < count - int'(chain); i++)
+        entries.push_back(pack_element(element_in(lane, 0, 131072, 256, 64)));
+      tables.push_back(entries);
+      if (!chain)
+        break;
+    end while (1);
+    // the last table first, so that each table can point at the next
+    next_address = 0;
+    next_count = 0;
+    for (int level = tables.size() - 1; level >= 0; level--) begin
+      bit [63:0] address;
+      entries = tables[level];
+      if (level != tables.size() - 1)
+        entries.push_back(pack_pointer(next_address, 16'(next_count), 1));
+      address = model.allocate_table(entries.size(), random_range(0, 255));
+      model.write_table(address, entries);
+      next_address = address;
+      next_count = entries.size();
+    end
+    return model.table_wqe(lane_qp(lane), 3'(random_range(0, 4)), next_address, 16'(next_count));
+  endfunction
+
+  task automatic test_tables_short();
+    int unsigned first;
+    bit uniform;
+    bit done;
+    max_cycles = 60000;
+    uniform = $test$plusargs("mix=uniform");
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      make_region(lane, 0, 131072);
+    warm_up(0, 131072);
+    first = u_host.beats_sent;
+    done = 0;
+    fork
+      while (!done) begin
+        if (u_wqe.queue.size() < 4)
+          u_wqe.send(short_table_wqe(uniform ? random_range(0, NUM_LANES - 1) : uneven_lane()));
+        @(posedge clk);
+      end
+      begin
+        wait (u_host.beats_sent > first);
+        clocks(RATE_LEAD_IN);
+        u_host.window = 1;
+        clocks(RATE_WINDOW);
+        u_host.window = 0;
+        done = 1;
+      end
+    join
+    note($sformatf("completion port: %0d of %0d cycles with a beat ready carried one, window %0d cycles",
+                   u_host.used_cycles, u_host.ready_cycles, u_host.window_cycles));
+    $display("FIGURE cpl_use_pct_short_tables %0.2f", u_host.ready_cycles == 0 ? 0.0 :
+             100.0 * u_host.used_cycles / u_host.ready_cycles);
+    if (u_host.ready_cycles == 0 || 100.0 * u_host.used_cycles / u_host.ready_cycles < 99.0)
+      fail("completion port took a ready beat in under 99% of the window's cycles");
+    drain();
+    check_idle_ports("short tables");
+    check_counters("short tables");
   endtask
 
   task automatic test_short();
@@ -2190,7 +2271,7 @@ module gorgonea_sgl_tb;
     real gbps;
     bit [7:0] one_qp;
     bit done;
-    window = 5000;
+    window = kind == 1 ? 5000 : RATE_WINDOW;
     one_qp = lane_qp(NUM_LANES - 1);
     first = u_packet.beats;
     done = 0;
@@ -2203,7 +2284,7 @@ module gorgonea_sgl_tb;
         if (u_wqe.queue.size() < 8) begin
           element_t elements[$];
           int lane;
-          lane = kind == 1 ? NUM_LANES - 1 : random_range(0, NUM_LANES - 1);
+          lane = kind == 1 ? NUM_LANES - 1 : uneven_lane();
           for (int i = 0, count = kind == 2 ? 4 : random_range(1, 4); i < count; i++)
             elements.push_back(element_in(lane, 0, 65536, kind == 2 ? 256 : 64 * random_range(4, 64), 64));
           u_wqe.send(model.inline_wqe(kind == 1 ? one_qp : lane_qp(lane), 3'd4, elements));
@@ -2212,7 +2293,7 @@ module gorgonea_sgl_tb;
       end
       begin
         wait (u_packet.beats > first);
-        clocks(500);
+        clocks(kind == 1 ? 500 : RATE_LEAD_IN);
         u_packet.window_bytes = 0;
         u_packet.window_cycles = 0;
         u_packet.window = 1;
@@ -3131,6 +3212,7 @@ module gorgonea_sgl_tb;
     case (test)
       "workload": test_workload();
       "tables": test_tables();
+      "tables_short": test_tables_short();
       "short": test_short();
       "faults": test_faults();
       "credits": test_credits();
@@ -3164,5 +3246,7 @@ module gorgonea_sgl_tb;
       $display("BENCH FAIL: %0d errors", error_count);
     $finish;
   end
+
+
 
 endmodule
