@@ -212,6 +212,11 @@ set route_setup_limit 80
 # the mouths of the bank channels, and the router cleared routes of 47 tracks
 # (revision A) and of 106 (revision B, 7% less area) there to no violation.
 set route_overflow_limit 150
+# Revision B's global route of aea1b80's netlist ends 162 tracks over, most of
+# them above the prefetcher's hold registers beside the second context pair
+# (x = 40 to 80 um, y = 80 to 100 um), and the router cleared them to no
+# violation with setup met at SS (runs/grant_host_data.rst).
+if {$revision eq "B"} { set route_overflow_limit 200 }
 # The derivative's global route should end without overflow. Release 1.x's
 # plan ended with 5 to 8 tracks under the bank row and at bank pin edges, and
 # stepping 2's gates at the bank clock pins, their feed buffers and its spare
