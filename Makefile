@@ -166,7 +166,7 @@ sim:
 
 # workload and tables runs at more bench seeds, with misses listed in signoff/pending,
 # and the derivative's runs at a 1 us host
-SEED_TESTS = workload tables $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
+SEED_TESTS = workload tables tables_short $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
 # the derivative adds seed 14
 BENCH_SEEDS ?= 5 8 12 $(if $(filter DEEP,$(REVISION)),14)
 bench-seeds:
