@@ -1317,6 +1317,10 @@ module gorgonea_sgl_tb;
     end
     if (NUM_LANES > 2)
       grant_behind_loaded_lanes();
+    if (NUM_LANES > 1) begin
+      grant_uneven_lanes();
+      grant_handover_workload();
+    end
     check_idle_ports("grant between lanes");
     check_counters("grant between lanes");
   endtask
@@ -1346,7 +1350,10 @@ module gorgonea_sgl_tb;
     return 0;
   endfunction
 
-  function automatic bit first_beat_due(int lane, output int unsigned due, input bit stalled = 0);
+  // With lane_only the bus terms (the previous eop and a payload credit) are left out, so that
+  // due is when the first beat stands in the lane whoever holds the bus.
+  function automatic bit first_beat_due(int lane, output int unsigned due, input bit stalled = 0,
+                                        input bit lane_only = 0);
     sgl_wqe wqe;
     int unsigned stop;
     int unsigned last_read;
@@ -1393,9 +1400,9 @@ module gorgonea_sgl_tb;
     end
     if (last_read > due)
       due = last_read;
-    if (u_packet.last_eop > due)
+    if (u_packet.last_eop > due && !lane_only)
       due = u_packet.last_eop;
-    if (u_packet.credit_since > due)
+    if (u_packet.credit_since > due && !lane_only)
       due = u_packet.credit_since;
     due += PAYLOAD_BOUND;
     return 1;
@@ -1648,7 +1655,7 @@ module gorgonea_sgl_tb;
 
   // a lane's next packet is aged by a full window while it has reads to issue and its window is
   // full, or by its age 4P cycles after its last read
-  function automatic bit aged_at_ports(int lane);
+  function automatic bit aged_at_ports(int lane, bit stalled = 1);
     sgl_wqe wqe;
     int unsigned last_read;
     bit prompt;
@@ -1658,7 +1665,7 @@ module gorgonea_sgl_tb;
     if (wqe == null)
       return 0;
     if (!model.packet_timing(wqe, wqe.sent, cycle, last_read, prompt, ready, ends))
-      return window_full_from(lane, wqe, 1) != 0;
+      return window_full_from(lane, wqe, stalled) != 0;
     return cycle >= last_read + 4 * copy_period;
   endfunction
 
@@ -1734,6 +1741,316 @@ module gorgonea_sgl_tb;
       fail($sformatf("lane 0's full window waited behind %0d packets of one other lane, %0d in all", most, ahead));
     drain(40000);
     u_host.table_latency = 0;
+  endtask
+
+  // Waits and handovers of aged, ready packets, by aged_at_ports and first_beat_due without the
+  // bus terms. A lane's readiness only starts a count once both hold, which by the port contract
+  // is at least a cycle after the arbiter sees the same: a packet ages by 4P - 1 cycles after its
+  // last read on req_ (the segmenter counts it 2 cycles before req_ and registers the age), and a
+  // first beat due under the completion-to-payload bound stands in the output register 3 cycles
+  // before its due cycle, since 2 of the 8 are grant cycles.
+  localparam int unsigned WAIT_BOUND = 96;
+  // The waited count is registered and the eop edge that hands over is a cycle later, so a sop up
+  // to 2 cycles after the bound was chosen before it. Two more cycles allow a registered
+  // preference.
+  localparam int unsigned WAIT_MARGIN = 4;
+  // The arbiter chooses at the edge that takes the eop beat, from the cycle before pl_ shows it,
+  // and the first-beat hold is a registered copy of the first beat, which takes one more. A lane
+  // ready at the ports 3 cycles before the eop is then ready inside for at least 4, so the arbiter
+  // has 2 cycles to spare.
+  localparam int unsigned HANDOVER_MARGIN = 3;
+  // the arbiter's count trails the builder's by a credit in its pin register and the beat shown
+  localparam int unsigned HANDOVER_CREDITS = 3;
+
+  bit arbiter_watch = 0;
+  int unsigned ready_since[NUM_LANES];
+  int unsigned packets_after_bound[NUM_LANES][NUM_LANES];
+  bit handover_owed = 0;
+  bit handover_unsure = 0;
+  int handover_from = 0;
+  int handover_to = 0;
+  int unsigned handover_ready = 0;
+  bit bus_idle_before = 0;
+  int unsigned credits_before = 0;
+  int unsigned handover_bubbles = 0;
+  int unsigned unsure_bubbles = 0;
+  int unsigned unsure_cycles = 0;
+  int unsigned idle_after_bound = 0;
+  int unsigned waits_timed = 0;
+  int unsigned waits_dropped = 0;
+  int unsigned wait_longest = 0;
+  int unsigned lane_wait_longest[NUM_LANES];
+  int unsigned wait_longest_sop = 0;
+  int wait_longest_lane = 0;
+  int unsigned most_after_bound = 0;
+  int unsigned waits_over_bound = 0;
+  string first_bubble = "";
+  string first_unsure = "";
+  string first_over_bound = "";
+  string first_idle = "";
+
+  function automatic void arbiter_watch_start();
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      ready_since[lane] = 0;
+      lane_wait_longest[lane] = 0;
+      for (int other = 0; other < NUM_LANES; other++)
+        packets_after_bound[lane][other] = 0;
+    end
+    handover_owed = 0;
+    handover_unsure = 0;
+    bus_idle_before = 0;
+    handover_bubbles = 0;
+    unsure_bubbles = 0;
+    unsure_cycles = 0;
+    idle_after_bound = 0;
+    waits_timed = 0;
+    waits_dropped = 0;
+    wait_longest = 0;
+    wait_longest_sop = 0;
+    most_after_bound = 0;
+    waits_over_bound = 0;
+    first_bubble = "";
+    first_unsure = "";
+    first_over_bound = "";
+    first_idle = "";
+    arbiter_watch = 1;
+  endfunction
+
+  // 1 while the lane's next packet is aged and its first beat stands in the lane, 2 while the
+  // ports cannot tell, 0 otherwise
+  function automatic int lane_readiness(int lane);
+    sgl_wqe wqe;
+    int unsigned due;
+    int unsigned stop;
+    int unsigned last_read;
+    bit prompt;
+    bit ready;
+    bit ends;
+    wqe = model.open_message(lane);
+    if (wqe == null || wqe.in_packet || wqe.sent >= wqe.deliver)
+      return 0;
+    if (wqe.fault != CODE_OK)
+      return 2;
+    if (!aged_at_ports(lane, 0) || !first_beat_due(lane, due, 0, 1) || cycle < due)
+      return 0;
+    // copies taken under an earlier period
+    if (model.packet_timing(wqe, wqe.sent, cycle, last_read, prompt, ready, ends) && last_read < u_packet.age_settled)
+      return 2;
+    // the lane holds back an eom beat while it holds two statuses, which sts_ shows only later
+    stop = wqe.sent + wqe.mtu < wqe.deliver ? wqe.sent + wqe.mtu : wqe.deliver;
+    if (stop == wqe.deliver && stop - wqe.sent <= 64 && model.lane_status[lane].size() >= 2)
+      return 2;
+    return 1;
+  endfunction
+
+  // sampled on the falling edge, as the idle count above
+  always @(negedge clk) begin
+    if (arbiter_watch && rst_n === 1'b1) begin
+      bit beat;
+      int shown;
+      int readiness[NUM_LANES];
+      beat = pl_valid === 1'b1;
+      shown = pl_wqe[23:16] % NUM_LANES;
+
+      // the cycle after an eop
+      if (handover_owed && !beat) begin
+        handover_bubbles++;
+        if (first_bubble == "")
+          first_bubble = $sformatf("lane %0d's eop at %0d and no beat at %0d, lane %0d aged and ready from %0d",
+                                   handover_from, cycle - 1, cycle, handover_to, handover_ready);
+      end else if (handover_unsure && !beat) begin
+        unsure_bubbles++;
+        if (first_unsure == "")
+          first_unsure = $sformatf("no beat at %0d after lane %0d's eop, beside lane %0d, which the ports cannot judge",
+                                   cycle, handover_from, handover_to);
+      end
+      handover_owed = 0;
+      handover_unsure = 0;
+
+      // a sop closes the lane's wait and counts against the other waits past the bound
+      if (beat && pl_sop === 1'b1) begin
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          if (lane == shown || ready_since[lane] == 0 || cycle < ready_since[lane] + WAIT_BOUND + WAIT_MARGIN)
+            continue;
+          packets_after_bound[lane][shown]++;
+          if (packets_after_bound[lane][shown] > most_after_bound)
+            most_after_bound = packets_after_bound[lane][shown];
+          if (packets_after_bound[lane][shown] == 2) begin
+            waits_over_bound++;
+            if (first_over_bound == "")
+              first_over_bound = $sformatf("lane %0d ready from %0d, lane %0d's second sop past the bound at %0d", lane,
+                                           ready_since[lane], shown, cycle);
+          end
+        end
+        if (ready_since[shown] != 0) begin
+          waits_timed++;
+          if (cycle - ready_since[shown] > lane_wait_longest[shown])
+            lane_wait_longest[shown] = cycle - ready_since[shown];
+          if (cycle - ready_since[shown] > wait_longest) begin
+            wait_longest = cycle - ready_since[shown];
+            wait_longest_lane = shown;
+            wait_longest_sop = cycle;
+          end
+        end
+        ready_since[shown] = 0;
+        for (int other = 0; other < NUM_LANES; other++)
+          packets_after_bound[shown][other] = 0;
+      end
+
+      // readiness, except for the lane whose sop is shown, which the builder takes at the next edge
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        readiness[lane] = beat && pl_sop === 1'b1 && lane == shown ? 0 : lane_readiness(lane);
+        if (readiness[lane] == 2)
+          unsure_cycles++;
+        if (readiness[lane] == 1) begin
+          if (ready_since[lane] == 0)
+            ready_since[lane] = cycle;
+        end else if (ready_since[lane] != 0 && !(beat && pl_sop === 1'b1 && lane == shown)) begin
+          waits_dropped++;
+          ready_since[lane] = 0;
+          for (int other = 0; other < NUM_LANES; other++)
+            packets_after_bound[lane][other] = 0;
+        end
+      end
+
+      // an eop with another lane ready long enough and credits to spare owes a beat next cycle
+      if (beat && pl_eop === 1'b1 && u_packet.available >= HANDOVER_CREDITS)
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          if (lane == shown)
+            continue;
+          if (readiness[lane] == 1 && ready_since[lane] + HANDOVER_MARGIN <= cycle && !handover_owed) begin
+            handover_owed = 1;
+            handover_from = shown;
+            handover_to = lane;
+            handover_ready = ready_since[lane];
+          end
+          if (readiness[lane] == 2 && !handover_unsure && !handover_owed) begin
+            handover_unsure = 1;
+            handover_from = shown;
+            handover_to = lane;
+          end
+        end
+
+      // two idle cycles at a boundary beside a packet past the bound
+      if (!beat && bus_idle_before && u_packet.open_lane < 0 && credits_before >= HANDOVER_CREDITS)
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          if (ready_since[lane] != 0 && cycle >= ready_since[lane] + WAIT_BOUND + WAIT_MARGIN + 1) begin
+            idle_after_bound++;
+            if (first_idle == "")
+              first_idle = $sformatf("bus idle at %0d and %0d with lane %0d's packet aged and ready from %0d",
+                                     cycle - 1, cycle, lane, ready_since[lane]);
+            break;
+          end
+      bus_idle_before = !beat;
+      credits_before = u_packet.available;
+    end
+  end
+
+  function automatic void arbiter_watch_stop();
+    string longest;
+    arbiter_watch = 0;
+    if (first_bubble != "")
+      note($sformatf("first handover bubble: %s", first_bubble));
+    if (first_unsure != "")
+      note($sformatf("first bubble the ports cannot judge: %s", first_unsure));
+    if (first_over_bound != "")
+      note($sformatf("first wait past the bound: %s", first_over_bound));
+    if (first_idle != "")
+      note($sformatf("first idle bus past the bound: %s", first_idle));
+    note($sformatf("%0d waits timed, %0d ended without a sop; longest %0d cycles, lane %0d's sop at %0d",
+                   waits_timed, waits_dropped, wait_longest, wait_longest_lane, wait_longest_sop));
+    note($sformatf("%0d cycles with a lane that the ports cannot judge", unsure_cycles));
+    longest = "";
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      longest = {longest, $sformatf(" %0d", lane_wait_longest[lane])};
+    note($sformatf("longest wait of each lane from lane 0:%s; most packets of one lane past the bound %0d",
+                   longest, most_after_bound));
+  endfunction
+
+  // Lane 0 takes WQEs of four 256 B elements at MTU 256 B in turn with 4 KB WQEs (two pages at MTU
+  // 4 KB) of the other lanes, one lane after another. Lane 0's short reads keep it loaded and the
+  // lanes fill their WQE slots, so a loaded or full lane keeps the grant at its packet ends while
+  // another lane's aged packet waits.
+  task automatic grant_uneven_lanes();
+    int unsigned stop;
+    int large_lane;
+    bit short_turn;
+    set_host_latency(100);
+    wait_until(u_packet.age_settled);
+    max_cycles = cycle + 60000;
+    // beats inside a packet are held to the completion-to-payload bound, which the packet counts
+    // leave open
+    model.latency_check = 1;
+    model.latency_max = 0;
+    arbiter_watch_start();
+    stop = cycle + 12000;
+    short_turn = 1;
+    large_lane = 1;
+    while (cycle < stop) begin
+      if (u_wqe.queue.size() < 2) begin
+        element_t elements[$];
+        if (short_turn) begin
+          for (int i = 0; i < 4; i++)
+            elements.push_back(element_in(0, 1, 131072, 256, 256));
+          u_wqe.send(model.inline_wqe(lane_qp(0), 3'd0, elements));
+        end else begin
+          for (int i = 0; i < 2; i++)
+            elements.push_back(element_in(large_lane, 1, 131072, 4096, 4096));
+          u_wqe.send(model.inline_wqe(lane_qp(large_lane), 3'd4, elements));
+          large_lane = large_lane % (NUM_LANES - 1) + 1;
+        end
+        short_turn = !short_turn;
+      end
+      @(posedge clk);
+    end
+    drain(40000);
+    arbiter_watch_stop();
+    model.latency_check = 0;
+    note($sformatf("completion beat to payload beat at most %0d cycles", model.latency_max));
+    $display("FIGURE grant_wait_max_cycles %0d", wait_longest);
+    $display("FIGURE grant_wait_packets_past_bound %0d", most_after_bound);
+    $display("FIGURE grant_handover_bubbles %0d", handover_bubbles);
+    if (handover_bubbles != 0)
+      fail($sformatf("%0d handover bubbles beside an aged, ready packet of another lane", handover_bubbles));
+    if (waits_over_bound != 0)
+      fail($sformatf("%0d waits of aged, ready packets saw two packets of one lane start past %0d cycles",
+                     waits_over_bound, WAIT_BOUND));
+    if (idle_after_bound != 0)
+      fail($sformatf("bus idle at a boundary for %0d cycles beside a packet past the %0d-cycle bound",
+                     idle_after_bound, WAIT_BOUND));
+    if (unsure_cycles != 0 || unsure_bubbles != 0)
+      fail($sformatf("the ports could not judge a lane in %0d cycles, %0d of them at a handover", unsure_cycles,
+                     unsure_bubbles));
+  endtask
+
+  // the workload's traffic at MTU 256 B, where most handovers meet a lane with a packet ready
+  task automatic grant_handover_workload();
+    int unsigned stop;
+    set_host_latency(100);
+    wait_until(u_packet.age_settled);
+    max_cycles = cycle + 60000;
+    arbiter_watch_start();
+    stop = cycle + 12000;
+    while (cycle < stop) begin
+      if (u_wqe.queue.size() < 2) begin
+        element_t elements[$];
+        int lane;
+        lane = uneven_lane();
+        for (int i = 0, count = random_range(1, 4); i < count; i++)
+          elements.push_back(element_in(lane, 1, 131072, 64 * random_range(4, 64), 64));
+        u_wqe.send(model.inline_wqe(lane_qp(lane), 3'd0, elements));
+      end
+      @(posedge clk);
+    end
+    drain(40000);
+    arbiter_watch_stop();
+    $display("FIGURE grant_workload_handover_bubbles %0d", handover_bubbles);
+    if (handover_bubbles != 0)
+      fail($sformatf("workload at MTU 256 B: %0d handover bubbles beside an aged, ready packet of another lane",
+                     handover_bubbles));
+    if (unsure_bubbles != 0)
+      fail($sformatf("workload at MTU 256 B: %0d bubbles beside a lane that the ports cannot judge",
+                     unsure_bubbles));
   endtask
 
   task automatic test_allowance();
