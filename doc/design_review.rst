@@ -396,11 +396,10 @@ review found one medium and two minor faults.
        (section Rates). It costs one cycle at each such handover and stays within G1's
        2 cycles.
      - minor
-     - Open. The lane must tell the arbiter whether its next packet is aged, so that the grant
-       stays at a packet end only on a lane whose next packet can start. Until then the
-       specification states that such a handover costs one cycle (section Rates).
-     - none in the testbench yet; a directed phase on the arbiter alone, outside the project,
-       read 1 idle cycle on 4bd2429 and 0 on e93b6f3
+     - Mended in aea1b80: the lane tells the arbiter whether its next packet but one is aged
+       and whether a beat follows the end beat, and the owner keeps the grant only then.
+     - the grant runs' handover check (``test_grant_latency``); a directed phase on the arbiter
+       alone, outside the project, read 1 idle cycle on 4bd2429 and 0 on e93b6f3
    * - U2
      - Revision A, two lanes, MTU 256 B, the workload run's elements (256 B to 4 KB) and
        queue-pair mix (lane 0 at 40%). The rate is 749.80 to 754.41 Gb/s at bench seeds 1 to
@@ -410,12 +409,10 @@ review found one medium and two minor faults.
        e93b6f3). MTU 512 B to 4 KB pass at seeds 1 to 8, four lanes at MTU 256 B pass
        (755.16), and so does the derivative (755.27, seed 1).
      - medium
-     - Open. Letting only full lanes keep the grant still misses at MTU 256 B (750.21 to
-       754.56 at seeds 1 to 8) and passes at 4 KB. The fix must also remove the other idle
-       cycles at short packets, and it goes with U1's fix.
-     - none in the testbench yet; the specification's workload traffic is at MTU 4 KB, where
-       every bench seed reads 755.27 Gb/s, and the 256 B figures come from a copy of the
-       workload run with its MTU set to 256 B
+     - Mended in aea1b80 with U1: lanes rank by whether the host holds their data. The
+       workload at MTU 256 B reads 755.27 Gb/s at seeds 1, 5, 8, 12 and 14 (run record Payload
+       grant by host data).
+     - ``+test=workload +mtu=0`` in ``tests/cases``, in ``make sim`` and ``make bench-seeds``
    * - U3
      - Revision A. Lane 1 streams page-aligned 4 KB elements at MTU 4 KB. Its allowance of 256
        beats admits 4 reads, so it never reaches 16 reads outstanding, although it has up to
@@ -429,8 +426,7 @@ review found one medium and two minor faults.
        for preferring loaded lanes does not, because the count of reads measures the read
        size and not the data at the host.
      - minor
-     - Open. Count a lane as loaded by its beats outstanding and not by its reads, or let only
-       full lanes keep the grant. Until then a lane that is neither loaded nor full gets one
-       packet per wait of up to 480 cycles while a loaded lane has aged packets ready.
-     - none in the testbench yet; the figures come from a directed phase on the arbiter
-       alone, outside the project
+     - Mended in aea1b80: the loaded flag is gone, a lane ranks by the beats that its host
+       holds, and a packet that has waited 65 to 96 cycles goes first.
+     - the grant runs' wait-bound check (``test_grant_latency``); the figures above come from
+       a directed phase on the arbiter alone, outside the project
