@@ -336,7 +336,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 # the runs of tests/cases/gorgonea_sgl.runs, which sign-off's bench leaves out
-OWN_RUNS := flush_credit apb_reset_access xlate_fault_drop
+# (workload takes the MTU 256 B run beside sign-off's own workload run)
+OWN_RUNS := flush_credit apb_reset_access xlate_fault_drop workload tables_short
 ci-function:
 	$(MAKE) --no-print-directory mutant-formal req-info-test mem-gate-test mem-gate-test-bad
 	signoff run signoff/gorgonea_sgl.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_a
