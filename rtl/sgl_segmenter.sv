@@ -58,9 +58,12 @@ module sgl_segmenter #(
   localparam int HISTORY_BITS  = AGE_REGISTER ? 16 : SEQUENCE_BITS + 2;
 
   // Beats of reads issued at least three copy periods ago that have not landed: the count is wide
-  // enough for the allowance and a beat every cycle over four of the longest periods. A lane is
-  // fed while that is 8 beats or more, about what its landing FIFO and stages hold.
-  localparam int FED_BITS  = $clog2(BEAT_ALLOWANCE + 4 * (AGE_REGISTER ? 4096 : 32)) + 2;
+  // enough for the allowance and a beat every cycle over four periods. A lane is fed while that is
+  // 8 beats or more, about what its landing FIFO and stages hold, and the packet after its next
+  // one is aged. With the age register the periods reach 4,096 cycles and the counts 17 bits,
+  // so there the packet after the next one alone makes a lane fed.
+  localparam bit FED_BY_BEATS = !AGE_REGISTER;
+  localparam int FED_BITS  = $clog2(BEAT_ALLOWANCE + 4 * 32) + 2;
   localparam int FED_BEATS = 8;
 
   // allowance counting the largest read, with and without a read issued last cycle
@@ -344,30 +347,37 @@ module sgl_segmenter #(
     end
   end
 
-  logic [FED_BITS-1:0] beats_issued;
-  logic [FED_BITS-1:0] beats_landed;
-  logic [FED_BITS-1:0] issued_history [4];
-  logic [FED_BITS-1:0] issued_old;
-  logic [FED_BITS-1:0] host_beats;
+  logic host_beats_fed;
 
-  assign issued_old = copy ? issued_history[2] : issued_history[3];
-  assign host_beats = issued_old - beats_landed;
+  if (FED_BY_BEATS) begin : g_fed_beats
+    logic [FED_BITS-1:0] beats_issued;
+    logic [FED_BITS-1:0] beats_landed;
+    logic [FED_BITS-1:0] issued_history [4];
+    logic [FED_BITS-1:0] issued_old;
+    logic [FED_BITS-1:0] host_beats;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beats_issued <= '0;
-      beats_landed <= '0;
-      for (int i = 0; i < 4; i++)
-        issued_history[i] <= '0;
-    end else begin
-      beats_issued <= beats_issued + (issued ? FED_BITS'(issued_beats) : '0);
-      beats_landed <= beats_landed + FED_BITS'(beat_arrived);
-      if (copy) begin
-        issued_history[0] <= beats_issued;
-        for (int i = 1; i < 4; i++)
-          issued_history[i] <= issued_history[i-1];
+    assign issued_old = copy ? issued_history[2] : issued_history[3];
+    assign host_beats = issued_old - beats_landed;
+    assign host_beats_fed = !host_beats[FED_BITS-1] && host_beats >= FED_BITS'(FED_BEATS);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beats_issued <= '0;
+        beats_landed <= '0;
+        for (int i = 0; i < 4; i++)
+          issued_history[i] <= '0;
+      end else begin
+        beats_issued <= beats_issued + (issued ? FED_BITS'(issued_beats) : '0);
+        beats_landed <= beats_landed + FED_BITS'(beat_arrived);
+        if (copy) begin
+          issued_history[0] <= beats_issued;
+          for (int i = 1; i < 4; i++)
+            issued_history[i] <= issued_history[i-1];
+        end
       end
     end
+  end else begin : g_fed_packets
+    assign host_beats_fed = 1'b1;
   end
 
   assign history_next = copy ? completed_history[2] : completed_history[3];
@@ -402,8 +412,7 @@ module sgl_segmenter #(
       next_packet_aged <= (packet_sent ? aged_three : aged_two) ||
                           ((info_full_next || !allowance_ok_next) && complete_packets == COUNT_BITS'(1) && !info_push);
       // the host holds data beyond the next packet, so the lane keeps the completion port busy
-      host_fed <= !host_beats[FED_BITS-1] && host_beats >= FED_BITS'(FED_BEATS) &&
-                  (packet_sent ? aged_three : aged_two);
+      host_fed <= host_beats_fed && (packet_sent ? aged_three : aged_two);
       packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == '0 && !info_push);
     end
   end
