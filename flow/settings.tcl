@@ -97,8 +97,9 @@ set info_clearance 4.32
 # Placed cells may fill each of the derivative's bands up to this share of
 # the rows left free of taps there. Revision B's south band was placed at
 # 0.80 and routed; the derivative's, with the same two slabs in a die 2.4%
-# narrower, was placed at 0.862 and routed with no violation and timing met.
-set band_density 0.87
+# narrower, was placed at 0.862, and on release 2.2's netlist at 0.871, and
+# each routed with no violation and timing met.
+set band_density 0.88
 
 # power grid
 set rail_width 0.018
@@ -184,11 +185,13 @@ set macro_gate_input_slew [expr {$revision ne "DEEP"}]
 set macro_gate_early 20
 set macro_gate_delays {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 # Gates that share a tree net above the leaves, this many or more, take a
-# clock buffer of their own, of one of these sizes. Revision A keeps its
-# gates on the tree nets (0): its port registers stayed within 23 ps of their
-# mean that way, and with feed buffers its bank write data paths missed
-# setup by 111 ps on global routes.
-set macro_gate_group [expr {$revision eq "A" ? 0 : 2}]
+# clock buffer of their own, of one of these sizes. With feed buffers for
+# groups of 2, revision A's bank write data paths missed setup by 111 ps on
+# global routes (release 2.1), and with every gate on the tree 9 gates on one
+# BUFx16f net above five leaves put its port registers 54 ps after their
+# mean (release 2.2's netlist), so A buffers groups of 6 or more: 15.1 ps
+# from the mean at SS and setup met on that netlist.
+set macro_gate_group [expr {$revision eq "A" ? 6 : 2}]
 set macro_feed_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The fast corner reads hold with estimated wires, so a little is kept in hand.
 set hold_margin 0
