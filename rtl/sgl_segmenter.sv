@@ -347,37 +347,31 @@ module sgl_segmenter #(
     end
   end
 
-  logic host_beats_fed;
+  // without FED_BY_BEATS nothing reads these counts, and synthesis leaves them out
+  logic [FED_BITS-1:0] beats_issued;
+  logic [FED_BITS-1:0] beats_landed;
+  logic [FED_BITS-1:0] issued_history [4];
+  logic [FED_BITS-1:0] issued_old;
+  logic [FED_BITS-1:0] host_beats;
 
-  if (FED_BY_BEATS) begin : g_fed_beats
-    logic [FED_BITS-1:0] beats_issued;
-    logic [FED_BITS-1:0] beats_landed;
-    logic [FED_BITS-1:0] issued_history [4];
-    logic [FED_BITS-1:0] issued_old;
-    logic [FED_BITS-1:0] host_beats;
+  assign issued_old = copy ? issued_history[2] : issued_history[3];
+  assign host_beats = issued_old - beats_landed;
 
-    assign issued_old = copy ? issued_history[2] : issued_history[3];
-    assign host_beats = issued_old - beats_landed;
-    assign host_beats_fed = !host_beats[FED_BITS-1] && host_beats >= FED_BITS'(FED_BEATS);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        beats_issued <= '0;
-        beats_landed <= '0;
-        for (int i = 0; i < 4; i++)
-          issued_history[i] <= '0;
-      end else begin
-        beats_issued <= beats_issued + (issued ? FED_BITS'(issued_beats) : '0);
-        beats_landed <= beats_landed + FED_BITS'(beat_arrived);
-        if (copy) begin
-          issued_history[0] <= beats_issued;
-          for (int i = 1; i < 4; i++)
-            issued_history[i] <= issued_history[i-1];
-        end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_issued <= '0;
+      beats_landed <= '0;
+      for (int i = 0; i < 4; i++)
+        issued_history[i] <= '0;
+    end else begin
+      beats_issued <= beats_issued + (issued ? FED_BITS'(issued_beats) : '0);
+      beats_landed <= beats_landed + FED_BITS'(beat_arrived);
+      if (copy) begin
+        issued_history[0] <= beats_issued;
+        for (int i = 1; i < 4; i++)
+          issued_history[i] <= issued_history[i-1];
       end
     end
-  end else begin : g_fed_packets
-    assign host_beats_fed = 1'b1;
   end
 
   assign history_next = copy ? completed_history[2] : completed_history[3];
@@ -412,7 +406,8 @@ module sgl_segmenter #(
       next_packet_aged <= (packet_sent ? aged_three : aged_two) ||
                           ((info_full_next || !allowance_ok_next) && complete_packets == COUNT_BITS'(1) && !info_push);
       // the host holds data beyond the next packet, so the lane keeps the completion port busy
-      host_fed <= host_beats_fed && (packet_sent ? aged_three : aged_two);
+      host_fed <= (!FED_BY_BEATS || (!host_beats[FED_BITS-1] && host_beats >= FED_BITS'(FED_BEATS))) &&
+                  (packet_sent ? aged_three : aged_two);
       packet_aged <= (packet_sent ? aged_two : aged_one) || ((info_full_next || !allowance_ok_next) && complete_packets == '0 && !info_push);
     end
   end
