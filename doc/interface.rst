@@ -333,9 +333,9 @@ As the last beat of a packet is sent, the grant moves to another lane whose next
 preferred and ready. It takes first a lane whose packet has waited 65 to 96 cycles at a
 boundary, then a fed lane that is full (every WQE slot in use, 16 or 32 at ``NUM_LANES`` = 2,
 see Lanes and order), then a fed lane, then any, round robin within each of these from the
-last lane. A lane is fed while its read requests issued ``4P`` cycles earlier or before (from
-``3P + 1``, by the same copies) have 8 completion beats or more still to return, and the packet
-after its next one is preferred by its age. The last lane keeps the grant only while it ranks
+last lane. A lane is fed while the packet after its next one is preferred by its age and, in
+revisions A and B, its read requests issued ``4P`` cycles earlier or before (from ``3P + 1``, by
+the same copies) have 8 completion beats or more still to return. The last lane keeps the grant only while it ranks
 above every other lane with a preferred, ready packet (fed and full above fed, fed above
 neither), and its own next packet is preferred and follows without a gap; otherwise the grant
 moves with the last beat, and the next packet's first beat is on ``pl_`` in the following
