@@ -152,8 +152,14 @@ checkout whose results are quoted in the commit that made it:
 * Revision A's tree put 9 SRAM clock gates on one BUFx16f net above five leaves, and its port
   registers' late end 54 ps after their mean at SS (own clock tree check, 68.7 ps skew, limit
   33.9 ps). A now puts groups of 6 or more gates behind feed buffers, where release 2.1 had
-  found that groups of 2 cost its bank write paths 111 ps of setup; the trial build passed the
-  own check at 15.1 ps from the mean and the flow gate at +5.28 ps setup (cd912c1).
+  found that groups of 2 cost its bank write paths 111 ps of setup; the trial build, on the
+  netlist with the beat counts in a generate block, passed the own check at 15.1 ps from the
+  mean and the flow gate at +5.28 ps setup (cd912c1). On the released netlist (cf1fa92) A's port
+  registers end 29.7 ps from their mean at SS, but 9 gated SRAM clock pins of the prefetch banks
+  35.1 to 42.4 ps after it, over the own check's 33.9 ps (TT and FF pass); its flow gate passes
+  at +4.66 ps setup (SS) and +6.82 ps hold (FF). A further trial that aimed A's pins 15 ps early,
+  as B and the derivative do, left 3 pins at 34.5 to 36.2 ps and the port registers at 27.7 ps,
+  so the layout keeps the aim of 0 ps and the miss is open.
 * The derivative's south band was placed at 87.1% of its free rows, against the ceiling of
   87% that its 86.2% placement of release 1.x had set, and routed with 10 tracks of overflow,
   no violation and +16.0 ps setup at SS; the ceiling is 88% (cd912c1).

@@ -97,3 +97,7 @@ s2_deep_target_minus15,f0562b8 (flow uncommitted),ECO and finish (GDS),15.6,,6.4
 r21_a,8e08de4,ECO and finish (GDS),6.8,,6.4,26,0,,
 r21_b,8e08de4,ECO and finish (GDS),5.2,,6.1,29,0,,
 r21_deep,8e08de4,ECO and finish (GDS),14.6,,6.1,14,0,,
+r22_b_trial,aea1b80,route (global),-19.9,,3.5,162,,,
+r22_a,cf1fa92,ECO and finish (GDS),4.66,,6.82,22,0,,
+r22_b,cf1fa92,ECO and finish (GDS),6.54,,6.13,162,0,,
+r22_deep,cf1fa92,ECO and finish (GDS),16.00,,6.20,10,0,,
