@@ -74,8 +74,8 @@ own clock tree check                          B and the derivative pass in both 
                                               A fails at SS in ``func``: port registers 29.7 ps from
                                               their mean, 9 gated SRAM clock pins 35.1 to 42.4 ps
                                               after it (limit 33.9 ps); TT, FF and ``shift`` pass
-SLVT share, utilization, scan shift, spares   pass at B and the derivative (scan-inserted cells 57.1%
-                                              of B's free area, 57.3% of the derivative's)
+SLVT share, utilization, scan shift, spares   pass at every level (SLVT 5.6, 6.1 and 5.7%; scan-inserted
+                                              cells 57.1% of B's free area, 57.3% of the derivative's)
 floorplan check, every level                  pass; the derivative's south band at 87.1% of its free
                                               rows against the 88% ceiling
 pins against release 1.3, every level         pass (1,781, 1,781 and 1,789 pins and the die area)
