@@ -68,12 +68,17 @@ module sgl_pl_arb #(
 
   assign aged_ready = out_valid & out_sop & out_aged;
 
-  // Other lanes' aged packets rank at a boundary: 3 once the first beat has stood there for 3 ticks
-  // of a 32-cycle counter (65 to 96 cycles), 2 while the lane is fed and every WQE slot is in use,
-  // 1 while it is fed, else 0. A fed lane's host holds data beyond its next packet, so its credits
-  // keep the completion port busy while it has the bus; a full lane holds up the intake.
-  logic [4:0]                tick;
-  logic [NUM_LANES-1:0][1:0] waited;
+  // Other lanes' aged packets rank at a boundary: 3 once the first beat has stood there for all
+  // ticks of the waited count (32 cycles each), 2 while the lane is fed and every WQE slot is in
+  // use, 1 while it is fed, else 0. A fed lane's host holds data beyond its next packet, so its
+  // credits keep the completion port busy while it has the bus; a full lane holds up the intake.
+  // At four lanes the count runs 15 ticks (449 to 480 cycles), because each packet that it sends
+  // ahead of fed lanes idles the completion port for about 7 cycles while three landing FIFOs
+  // are full; at two lanes it runs 3 (65 to 96 cycles).
+  localparam int WAIT_BITS = NUM_LANES > 2 ? 4 : 2;
+
+  logic [4:0]                          tick;
+  logic [NUM_LANES-1:0][WAIT_BITS-1:0] waited;
   logic [NUM_LANES-1:0]      others;
   logic [NUM_LANES-1:0]      rank_waited;
   logic [NUM_LANES-1:0]      rank_full;
@@ -91,9 +96,9 @@ module sgl_pl_arb #(
       tick <= tick + 5'd1;
       for (int l = 0; l < NUM_LANES; l++) begin
         if (!out_valid[l] || !out_sop[l] || out_ready[l])
-          waited[l] <= 2'd0;
+          waited[l] <= '0;
         else if (&tick && !(&waited[l]))
-          waited[l] <= waited[l] + 2'd1;
+          waited[l] <= waited[l] + 1'b1;
       end
     end
   end
