@@ -165,13 +165,15 @@ sim:
 	  $(if $(SIM_TESTS),--tests $(SIM_TESTS)) --out $(BUILD)/sim/$(REVISION)_lanes$(LANES)
 
 # workload and tables runs at more bench seeds, with misses listed in signoff/pending,
-# and the derivative's runs at a 1 us host
+# and the derivative's runs at a 1 us host, THREADS runs at once
 SEED_TESTS = workload tables tables_short $(if $(filter DEEP,$(REVISION)),workload_1us miss_1us)
-# the derivative adds seed 14
-BENCH_SEEDS ?= 5 8 12 $(if $(filter DEEP,$(REVISION)),14)
+# Seeds 4, 6, 10, 15 and 16 are among those at which the table-fed 256 B run on the uneven
+# queue-pair mix fell below 99% with four table walkers (A at 4, 5, 6, 10 and 16 of seeds 1 to
+# 16, the derivative at 4, 12, 15 and 16); the derivative adds seed 14.
+BENCH_SEEDS ?= 4 5 6 8 10 12 15 16 $(if $(filter DEEP,$(REVISION)),14)
 bench-seeds:
 	python3 scripts/run_bench.py --simulator "$(SIM) --seed $(SEED)" --design $(DESIGN) --lanes $(LANES) --tests $(SEED_TESTS) \
-	  --seeds $(BENCH_SEEDS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
+	  --seeds $(BENCH_SEEDS) --jobs $(THREADS) --out $(BUILD)/sim/$(REVISION)_seeds_lanes$(LANES)
 
 # request-info FIFO in SRAM against a reference queue, at three seeds
 .PHONY: req-info-test

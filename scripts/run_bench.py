@@ -9,6 +9,7 @@ gorgonea_sgl_b.
 """
 
 import argparse
+import concurrent.futures
 import fnmatch
 import json
 import re
@@ -62,6 +63,7 @@ def main():
     parser.add_argument("--period-ns", default="0.6779")
     parser.add_argument("--seeds", type=int, nargs="+", help="bench +seed values, each added to every run")
     parser.add_argument("--tests", nargs="+", help="only the runs whose +test= is one of these")
+    parser.add_argument("--jobs", type=int, default=1, help="runs at once; results print in run order")
     args = parser.parse_args()
 
     design = json.loads(args.design.read_text())
@@ -86,15 +88,21 @@ def main():
     if not runs:
         sys.exit(f"no run of {args.design} matches --tests")
 
+    def simulate(plusargs):
+        command = [*shlex.split(args.simulator), "-f", str(files), "--top", design["bench"]["top"],
+                   f"+define+SGL_NUM_LANES={args.lanes}", *defines, *plusargs.split(), f"+period_ns={args.period_ns}"]
+        return subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs))
+    results = [pool.submit(simulate, plusargs) for plusargs in runs]
+
     passed, failed, open_runs = 0, 0, 0
-    for plusargs in runs:
+    for plusargs, result in zip(runs, results):
         name = run_name(plusargs)
         full_name = f"{levels[0]}/lanes={args.lanes}/{name}"
         reason = listed(pending, levels, args.lanes, name)
         log = args.out / (re.sub(r"[^\w=,.+-]", "_", name) + ".log")
-        command = [*shlex.split(args.simulator), "-f", str(files), "--top", design["bench"]["top"],
-                   f"+define+SGL_NUM_LANES={args.lanes}", *defines, *plusargs.split(), f"+period_ns={args.period_ns}"]
-        done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        done = result.result()
         log.write_text(done.stdout)
         lines = [line for line in done.stdout.splitlines() if line.strip()]
         good = done.returncode == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in done.stdout
