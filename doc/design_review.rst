@@ -427,6 +427,9 @@ review found one medium and two minor faults.
        size and not the data at the host.
      - minor
      - Mended in aea1b80: the loaded flag is gone, a lane ranks by the beats that its host
-       holds, and a packet that has waited 65 to 96 cycles goes first.
+       holds, and a packet that has waited 65 to 96 cycles goes first. Since 3e931ed that is
+       449 to 480 cycles at four lanes, for the payload rate there (run record Payload rate
+       at four lanes), so at four lanes a lane that is not fed again sends one packet about
+       every 480 cycles beside fed lanes.
      - the grant runs' wait-bound check (``test_grant_latency``); the figures above come from
        a directed phase on the arbiter alone, outside the project

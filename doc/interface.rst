@@ -331,16 +331,16 @@ ECO 1                               preferred by its age, or preferred   every l
 
 As the last beat of a packet is sent, the grant moves to another lane whose next packet is
 preferred and ready. It takes first a lane whose packet has waited 65 to 96 cycles at a
-boundary, then a fed lane that is full (every WQE slot in use, 16 or 32 at ``NUM_LANES`` = 2,
-see Lanes and order), then a fed lane, then any, round robin within each of these from the
-last lane. A lane is fed while the packet after its next one is preferred by its age and, in
+boundary (449 to 480 cycles at ``NUM_LANES`` = 4), then a fed lane that is full (every WQE
+slot in use, 16 or 32 at ``NUM_LANES`` = 2, see Lanes and order), then a fed lane, then any,
+round robin within each of these from the last lane. A lane is fed while the packet after its next one is preferred by its age and, in
 revisions A and B, its read requests issued ``4P`` cycles earlier or before (from ``3P + 1``, by
 the same copies) have 8 completion beats or more still to return. The last lane keeps the grant only while it ranks
 above every other lane with a preferred, ready packet (fed and full above fed, fed above
 neither), and its own next packet is preferred and follows without a gap; otherwise the grant
 moves with the last beat, and the next packet's first beat is on ``pl_`` in the following
-cycle. A preferred, ready packet therefore waits behind other lanes for at most 96 cycles and
-after that for at most one packet of each other lane.
+cycle. A preferred, ready packet therefore waits behind other lanes for at most 96 cycles (480
+at ``NUM_LANES`` = 4) and after that for at most one packet of each other lane.
 If no other lane has a preferred, ready packet the grant stays with the last lane, whose next
 packet goes once it is ready and not held back. While the last lane has no ready packet or is
 held back, the grant moves to a lane whose next packet is preferred and ready, chosen in the
