@@ -316,8 +316,9 @@ at TT. Stepping 2's A read 2.48% on ``VDD`` (17.4 mV, at a port buffer of the so
 ``build/signoff/gorgonea_sgl``). The statement of work allows 3% per rail. The drops of the
 block and the chip grid add, so the chip must share the limit between its levels. If 3% is to hold from the chip's
 bumps, the chip grid may drop no more than 0.37% on ``VDD`` and 0.62% on ``VSS`` at the
-block's M9 straps of release 1.0. Release 2.2's record runs read 1.16% and 1.52% on A, 1.35% and
-0.96% on B and 1.18% and 1.54% on the derivative (``VDD`` and ``VSS``), so the chip grid may drop
+block's M9 straps of release 1.0. Release 2.2's record runs, and release 2.3's release runs of
+the same layouts, read 1.16% and 1.52% on A, 1.35% and 0.96% on B and 1.18% and 1.54% on the
+derivative (``VDD`` and ``VSS``), so the chip grid may drop
 no more than 1.65% on ``VDD`` and 1.46% on ``VSS`` at the block's straps for the worst level.
 
 Power
@@ -330,20 +331,22 @@ and each edge costs the macro's Liberty power whether the port is accessed or no
 gates each macro clock pin with the port's access, so the macros draw little beyond leakage and
 their allowance (specification, section Power).
 
-=============== ============ ============ ============ ============ ========
-level           release 1.3  release 2.0  release 2.1  release 2.2  goal
-=============== ============ ============ ============ ============ ========
-revision A      298.6 mW     101.5 mW     103.8 mW     102.9 mW     140 mW
-revision B      298.8 mW     100.6 mW     103.9 mW     103.5 mW     140 mW
-derivative      376.9 mW     115.7 mW     119.4 mW     119.3 mW     160 mW
-=============== ============ ============ ============ ============ ========
+=============== ============ ============ ============ ============ ============ ========
+level           release 1.3  release 2.0  release 2.1  release 2.2  release 2.3  goal
+=============== ============ ============ ============ ============ ============ ========
+revision A      298.6 mW     101.5 mW     103.8 mW     102.9 mW     102.9 mW     140 mW
+revision B      298.8 mW     100.6 mW     103.9 mW     103.5 mW     103.5 mW     140 mW
+derivative      376.9 mW     115.7 mW     119.4 mW     119.3 mW     119.3 mW     160 mW
+=============== ============ ============ ============ ============ ============ ========
 
 Release 1.3's figures come from its sign-off run on 6061fae (``runs/signoff_release_1_3.rst``),
 release 2.0's from the record runs of its final layouts (``runs/stepping2.rst``,
 ``runs/power_stepping2.rst``) and release 2.1's from the record runs of its layouts
 (``runs/signoff_release_2_1.rst``), whose workload run loads the lanes unevenly, and release
-2.2's from the record runs of its layouts (``runs/signoff_release_2_2.rst``). Revision A by part, in mW, from the whole sign-off run of
-88e6a70's RTL on A's layout before the spare cells (100.8 mW in all):
+2.2's from the record runs of its layouts (``runs/signoff_release_2_2.rst``), and release 2.3's
+from the release runs of the same layouts (``runs/signoff_release_2_3.rst``). Revision A by
+part, in mW, from the whole sign-off run of 88e6a70's RTL on A's layout before the spare cells
+(100.8 mW in all):
 
 ======================================== ============ ============
 part                                     release 1.3  release 2.0

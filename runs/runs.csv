@@ -101,3 +101,10 @@ r22_b_trial,aea1b80,route (global),-19.9,,3.5,162,,,
 r22_a,cf1fa92,ECO and finish (GDS),4.66,,6.82,22,0,,
 r22_b,cf1fa92,ECO and finish (GDS),6.54,,6.13,162,0,,
 r22_deep,cf1fa92,ECO and finish (GDS),16.00,,6.20,10,0,,
+r23_a,9bcdb3d,ECO and finish (GDS),10.6,,6.4,22,0,15198.2,57.1
+r23_b,9bcdb3d,ECO and finish (GDS),12.3,,5.6,162,0,15045.9,57.1
+r23_deep,9bcdb3d,ECO and finish (GDS),17.3,,5.7,10,0,13965.3,57.3
+trial_walkers8_a,9bcdb3d (RTL patched),synthesis and floorplan,,,,,,,59.6
+trial_walkers8_deep,9bcdb3d (RTL patched),synthesis and floorplan,,,,,,,59.7
+trial_walkers8_intake4_a,9bcdb3d (RTL patched),synthesis and floorplan,,,,,,,65.9
+trial_walkers8_intake4_deep,9bcdb3d (RTL patched),synthesis and floorplan,,,,,,,66.6
